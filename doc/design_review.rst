@@ -1,0 +1,182 @@
+Design review
+=============
+
+Each row is a fault found in the plan with a worked case, and the change
+that closed it. DR rows are from the review of the first plan and SR rows
+from the review of its revised link, reorder and reset scheme. Bench runs
+are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A write to A on the write VC is slowed by other writes, and a later
+       read of A on the read VC overtakes it and returns old data. Read
+       responses sharing a VC with read requests can also deadlock behind
+       them in the NoC.
+     - high
+     - VC0 carries reads and VC1 writes. Order holds within a VC and is
+       free between them, as the interface specification states. The node
+       keeps our responses in the NoC's response class.
+     - ``+test=ordering``
+   * - DR-02
+     - The fabric holds ``rsp_ready`` low, reads R1 to R4 fill the four
+       response slots, write W5 issues and reads R6 to R9 take the slots
+       freed later. W5's acknowledgement then has no place, and the port
+       hangs or the FIFO overflows.
+     - high
+     - Every request has its response place before it issues, a write
+       included. The place is a NoC ring entry, or a fabric ring entry
+       (see SR-2).
+     - ``+test=fabric``, which holds off the link credits of two ports and
+       ``rsp_ready`` of a third
+   * - DR-03
+     - With eight credits per VC and a credit loop of 8 to 10 cycles, a
+       write stream ran at 0.64 to 0.89 flit per cycle.
+     - high
+     - Receive FIFOs of 12 entries on VC0 (15 on VC1, see SR-5), with the
+       node's credit turnaround stated in the integration notes.
+     - ``+test=stream``
+   * - DR-04
+     - A cycle model of the held-slot arbitration gave 407 beats per 1,000
+       cycles for the lowest port with random addresses, and 400 to 500
+       with NoC and fabric streams mixed, against 500.
+     - medium
+     - The goal is defined for spread addresses, one source streaming
+       consecutive beats per port, after the pipeline fills. The random
+       figure is recorded, not held.
+     - ``+test=workload``, ``+test=random``
+   * - DR-05
+     - The two ends leave reset on different edges, and the node's one-time
+       grant of eight credits arrives before our receive domain is out of
+       reset. It is lost and no response ever leaves.
+     - high
+     - Credits are running counts sent in every word, each sender starts
+       with the peer's full depth, the first flit waits eight cycles, and
+       the releases of the shared ``core_rst_n`` are at most four cycles
+       apart.
+     - ``+test=reset_core``, with the node's release moved by up to four
+       cycles either way
+   * - DR-06
+     - A received credit count moves from 5 to 7, the synchronizer catches
+       a Gray code in between that decodes as 4, the credits wrap to the
+       maximum and a flit overruns the node.
+     - high
+     - A Gray counter in ``rx_fclk`` follows the received count one step
+       per cycle, and only it crosses.
+     - ``+test=parity``, sign-off's crossings check
+   * - DR-07
+     - ``fab_rst_n`` alone clears a fabric FIFO's write pointer from 6 to 0
+       while the read pointer stays at 5. The core side sees three entries
+       and repeats old writes. A core reset alone makes the other side
+       overwrite unread entries.
+     - high
+     - Each reset crosses into the other domain and clears both halves of
+       every fabric FIFO. Ready and valid stay low until both halves are
+       out of reset.
+     - ``+test=reset_fab``, ``+test=reset_core``
+   * - DR-08
+     - Parity covered only the flit. An upset credit bit added eight
+       credits for good, an upset valid bit made a phantom flit, and a
+       corrupted header wrote to a wrong address.
+     - medium
+     - Four parity bits cover all 140 other bits. A failing word is never
+       stored, its credits are ignored, and its request gets an error
+       response and is counted.
+     - ``+test=parity``
+   * - DR-09
+     - A column 0 port writing to bank 3 must request, receive the grant
+       and drive about 890 um of bus in one cycle, which takes 0.88 to
+       1.10 ns before any skew between the levels.
+     - critical
+     - Grants are registered at the bank taps and the data crosses in the
+       next cycle from the transfer register. The arbiters are copied per
+       column if the grant loop fails. Skew between the levels on these
+       paths is held to 30 ps.
+     - flat timing at placement
+   * - DR-10
+     - The capture clock takes about 165 ps to its flops and a data bit
+       about 35 ps, so every bit misses the 40 ps window by about 90 ps.
+     - high
+     - Each data bit gets a matched delay of about three cells of the
+       clock path's kinds, about 430 cells per partition.
+     - lane-skew table
+   * - DR-11
+     - The macros have their supplies only as M4 stripes under their
+       obstruction, and the via stacks landed on M5 straps that did not
+       exist. All 16 macros were unpowered.
+     - medium
+     - M5 straps over each macro are joined to its stripes by V4 and
+       stacked to M8, and their drop counts in the top's 2%.
+     - unconnected-supply check in CI, sign-off's grid and ir checks
+   * - DR-12
+     - Counted pin to pin, the header's early arrival, a phase of up to
+       1.15 cycles and the output delay add about 0.7 cycle, and the
+       registered grant one more, so the worst read is 11.7 cycles, not 10.
+     - medium
+     - Latency is specified pin to pin, and the spare cycle is kept only
+       for a third synchronizer stage.
+     - ``+test=latency``
+   * - DR-13
+     - A 442 x 176 um die less eight 96 x 62 um partitions leaves
+       30,176 um2 for 14,236 um2 of SRAM and cells, which is 47%.
+     - low
+     - Channels of 8 um and margins of 10 um give about 51%, to be redone
+       after the first synthesis.
+     - utilization check in CI
+   * - SR-1
+     - A link error on the valid or VC bit loses a credit or creates one,
+       and it stays lost or created for good.
+     - high
+     - Idle words carry the sender's sent counts, and a shortfall is
+       stored as one loss marker that gives the credits back. A failing
+       word is never stored.
+     - ``+test=parity``
+   * - SR-2
+     - Reserving the fabric response slot at issue holds it through the
+       whole round trip, which limits fabric reads to 0.33 beat per cycle.
+     - medium
+     - A separate fabric ring of four entries, with the response slot
+       claimed at retirement. The round trip of the 4-entry asynchronous
+       FIFOs still bounds the fabric rate.
+     - ``+test=fabric``, which prints ``fabric_beats_per_kcycle``
+       (figure to be filled in from that run)
+   * - SR-3
+     - After a fabric reset alone, a read issued before the reset returns
+       its data to the first read after it.
+     - high
+     - Fabric requests outstanding at the reset are flushed. Their
+       responses are discarded at retirement and the port stays closed
+       until the last has gone.
+     - ``+test=reset_fab``
+   * - SR-4
+     - A reset crossed as a raw asynchronous assertion reaches
+       synchronously reset flops of a running domain at any point in the
+       cycle.
+     - high
+     - A crossed reset is synchronized on both edges, and the source side
+       is held until the other side acknowledges.
+     - ``+test=reset_core``, ``+test=reset_fab``, sign-off's crossings
+       check
+   * - SR-5
+     - A write whose last flit is bad must make no access, so it has to be
+       held until that flit is checked, and the extra wait does not fit in
+       12 credits.
+     - medium
+     - A write issues only after its last flit is checked, and VC1 has a
+       15-entry FIFO and 15 credits.
+     - ``+test=stream`` (writes at one flit per cycle), ``+test=parity``
+   * - SR-6
+     - A core reset alone clears the shadows while the AHB registers keep
+       their values, so the core runs with settings that differ from the
+       registers.
+     - high
+     - Every shadow is reloaded after either reset, and the unpacker and
+       the fabric port take no request until the load is done.
+     - ``+test=reset_core``, ``+test=window``
