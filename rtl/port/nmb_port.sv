@@ -178,6 +178,9 @@ module nmb_port #(
   logic         noc_beat_last;
   logic         noc_beat_taken;
 
+  logic         fab_alloc;
+  logic         fab_alloc_error;
+
   nmb_unpacker u_unpacker (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
@@ -207,6 +210,7 @@ module nmb_port #(
     .beat_tag        (noc_beat_tag),
     .beat_last       (noc_beat_last),
     .beat_taken      (noc_beat_taken),
+    .fabric_error    (fab_alloc & fab_alloc_error),
     .stat_req_errors (stat_req_errors)
   );
 
@@ -218,9 +222,7 @@ module nmb_port #(
   logic [127:0] fab_beat_wdata;
   logic [4:0]   fab_beat_tag;
   logic         fab_beat_taken;
-  logic         fab_alloc;
   logic         fab_alloc_write;
-  logic         fab_alloc_error;
   logic         fab_alloc_narrow;
   logic         fab_alloc_half;
   logic         fab_full;

@@ -37,6 +37,7 @@ module nmb_unpacker (
   output logic                 beat_last,
   input  logic                 beat_taken,
 
+  input  logic                 fabric_error,
   output logic [7:0]           stat_req_errors
 );
 
@@ -283,12 +284,33 @@ module nmb_unpacker (
   assign fifo_pop[0] = (header_load & ~pick_vc) | cleaner_pop[0];
   assign fifo_pop[1] = (header_load & pick_vc) | cleaner_pop[1] | write_pop;
 
+  // Error count
+  // Up to four events can fall in one cycle, but the Gray count that crosses
+  // to fab_clk may move one step per cycle, so the events queue in a pending
+  // count. It saturates at 31, which only a long burst of errors reaches.
+  logic [2:0] error_events;
+  logic [4:0] error_pending;
+  logic [5:0] error_pending_next;
+
+  assign error_events = {2'b00, error_event} + {2'b00, orphan_pop[0]} + {2'b00, orphan_pop[1]} + {2'b00, fabric_error};
+  assign error_pending_next = {1'b0, error_pending} + {3'b000, error_events} - {5'b00000, (error_pending != 5'd0)};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_pending <= 5'd0;
+    end else if (error_pending_next > 6'd31) begin
+      error_pending <= 5'd31;
+    end else begin
+      error_pending <= error_pending_next[4:0];
+    end
+  end
+
   nmb_gray_counter #(
     .WIDTH (8)
   ) u_error_count (
     .clk        (clk),
     .rst_n      (rst_n),
-    .step       (error_event | orphan_pop[0] | orphan_pop[1]),
+    .step       (error_pending != 5'd0),
     .count_gray (stat_req_errors)
   );
 
