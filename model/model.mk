@@ -3,7 +3,7 @@
 MODEL_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_BUILD ?= /var/cache/nmb-scratch/model
+MODEL_BUILD ?= build/model
 RUMUR ?= rumur
 MODEL_CC ?= cc
 PYTHON ?= python3

@@ -1,0 +1,19 @@
+# Abstract LEF and a Liberty timing model of one corner, for the top
+set corner $::env(VIEW_CORNER)
+set libraries [dict get {slow SLOW_LIB_FILES typ TYP_LIB_FILES fast FAST_LIB_FILES} $corner]
+foreach lib $::env($libraries) {
+  read_liberty $lib
+}
+read_db [file join $::env(RESULTS_DIR) $::env(FLOW_ODB)]
+
+# write_timing_model counts the driving cell of the clock port into every arc
+set ::sdc_without_drivers 1
+read_sdc $::env(NMB_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,74 @@
+# Make targets of the port partition
+
+NMB_PORT_RESULTS := $(call orfs_results,nmb_port)
+NMB_PORT_REPORTS := $(call orfs_reports,nmb_port)
+NMB_PORT_STAMPS := $(call orfs_stamps,nmb_port)
+NMB_PORT_RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv)))
+NMB_PORT_SDC := constraints/nmb_port.func.sdc constraints/nmb_port.shift.sdc
+NMB_PORT_CONFIG := flow/lib/orfs.mk flow/nmb_port/config.mk
+
+.PHONY: nmb_port-synth nmb_port-floorplan nmb_port-gp nmb_port-place nmb_port-views nmb_port-ci nmb_port-clean
+
+nmb_port-synth: $(NMB_PORT_RESULTS)/1_synth.odb
+nmb_port-floorplan: $(NMB_PORT_RESULTS)/2_floorplan.odb
+nmb_port-gp: $(NMB_PORT_RESULTS)/3_3_place_gp.odb
+nmb_port-place: $(NMB_PORT_REPORTS)/placed_timing.rpt
+nmb_port-views: $(NMB_PORT_RESULTS)/nmb_port.lef
+
+# Stamps
+$(NMB_PORT_STAMPS)/synth.sum: flow-always
+	$(call content_stamp,$(NMB_PORT_RTL) $(NMB_PORT_SDC) $(NMB_PORT_CONFIG),$(NMB_PORT_RTL) $(ORFS_DONT_USE) $(FLOW_THREADS) $(FLOW_HOME))
+
+$(NMB_PORT_STAMPS)/floorplan.sum: $(NMB_PORT_STAMPS)/synth.sum flow-always
+	$(call content_stamp,$< flow/nmb_port/floorplan.tcl flow/nmb_port/pdn.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/scan_insert.tcl)
+
+$(NMB_PORT_STAMPS)/gp.sum: $(NMB_PORT_STAMPS)/floorplan.sum flow-always
+	$(call content_stamp,$< flow/lib/connect_supplies.tcl)
+
+$(NMB_PORT_STAMPS)/place.sum: $(NMB_PORT_STAMPS)/gp.sum flow-always
+	$(call content_stamp,$< flow/lib/place_repair.tcl)
+
+$(NMB_PORT_STAMPS)/report.sum: $(NMB_PORT_STAMPS)/place.sum flow-always
+	$(call content_stamp,$< flow/lib/report_placed.tcl)
+
+$(NMB_PORT_STAMPS)/views.sum: $(NMB_PORT_STAMPS)/place.sum flow-always
+	$(call content_stamp,$< flow/lib/views.tcl)
+
+# Stages
+$(NMB_PORT_RESULTS)/1_synth.odb: $(NMB_PORT_STAMPS)/synth.sum
+	$(call orfs,nmb_port,do-yosys-canonicalize do-yosys do-1_synth)
+
+$(NMB_PORT_RESULTS)/2_floorplan.odb: $(NMB_PORT_RESULTS)/1_synth.odb $(NMB_PORT_STAMPS)/floorplan.sum
+	$(call orfs,nmb_port,do-floorplan)
+
+$(NMB_PORT_RESULTS)/3_3_place_gp.odb: $(NMB_PORT_RESULTS)/2_floorplan.odb $(NMB_PORT_STAMPS)/gp.sum
+	$(call orfs,nmb_port,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$(NMB_PORT_RESULTS)/3_place.odb: $(NMB_PORT_RESULTS)/3_3_place_gp.odb $(NMB_PORT_STAMPS)/place.sum
+	$(call orfs,nmb_port,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+$(NMB_PORT_REPORTS)/placed_timing.rpt: $(NMB_PORT_RESULTS)/3_place.odb $(NMB_PORT_STAMPS)/report.sum
+	$(call orfs,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing \
+		FLOW_ODB=3_place.odb TIMING_REPORT=$@)
+
+# Views for the top, each corner in its own session
+$(NMB_PORT_RESULTS)/nmb_port.lef: $(NMB_PORT_RESULTS)/3_place.odb $(NMB_PORT_STAMPS)/views.sum
+	$(call orfs,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow FLOW_ODB=3_place.odb VIEW_CORNER=slow)
+	$(call orfs,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ FLOW_ODB=3_place.odb VIEW_CORNER=typ)
+	$(call orfs,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast FLOW_ODB=3_place.odb VIEW_CORNER=fast)
+
+# CI: through global placement, then the flow checks and the early sign-off
+nmb_port-ci: $(NMB_PORT_RESULTS)/3_3_place_gp.odb
+	$(call orfs,nmb_port,run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func \
+		FLOW_ODB=3_3_place_gp.odb FLOW_SDC=$(CURDIR)/constraints/nmb_port.func.sdc)
+	$(call orfs,nmb_port,run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift \
+		FLOW_ODB=3_3_place_gp.odb FLOW_SDC=$(CURDIR)/constraints/nmb_port.shift.sdc)
+	$(call orfs,nmb_port,run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		FLOW_ODB=3_3_place_gp.odb LIMITS_FILE=$(CURDIR)/signoff/nmb_port.limits.toml)
+	signoff run signoff/nmb_port.toml --early $(NMB_PORT_RESULTS:$(CURDIR)/%=%)/3_3_place_gp.odb
+
+ci-flow: nmb_port-ci
+
+nmb_port-clean:
+	rm -rf $(NMB_PORT_RESULTS) $(NMB_PORT_REPORTS) $(NMB_PORT_STAMPS) \
+		$(call orfs_logs,nmb_port) $(ORFS_WORK)/objects/asap7/nmb_port
