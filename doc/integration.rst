@@ -246,9 +246,9 @@ Scan
      - 1
      - shift enable
    * - ``scan_in``, ``scan_out``
-     - 51
-     - chains 0 to 47 are six per partition, port ``n`` holding chains
-       6n to 6n+5, and 48 to 50 are the top's own
+     - 59
+     - chains 0 to 55 are seven per partition, port ``n`` holding chains
+       7n to 7n+6, and 56 to 58 are the top's own
 
 Each chain holds about 1,200 flops. Lockup latches are already in place
 where a chain crosses clock branches. In functional mode ``test_mode`` and

@@ -85,13 +85,13 @@ except ``pt_west_in`` and ``pt_east_out``, which are on the east edge.
      - scan shift enable
    * - ``scan_in``
      - in
-     - 51
+     - 59
      - test_clk
-     - chains 0 to 47 are six per port partition (port ``n`` has chains
-       6n to 6n+5), chains 48 to 50 are the top's own
+     - chains 0 to 55 are seven per port partition (port ``n`` has chains
+       7n to 7n+6), chains 56 to 58 are the top's own
    * - ``scan_out``
      - out
-     - 51
+     - 59
      - test_clk
      - chain outputs, as ``scan_in``
    * - ``rx_fclk<n>``
@@ -270,7 +270,7 @@ edge. All crossbar and configuration signals are in ``core_clk``.
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 6
+     - 7
      - scan chains
    * - ``xbar_req_valid``
      - out

@@ -771,15 +771,15 @@ via stacks. Sign-off's grid and ir checks measure both levels.
 Scan
 ----
 
-Scan chains are stitched by location, at most about 1,200 flops each. Each
-partition has six chains and the top three, 51 in all, numbered as in the
+Scan chains are stitched by location, at most 1,200 flops each. Each
+partition has seven chains and the top three, 59 in all, numbered as in the
 interface specification. A lockup latch is placed wherever a chain crosses
 from one clock branch to another, and no chain ends on the first stage of a
 synchronizer. The scan ports are in the RTL of both levels.
 
-The chain count is tight for the partition. Counting the RTL gives about
-7,300 flops, most of them in the VC1 FIFO (15 x 130 bits), the reorder
-buffer (16 entries of 128 data bits), the fabric FIFOs and the crossbar
-slot, so six chains hold about 1,220 flops each (estimate). The top has
-about 2,000 flops, 1,152 of them in the pass-through, which three chains
-hold easily. The first synthesis of ``nmb_port`` gives the real count.
+The first synthesis of ``nmb_port`` gave 7,332 flops, most of them in the
+VC1 FIFO (15 x 130 bits), the reorder buffer (16 entries of 128 data bits),
+the fabric FIFOs and the crossbar slot. Six chains would hold 1,222 flops
+each, over the limit, so the partition has seven, of about 1,050. The top
+has about 2,000 flops, 1,152 of them in the pass-through, which three chains
+hold easily.
