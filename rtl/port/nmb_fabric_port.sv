@@ -333,20 +333,59 @@ module nmb_fabric_port (
   end
 
   // Response FIFO, fabric side
-  logic       rsp_take;
+  // The head goes through a fab_clk register before the pins, because the
+  // crossing bound on the storage leaves too little of the output budget.
+  // The register loads whenever it is empty or being taken, so a stream
+  // still gets one response per cycle. Its valid bit belongs to the fabric
+  // half and is cleared with the read pointer.
+  logic         rsp_available;
+  logic         rsp_take;
+  logic         rsp_load;
+  logic         rsp_out_valid;
+  logic         rsp_out_clk;
+  logic         rsp_out_write;
+  logic         rsp_out_err;
+  logic [127:0] rsp_out_rdata;
 
-  assign fabric_rsp_valid = ~f_close & (rsp_read_gray != rsp_write_gray_seen);
+  assign rsp_available = ~f_close & (rsp_read_gray != rsp_write_gray_seen);
   assign rsp_take = fabric_rsp_valid & fabric_rsp_ready;
-  assign {fabric_rsp_write, fabric_rsp_err, fabric_rsp_rdata} = rsp_entries[rsp_read_index];
+  assign rsp_load = rsp_available & (~rsp_out_valid | rsp_take);
 
   always_ff @(posedge fab_clk) begin
     if (f_clear) begin
       rsp_read_gray <= '0;
       rsp_read_index <= '0;
-    end else if (rsp_take) begin
+    end else if (rsp_load) begin
       rsp_read_gray <= gray_increment(rsp_read_gray);
       rsp_read_index <= rsp_read_index + 2'd1;
     end
   end
+
+  always_ff @(posedge fab_clk) begin
+    if (f_clear) begin
+      rsp_out_valid <= 1'b0;
+    end else if (rsp_load) begin
+      rsp_out_valid <= 1'b1;
+    end else if (rsp_take) begin
+      rsp_out_valid <= 1'b0;
+    end
+  end
+
+  nmb_clock_gate u_rsp_out_gate (
+    .clk     (fab_clk),
+    .enable  (rsp_load),
+    .scan_en (scan_en),
+    .gclk    (rsp_out_clk)
+  );
+
+  always_ff @(posedge rsp_out_clk) begin
+    {rsp_out_write, rsp_out_err, rsp_out_rdata} <= rsp_entries[rsp_read_index];
+  end
+
+  // Valid drops as soon as either reset asserts, ahead of the next edge
+  assign fabric_rsp_valid = rsp_out_valid & ~f_close;
+  assign fabric_rsp_write = rsp_out_write;
+  assign fabric_rsp_err = rsp_out_err;
+  assign fabric_rsp_rdata = rsp_out_rdata;
 
 endmodule

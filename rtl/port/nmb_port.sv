@@ -9,8 +9,10 @@ module nmb_port #(
   input  logic         fab_rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [5:0]   scan_in,
-  output logic [5:0]   scan_out,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [6:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [6:0]   scan_out,
 
   input  logic         rx_fclk,
   input  logic [143:0] rx_link,
