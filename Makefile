@@ -1,0 +1,17 @@
+# Rumoi-NMB build: flow stages per block, models, CI and sign-off
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+SHELL := /bin/bash
+
+.PHONY: all ci model signoff
+all: nmb_port-place nmb-place
+
+include flow/lib/orfs.mk
+include flow/nmb_port/flow.mk
+include flow/nmb/flow.mk
+include model/model.mk
+
+# CI: the README's test command
+ci:
+	scripts/ci.sh

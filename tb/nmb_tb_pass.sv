@@ -1,0 +1,92 @@
+// Pass-through traffic and its two-stage check.
+module nmb_tb_pass
+  import nmb_tb_pkg::*;
+(
+  input  logic         noc_clk,
+  input  logic         noc_rst_n,
+  output logic [287:0] east_in,
+  input  logic [287:0] east_out,
+  output logic [287:0] west_in,
+  input  logic [287:0] west_out
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Valid bit and credit bits of each 144-bit half
+  localparam logic [287:0] RESET_BITS = {2{4'h0, 8'hFF, 3'b000, 1'b1, 128'd0}};
+
+  // Inputs of the last three cycles, newest first
+  logic [287:0] east_history [3];
+  logic [287:0] west_history [3];
+
+  // Reset state at the rising edges that captured the current outputs
+  typedef enum int {RESET_ON, RESET_OFF, RESET_UNSURE} reset_state_t;
+  reset_state_t edge_state [2];
+  int edges_since_release = 100;
+  int cycles = 0;
+  bit active = 1;
+
+  initial begin
+    east_in = '0;
+    west_in = '0;
+    for (int i = 0; i < 3; i++) begin
+      east_history[i] = '0;
+      west_history[i] = '0;
+    end
+    edge_state[0] = RESET_UNSURE;
+    edge_state[1] = RESET_UNSURE;
+  end
+
+  // Reset at each rising edge. Assertion acts at once, even for a pulse
+  // between edges, and release takes up to four edges.
+  always @(negedge noc_rst_n)
+    edges_since_release = 0;
+
+  always @(posedge noc_clk) begin
+    reset_state_t state;
+    if (!noc_rst_n) begin
+      state = RESET_ON;
+      edges_since_release = 0;
+    end else begin
+      edges_since_release++;
+      state = (edges_since_release > 4) ? RESET_OFF : RESET_UNSURE;
+    end
+    edge_state[1] = edge_state[0];
+    edge_state[0] = state;
+  end
+
+  function automatic void check(string name, logic [287:0] out, logic [287:0] in);
+    logic [287:0] difference = out ^ in;
+    bit cleared_sure = edge_state[0] == RESET_ON || edge_state[1] == RESET_ON;
+    bit running_sure = edge_state[0] == RESET_OFF && edge_state[1] == RESET_OFF && noc_rst_n;
+    if ((difference & ~RESET_BITS) != '0)
+      fail($sformatf("pass-through %s: data bits %h differ from the input two cycles before", name,
+                     difference & ~RESET_BITS));
+    if (cleared_sure && (out & RESET_BITS) != '0)
+      fail($sformatf("pass-through %s: reset bits %h not cleared", name, out & RESET_BITS));
+    if (running_sure && (difference & RESET_BITS) != '0)
+      fail($sformatf("pass-through %s: reset bits %h differ from the input", name, difference & RESET_BITS));
+    if (!cleared_sure && !running_sure && (out & RESET_BITS) != '0 && (difference & RESET_BITS) != '0)
+      fail($sformatf("pass-through %s: reset bits %h are neither cleared nor passed", name, out & RESET_BITS));
+  endfunction
+
+  // Sample and drive on the falling edge
+  always @(negedge noc_clk) begin
+    cycles++;
+    if (cycles > 3)
+      check("east", east_out, east_history[1]);
+    if (cycles > 3)
+      check("west", west_out, west_history[1]);
+    if (active) begin
+      east_in = {random_128(), random_128(), 32'($urandom)};
+      west_in = {random_128(), random_128(), 32'($urandom)};
+    end
+    east_history[2] = east_history[1];
+    east_history[1] = east_history[0];
+    east_history[0] = east_in;
+    west_history[2] = west_history[1];
+    west_history[1] = west_history[0];
+    west_history[0] = west_in;
+  end
+
+endmodule
