@@ -1,0 +1,81 @@
+# Top nmb on ASAP7
+
+NMB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK_DIR := $(NMB_ROOT)/flow/nmb
+FLOW_LIB := $(NMB_ROOT)/flow/lib
+
+export PLATFORM = asap7
+export DESIGN_NAME = nmb
+export DESIGN_NICKNAME = nmb
+
+export VERILOG_FILES ?= $(sort $(wildcard $(NMB_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(NMB_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(NMB_ROOT)/constraints/nmb.func.sdc
+export NMB_SDC = $(SDC_FILE)
+
+# Partition and SRAM views
+# The partition's views come from its own run in the same work area. Its RTL
+# is not read here, so synthesis keeps nmb_port as a black box.
+export PORT_VIEWS ?= $(WORK_HOME)/results/asap7/nmb_port/base
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+PORT_LIBS ?= $(PORT_VIEWS)/nmb_port_slow.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(PORT_VIEWS)/nmb_port.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(PORT_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Corners for repair and timing
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_VIEWS)/nmb_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_VIEWS)/nmb_port_fast.lib
+
+# Outline
+# Width: 2 x 10.032 um margins + 4 x 96.024 um partitions + 3 x 8.04 um
+# channels = 428.28 um. The column pitch of 104.064 um is a whole number of
+# M5 pitches, so every partition's pins land on the top's M5 tracks.
+# Height: 2 x 74.52 um partitions + 51.84 um band (42 um macros and 4.92 um
+# on either side) = 200.88 um, a whole number of rows. The core rows stop one
+# row short of the north and south edges, where the partitions sit, so that
+# no rail lies on the die edge.
+export DIE_AREA = 0 0 428.28 200.88
+export CORE_AREA = 0 0.27 428.28 200.61
+export PORT_MARGIN = 10.032
+export PORT_CHANNEL = 8.04
+export SRAM_BAND_GAP = 4.92
+export SRAM_CHANNEL = 12.0
+
+# Pins, macros, regions and power grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+# The strips between the macros and the partition rows have no rows. They
+# carry the wiring from the partitions' inner edges into the channels, and a
+# 4.92 um strip is too short for the M8 straps of both supplies to reach
+# straps on M5 there.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = $(SRAM_BAND_GAP)
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
+
+# Scan
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_insert.tcl
+export SCAN_CHAINS = 3
+export SCAN_CHAIN_LIMIT = 1200
+
+# Placement
+export PLACE_DENSITY = 0.55
+# The pass-through wires cross the partition rows, and global placement
+# leaves their repeaters over the partitions. The nearest rows are in the
+# channels, up to 48 um away across a partition and 62 um along it.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 250}
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,214 @@
+# Partitions, macros, pins and regions of the top
+source [file join [file dirname [info script]] ../lib/floorplan.tcl]
+
+set block [flow_block]
+set die [$block getDieArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+set margin $::env(PORT_MARGIN)
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[flow_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Partitions
+# Ports 0 to 3 form the north row, placed N, and ports 4 to 7 the south row,
+# placed FS, so every partition has its outer edge on the die edge. Port n
+# sits in column n mod 4, counted from the west. The core rows stop one row
+# short of those edges, so the partitions are placed directly rather than by
+# place_macro, which keeps macros inside the core. The column pitch keeps
+# their pins on the top's M5 tracks.
+set port_master [[ord::get_db] findMaster nmb_port]
+set port_width [um [$port_master getWidth]]
+set port_height [um [$port_master getHeight]]
+set column_pitch [expr {$port_width + $::env(PORT_CHANNEL)}]
+
+set partitions [instances_of nmb_port]
+if {[llength $partitions] != 8} {
+  error "expected 8 nmb_port instances, found [llength $partitions]"
+}
+foreach inst $partitions {
+  if {![regexp {(\d+)$} [$inst getName] -> port]} {
+    error "no port number in [$inst getName]"
+  }
+  set x [expr {$margin + ($port % 4) * $column_pitch}]
+  if {$port < 4} {
+    $inst setOrient R0
+    $inst setLocation [dbu $x] [dbu [expr {$die_height - $port_height}]]
+  } else {
+    $inst setOrient MX
+    $inst setLocation [dbu $x] 0
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# SRAM macros
+# Bank b lies under the middle of column b as two facing pairs, half 0 to
+# the west, with the pairs back to back. The lower row macro of a pair is FN
+# and the upper row macro N, so both have their pins on the channel between
+# them.
+set sram_master [[ord::get_db] findMaster fakeram_256x64]
+set sram_width [um [$sram_master getWidth]]
+set pair_width [expr {2 * $sram_width + $::env(SRAM_CHANNEL)}]
+set sram_y [expr {$port_height + $::env(SRAM_BAND_GAP)}]
+set band [expr {$die_height - 2 * $port_height}]
+if {abs($band - [um [$sram_master getHeight]] - 2 * $::env(SRAM_BAND_GAP)) > 0.01} {
+  error "the band between the partition rows is $band um, which does not match the macros and strips: redo DIE_AREA"
+}
+
+set srams [instances_of fakeram_256x64]
+if {[llength $srams] != 16} {
+  error "expected 16 fakeram_256x64 instances, found [llength $srams]"
+}
+set pairs {}
+foreach inst $srams {
+  if {![regexp {u_bank(\d+)\W+u_sram_(lower|upper)_half(\d)} [$inst getName] -> bank row half]} {
+    error "no bank, row and half in [$inst getName]"
+  }
+  set pair_x [expr {$margin + $bank * $column_pitch + ($port_width - 2 * $pair_width) / 2 + $half * $pair_width}]
+  if {$row eq "lower"} {
+    place_macro -macro_name [$inst getName] -location [list $pair_x $sram_y] -orientation MY
+  } else {
+    place_macro -macro_name [$inst getName] -location [list [expr {$pair_x + $sram_width + $::env(SRAM_CHANNEL)}] $sram_y] -orientation R0
+  }
+  $inst setPlacementStatus FIRM
+  dict incr pairs "$bank $half"
+  dict set pair_macros "$bank $half $row" $inst
+}
+if {[dict size $pairs] != 8 || [lsort -unique [dict values $pairs]] ne {2}} {
+  error "the macros do not form eight pairs: $pairs"
+}
+
+# Partition pins
+# Every NoC and fabric pin of a partition meets its block pin straight
+# across the die edge, on the same M5 track. These nets are marked
+# dont_touch, because a port buffer could only be placed on the partition.
+foreach inst $partitions {
+  set edge [expr {[$inst getOrient] eq "R0" ? "north" : "south"}]
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(rx_|tx_|fabric_)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] does not reach exactly one block pin"
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    place_edge_pin [[lindex [$net getBTerms] 0] getName] M5 $edge $x 0.192
+    $net setDoNotTouch 1
+  }
+}
+
+# West and east pins
+# The eastbound pass-through enters on the west edge beside the north row and
+# leaves on the east edge at the same height. The westbound bus does the
+# same beside the south row. Clocks, resets, AHB-Lite and test pins share the
+# west edge beside the band, with the clocks in its middle.
+set south_top $port_height
+set north_bottom [expr {$die_height - $port_height}]
+set ahb [port_names {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set resets [port_names {core_rst_n fab_rst_n noc_rst_n}]
+set clocks [port_names {test_clk core_clk fab_clk noc_clk}]
+set test [port_names {test_mode scan_en scan_in* scan_out*}]
+
+place_pin_groups west M4 0 $south_top {} [list [port_names pt_west_out*]]
+place_pin_groups west M4 $south_top $north_bottom {} [list $ahb $resets $clocks $test]
+place_pin_groups west M4 $north_bottom $die_height {} [list [port_names pt_east_in*]]
+place_pin_groups east M4 0 $south_top {} [list [port_names pt_west_in*]]
+place_pin_groups east M4 $north_bottom $die_height {} [list [port_names pt_east_out*]]
+
+# Regions
+# The detailed placer keeps every other cell out of a region, even an
+# inclusive one. Each pass-through region therefore also holds the gates at
+# its flops' data pins, the margin regions leave a strip along the die edge
+# for the port buffers, and every region edge lies on the site and row grid.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+proc snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+proc members_of {pattern} {
+  set names {}
+  foreach inst [[flow_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc cell_area {names} {
+  set area 0
+  foreach name $names {
+    set master [[[flow_block] findInst $name] getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc with_data_gates {registers} {
+  set block [flow_block]
+  set cells $registers
+  foreach name $registers {
+    foreach iterm [[[[$block findInst $name] findITerm D] getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$driver findITerm CLK] eq "NULL"} {
+        lappend cells [$driver getName]
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+set strip [snap 2.16 $site_width]
+set west_x0 $strip
+set west_x1 [snap [expr {$margin - $::env(MACRO_ROWS_HALO_X)}] $site_width]
+set east_x0 [snap [expr {$die_width - $margin + $::env(MACRO_ROWS_HALO_X)}] $site_width]
+set east_x1 [snap [expr {$die_width - $strip}] $site_width]
+
+# The AHB-Lite registers and shadows, the reset synchronizers and the clock
+# muxes take the middle of the west margin, at least beside the band and
+# tall enough to fill half of it.
+set configuration [members_of {^(u_ahb_regs|u_\w+_clock_mux|u_\w+_reset_sync)/}]
+set height [expr {max([cell_area $configuration] / (($west_x1 - $west_x0) * 0.5), $north_bottom - $south_top)}]
+set configuration_bottom [snap [expr {($die_height - $height) / 2}] $row_height]
+set configuration_top [snap [expr {($die_height + $height) / 2}] $row_height]
+create_region configuration INCLUSIVE [list $west_x0 $configuration_bottom $west_x1 $configuration_top] $configuration
+
+# The pass-through stages take the rest of the margins, each by its own pins.
+foreach {name registers box} [list \
+    east_stage1 [capture_registers pt_east_in*] [list $west_x0 $configuration_top $west_x1 $die_height] \
+    west_stage2 [launch_registers pt_west_out*] [list $west_x0 0 $west_x1 $configuration_bottom] \
+    east_stage2 [launch_registers pt_east_out*] [list $east_x0 $north_bottom $east_x1 $die_height] \
+    west_stage1 [capture_registers pt_west_in*] [list $east_x0 0 $east_x1 $south_top]] {
+  if {[llength $registers] != 288} {
+    error "expected 288 flops in pass-through $name, found [llength $registers]"
+  }
+  create_region $name INCLUSIVE $box [with_data_gates $registers]
+}
+
+# Each bank's arbiter sits in the middle of its half 0 channel, under the
+# crossbar request pins of its column, at 30% density. The rest of the
+# channel is left to the logic at the macro pins.
+foreach bank {0 1 2 3} {
+  set members [members_of "^u_arbiter$bank/"]
+  if {[llength $members] == 0} {
+    error "no cells of u_arbiter$bank"
+  }
+  set x0 [snap [expr {[um [[[dict get $pair_macros "$bank 0 lower"] getBBox] xMax]] + $::env(MACRO_ROWS_HALO_X)}] $site_width]
+  set x1 [snap [expr {[um [[[dict get $pair_macros "$bank 0 upper"] getBBox] xMin]] - $::env(MACRO_ROWS_HALO_X)}] $site_width]
+  set height [expr {max([cell_area $members] / (($x1 - $x0) * 0.3), 2 * $row_height)}]
+  set y0 [snap [expr {($die_height - $height) / 2}] $row_height]
+  set y1 [snap [expr {($die_height + $height) / 2}] $row_height]
+  create_region arbiter$bank INCLUSIVE [list $x0 $y0 $x1 $y1] $members
+}
