@@ -76,6 +76,18 @@ proc behind_held_gate {pin_name} {
   }
   return 0
 }
+proc launched_behind_held_gate {port} {
+  set starts [sta::get_fanin -to [get_ports $port] -flat -startpoints_only]
+  if {$starts eq ""} {
+    return 0
+  }
+  foreach pin $starts {
+    if {[sta::Pin_is_top_level_port $pin] || ![behind_held_gate [get_full_name $pin]]} {
+      return 0
+    }
+  }
+  return 1
+}
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -101,6 +113,8 @@ foreach line [split $report "\n"] {
     dict lappend left_out "inputs that drive nothing in this mode" $name
   } elseif {[string match {unconstrained endpoint*} $topic] && [behind_held_gate $name]} {
     dict lappend left_out "registers behind clock gates held open" $name
+  } elseif {[string match {unconstrained endpoint*} $topic] && ![catch {get_ports $name}] && [launched_behind_held_gate $name]} {
+    dict lappend left_out "outputs launched behind clock gates held open" $name
   } else {
     dict lappend missing $topic $name
   }
