@@ -1,4 +1,4 @@
-// Shared types, link-word helpers and the scoreboard of the nmb testbench.
+// Types, link-word functions and the memory scoreboard of the nmb testbench.
 
 // Larger tasks and functions are kept out of line (no_inline_task), which
 // cuts the Verilator build from tens of minutes to seconds. Verilator does not

@@ -190,7 +190,7 @@ module nmb (
   logic [7:0]   stat_rx_errors [8];
   logic [7:0]   stat_req_errors [8];
 
-  logic [7:0]   bank_grant [4];
+  logic [7:0]   column_grant [4][4];
   logic [7:0]   bank_grant_q [4];
   logic [3:0]   bank_rsp_valid;
   logic [2:0]   bank_rsp_port [4];
@@ -595,48 +595,178 @@ module nmb (
   );
 
   // Bank arbiters
-  nmb_bank_arbiter #(.BANK(0)) u_arbiter0 (
+  // Every column holds a copy of all four bank arbiters, and a port takes its
+  // grant from the copies in its own column, so only the request bits cross
+  // the die. The copies stay in step only while their requests, weights and
+  // reset reach every copy in the same cycle.
+  // The top is synthesized with its hierarchy kept to avoid merging them.
+
+  // Column 0, ports 0 and 4
+  nmb_bank_arbiter #(.BANK(0)) u_column0_arbiter0 (
     .clk       (core_clk_root),
     .rst_n     (core_rst_sync_n),
     .req_valid (xbar_req_valid),
     .req_bank  (xbar_req_bank),
     .weight    (cfg_weight),
-    .grant     (bank_grant[0]),
-    .grant_q   (bank_grant_q[0])
+    .grant     (column_grant[0][0])
   );
 
-  nmb_bank_arbiter #(.BANK(1)) u_arbiter1 (
+  nmb_bank_arbiter #(.BANK(1)) u_column0_arbiter1 (
     .clk       (core_clk_root),
     .rst_n     (core_rst_sync_n),
     .req_valid (xbar_req_valid),
     .req_bank  (xbar_req_bank),
     .weight    (cfg_weight),
-    .grant     (bank_grant[1]),
-    .grant_q   (bank_grant_q[1])
+    .grant     (column_grant[0][1])
   );
 
-  nmb_bank_arbiter #(.BANK(2)) u_arbiter2 (
+  nmb_bank_arbiter #(.BANK(2)) u_column0_arbiter2 (
     .clk       (core_clk_root),
     .rst_n     (core_rst_sync_n),
     .req_valid (xbar_req_valid),
     .req_bank  (xbar_req_bank),
     .weight    (cfg_weight),
-    .grant     (bank_grant[2]),
-    .grant_q   (bank_grant_q[2])
+    .grant     (column_grant[0][2])
   );
 
-  nmb_bank_arbiter #(.BANK(3)) u_arbiter3 (
+  nmb_bank_arbiter #(.BANK(3)) u_column0_arbiter3 (
     .clk       (core_clk_root),
     .rst_n     (core_rst_sync_n),
     .req_valid (xbar_req_valid),
     .req_bank  (xbar_req_bank),
     .weight    (cfg_weight),
-    .grant     (bank_grant[3]),
-    .grant_q   (bank_grant_q[3])
+    .grant     (column_grant[0][3])
   );
 
-  // A port requests one bank at a time, so at most one of these is set.
-  assign xbar_req_grant = bank_grant[0] | bank_grant[1] | bank_grant[2] | bank_grant[3];
+  // Column 1, ports 1 and 5
+  nmb_bank_arbiter #(.BANK(0)) u_column1_arbiter0 (
+    .clk       (core_clk_root),
+    .rst_n     (core_rst_sync_n),
+    .req_valid (xbar_req_valid),
+    .req_bank  (xbar_req_bank),
+    .weight    (cfg_weight),
+    .grant     (column_grant[1][0])
+  );
+
+  nmb_bank_arbiter #(.BANK(1)) u_column1_arbiter1 (
+    .clk       (core_clk_root),
+    .rst_n     (core_rst_sync_n),
+    .req_valid (xbar_req_valid),
+    .req_bank  (xbar_req_bank),
+    .weight    (cfg_weight),
+    .grant     (column_grant[1][1])
+  );
+
+  nmb_bank_arbiter #(.BANK(2)) u_column1_arbiter2 (
+    .clk       (core_clk_root),
+    .rst_n     (core_rst_sync_n),
+    .req_valid (xbar_req_valid),
+    .req_bank  (xbar_req_bank),
+    .weight    (cfg_weight),
+    .grant     (column_grant[1][2])
+  );
+
+  nmb_bank_arbiter #(.BANK(3)) u_column1_arbiter3 (
+    .clk       (core_clk_root),
+    .rst_n     (core_rst_sync_n),
+    .req_valid (xbar_req_valid),
+    .req_bank  (xbar_req_bank),
+    .weight    (cfg_weight),
+    .grant     (column_grant[1][3])
+  );
+
+  // Column 2, ports 2 and 6
+  nmb_bank_arbiter #(.BANK(0)) u_column2_arbiter0 (
+    .clk       (core_clk_root),
+    .rst_n     (core_rst_sync_n),
+    .req_valid (xbar_req_valid),
+    .req_bank  (xbar_req_bank),
+    .weight    (cfg_weight),
+    .grant     (column_grant[2][0])
+  );
+
+  nmb_bank_arbiter #(.BANK(1)) u_column2_arbiter1 (
+    .clk       (core_clk_root),
+    .rst_n     (core_rst_sync_n),
+    .req_valid (xbar_req_valid),
+    .req_bank  (xbar_req_bank),
+    .weight    (cfg_weight),
+    .grant     (column_grant[2][1])
+  );
+
+  nmb_bank_arbiter #(.BANK(2)) u_column2_arbiter2 (
+    .clk       (core_clk_root),
+    .rst_n     (core_rst_sync_n),
+    .req_valid (xbar_req_valid),
+    .req_bank  (xbar_req_bank),
+    .weight    (cfg_weight),
+    .grant     (column_grant[2][2])
+  );
+
+  nmb_bank_arbiter #(.BANK(3)) u_column2_arbiter3 (
+    .clk       (core_clk_root),
+    .rst_n     (core_rst_sync_n),
+    .req_valid (xbar_req_valid),
+    .req_bank  (xbar_req_bank),
+    .weight    (cfg_weight),
+    .grant     (column_grant[2][3])
+  );
+
+  // Column 3, ports 3 and 7
+  nmb_bank_arbiter #(.BANK(0)) u_column3_arbiter0 (
+    .clk       (core_clk_root),
+    .rst_n     (core_rst_sync_n),
+    .req_valid (xbar_req_valid),
+    .req_bank  (xbar_req_bank),
+    .weight    (cfg_weight),
+    .grant     (column_grant[3][0])
+  );
+
+  nmb_bank_arbiter #(.BANK(1)) u_column3_arbiter1 (
+    .clk       (core_clk_root),
+    .rst_n     (core_rst_sync_n),
+    .req_valid (xbar_req_valid),
+    .req_bank  (xbar_req_bank),
+    .weight    (cfg_weight),
+    .grant     (column_grant[3][1])
+  );
+
+  nmb_bank_arbiter #(.BANK(2)) u_column3_arbiter2 (
+    .clk       (core_clk_root),
+    .rst_n     (core_rst_sync_n),
+    .req_valid (xbar_req_valid),
+    .req_bank  (xbar_req_bank),
+    .weight    (cfg_weight),
+    .grant     (column_grant[3][2])
+  );
+
+  nmb_bank_arbiter #(.BANK(3)) u_column3_arbiter3 (
+    .clk       (core_clk_root),
+    .rst_n     (core_rst_sync_n),
+    .req_valid (xbar_req_valid),
+    .req_bank  (xbar_req_bank),
+    .weight    (cfg_weight),
+    .grant     (column_grant[3][3])
+  );
+
+  // Port grants from the same column
+  // A port requests one bank at a time, so at most one term is set.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      xbar_req_grant[p] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        xbar_req_grant[p] = xbar_req_grant[p] | column_grant[p % 4][b][p];
+      end
+    end
+  end
+
+  // Tap grants from the copy under each bank
+  // The request decode holds the grant low in reset, which clears the taps too.
+  always_ff @(posedge core_clk_root) begin
+    for (int b = 0; b < 4; b++) begin
+      bank_grant_q[b] <= column_grant[b][b];
+    end
+  end
 
   // Banks
   nmb_bank u_bank0 (

@@ -2,8 +2,8 @@
 // First place is kept as a registered thermometer mask (ports at or above first place),
 // so the grant back to the ports is only a request decode and two flat priority trees.
 // The port granted last keeps first place until it has had WEIGHT + 1 grants in a row,
-// and then first place moves to the next port number. The grant is also registered
-// one-hot for the bank's AND-OR taps in the next cycle.
+// and then first place moves to the next port number. Each partition column has its
+// own copy, and the top registers the grant of the copy under the bank for its taps.
 module nmb_bank_arbiter #(
   parameter int BANK = 0
 ) (
@@ -12,8 +12,7 @@ module nmb_bank_arbiter #(
   input  logic [7:0] req_valid,
   input  logic [1:0] req_bank [8],
   input  logic [1:0] weight [8],
-  output logic [7:0] grant,
-  output logic [7:0] grant_q
+  output logic [7:0] grant
 );
 
   logic [7:0] request;
@@ -88,11 +87,6 @@ module nmb_bank_arbiter #(
       else
         count_q <= 2'd1;
     end
-  end
-
-  // The request decode holds the grant low in reset, which clears the tap register too.
-  always_ff @(posedge clk) begin
-    grant_q <= grant;
   end
 
 endmodule
