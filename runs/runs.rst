@@ -1,0 +1,42 @@
+Run table
+=========
+
+Every run that decided something, newest last. Slack is at the slow
+corner (SS, 0.63 V, 100 C) in ``func`` mode with 5% OCV and 30 ps of setup
+uncertainty, from the placement report of the flow (``placed_timing.rpt``).
+Before the clock tree the clocks are ideal, so hold is not judged yet and
+the column says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - GR overflow
+     - DRC
+     - Cells, utilization
+   * - :doc:`r01_port_first_place`
+     - c1e8851
+     - nmb_port
+     - placed
+     - -100.2
+     - -12,101.9
+     - not judged
+     - not routed
+     - not routed
+     - 20,265 synthesized, 58.7%
+   * - :doc:`r02_top_first_place`
+     - f954c45
+     - nmb
+     - placed, first global route
+     - -25.5 (top alone), -185.9 (flat)
+     - -48.5 (top alone)
+     - not judged
+     - 298,321 (M6 137,163)
+     - not routed
+     - 16,810 own synthesized, 48.8%
