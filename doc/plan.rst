@@ -241,9 +241,17 @@ bank's macros sample it at the end of that cycle.
 Registering the grant keeps the grant loop and the data transfer in
 separate cycles. A single-cycle crossbar would have to carry a request from
 a column 0 port to the bank 3 arbiter, return the grant and drive the data
-over about 890 um of bus within one 1.0 ns cycle. If flat timing at
-placement shows the grant loop itself failing, each column's tap gets its
-own copy of the four bank arbiters, fed by every port's request bits.
+over about 890 um of bus within one 1.0 ns cycle.
+
+The grant loop itself still crosses the die twice with one arbiter per bank:
+the first flat timing at placement had it failing by 101 to 186 ps, worst
+from port 3 in the north-east to bank 0's arbiter in the west and back to
+port 7 in the south-east. So each partition column holds its own copy of
+all four bank arbiters, fed by every port's request bits. A port takes its
+grant from the copies in its own column (column c serves ports c and c + 4),
+and only the request bits cross the die. The copies see the same requests,
+weights and reset, so they hold the same state and give the same grants.
+The tap register of bank b takes the grant of the copy in column b.
 
 Response crossbar
 ~~~~~~~~~~~~~~~~~
@@ -618,8 +626,8 @@ pairs, each an FN macro, a 12 um channel and an N macro, with the pins of
 both macros facing the channel. A facing pair is one 64-bit half of a bank,
 lower and upper rows, so its channel holds that half's write-data fanout
 and its 2:1 read select. Bank b lies under partition column b, and its
-channels also hold its arbiter, the column's AND-OR taps and the response
-selects. The pass-through flops sit in the west and east margins. The
+channels also hold the column's four arbiter copies, the bank's AND-OR taps
+and the response selects. The pass-through flops sit in the west and east margins. The
 AHB-Lite registers, the shadows and the clock muxes sit in the west margin.
 
 .. list-table::
