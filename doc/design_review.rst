@@ -136,7 +136,7 @@ are named by their ``+test`` argument.
      - high
      - Idle words carry the sender's sent counts, and a shortfall is
        stored as one loss marker that gives the credits back. A failing
-       word is never stored.
+       word is never stored. The link model then found MC-1 below.
      - ``+test=parity``
    * - SR-2
      - Reserving the fabric response slot at issue holds it through the
@@ -145,8 +145,8 @@ are named by their ``+test`` argument.
      - A separate fabric ring of four entries, with the response slot
        claimed at retirement. The round trip of the 4-entry asynchronous
        FIFOs still bounds the fabric rate.
-     - ``+test=fabric``, which prints ``fabric_beats_per_kcycle``
-       (figure to be filled in from that run)
+     - ``+test=fabric``, which prints ``fabric_beats_per_kcycle``: 499
+       with a fab_clk response register in front of the pins
    * - SR-3
      - After a fabric reset alone, a read issued before the reset returns
        its data to the first read after it.
@@ -180,3 +180,42 @@ are named by their ``+test`` argument.
      - Every shadow is reloaded after either reset, and the unpacker and
        the fabric port take no request until the load is done.
      - ``+test=reset_core``, ``+test=window``
+   * - MC-1
+     - Found by the link model: H0 D0 H1 D1 on VC1 with D0 and H1 failing
+       parity leaves H0 followed by D1 in the FIFO, and the write executes
+       with D1's data before any idle word shows the loss.
+     - high
+     - Each flit's parity also covers the sender's sequence count on its
+       VC, so every flit after a loss is discarded until an idle word, and
+       one marker covers the whole gap.
+     - ``+test=parity`` (the model's case replayed at the pins)
+   * - MC-2
+     - With the sequence term, a flipped valid or VC bit changes which count
+       the check folds in and cancels its own parity error one time in 16,
+       so a data flit could pass as an idle word.
+     - high
+     - Bit 130 carries valid XOR vc, and a word whose check bit is wrong is
+       discarded.
+     - ``+test=parity`` (flips of every field, the check bit included)
+   * - MC-3
+     - Found by the fabric crossing model: the reset crossing as first
+       drawn lets a fabric reset clear the write pointer while the core
+       half is open, which replays requests, and a core reset presents
+       stale responses.
+     - high
+     - Counted holds: the fabric side closes at once on either reset and
+       holds for eight fab_clk cycles, each side clears its pointers only
+       while the other is known closed, and reopens only when it reads the
+       other side's pointers as zero. The crossing model checks a
+       four-phase handshake instead, so the counted holds of the RTL rest
+       on the bench runs alone.
+     - ``+test=reset_fab``, ``+test=reset_core`` (the model's cases
+       replayed at the pins)
+   * - MC-4
+     - Found by the link model: with one reorder ring shared by NoC and
+       fabric and the slot claimed at retirement, a stalled fabric stops
+       the NoC.
+     - medium
+     - Separate NoC and fabric rings, and the local arbiter passes over a
+       source whose ring is full.
+     - ``+test=stream`` (fabric held while NoC reads stream)

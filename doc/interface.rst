@@ -361,9 +361,12 @@ Link word
    * - [128]
      - valid
      - 1 for a flit, 0 for an idle word
-   * - [130:129]
+   * - [129]
      - type
-     - 0 header, 1 data, 2 and 3 reserved
+     - 0 header, 1 data
+   * - [130]
+     - check
+     - valid XOR vc
    * - [131]
      - vc
      - 0 for reads and read responses, 1 for writes and acknowledgements
@@ -377,21 +380,39 @@ Link word
    * - [143:140]
      - parity
      - even parity; bit 140 + i covers every bit j of [139:0] with
-       j mod 4 = i, which is 35 bits each
+       j mod 4 = i, which is 35 bits each, and in a flit also bit i of
+       the sender's sequence count on the flit's VC
 
 An idle word carries the sender's running count of flits sent on VC0 in flit
 bits [3:0] and on VC1 in bits [7:4], modulo 16. Its other flit bits are 0.
 
-A word that fails parity, or that is valid with a reserved type, is
+The *sequence count* of a flit is the number, modulo 16, of flits that
+its sender sent on its VC before it, so the first flit on a VC after reset
+has count 0. The receiver keeps the same count of the flits it has accounted
+on each VC, stored or lost.
+
+A word that fails parity, or whose check bit is not valid XOR vc, is
 *discarded*. It is never stored, its credit fields are ignored, and
-``RX_ERRORS`` counts it. The receiver keeps a count of the flits it has
-stored on each VC. When a sound idle word shows a sent count above that
-count, the difference is the number of flits lost on that VC. The receiver
-then stores one *loss marker* in that VC's FIFO. The marker frees as many
-entries as flits were lost when it leaves the FIFO, so the sender's credits
-are restored, and it tells the unpacker that a flit is missing at that place
-in the stream. A flipped valid or VC bit therefore costs no credit for good,
-and no word is ever stored that the sender did not send.
+``RX_ERRORS`` counts it. Because a flit's parity includes the sequence
+count, every flit of a VC after a lost one is discarded too. When a sound
+idle word shows a sent count above the receiver's count, the difference is
+the number of flits lost on that VC. The receiver then stores one *loss
+marker* in that VC's FIFO and sets its count to the sent count. The marker
+frees as many entries as flits were lost when it leaves the FIFO, so the
+sender's credits are restored, and it tells the unpacker that flits are
+missing at that place in the stream. A flipped valid or VC bit therefore
+costs no credit for good, no word is ever stored that the sender did not
+send, and a packet never takes a flit of another packet.
+
+For example, a write H0 D0 followed by a write H1 D1 loses D0 to a bit
+error. H1 and D1 then fail the sequence check as well. The next idle word
+shows two more flits sent than accounted, so a marker of 3 follows H0. The
+first write gets a link error response, and the second gets no response.
+
+A sender that holds a flit for a VC without credit sends idle words in the
+meantime. After a loss the receiver frees nothing more on that VC, so the
+sender runs out of credit and sends an idle word within one FIFO depth,
+and the link recovers without a timer.
 
 Credits
 ~~~~~~~

@@ -83,29 +83,41 @@ other way.
 NoC receive
 ~~~~~~~~~~~
 
-A link word is the 128-bit flit with its valid bit, a 2-bit type, the VC
-bit, a 4-bit credit count for each VC and four even-parity bits, each of
-which covers 35 of the other 140 bits. Every one of the 144 bits carries
-function and is captured or launched by a flop at the pins.
+A link word is the 128-bit flit with its valid bit, a type bit, a check bit
+(valid XOR vc), the VC bit, a 4-bit credit count for each VC and four
+even-parity bits, each of which covers 35 of the other 140 bits and, in a
+flit, one bit of the sender's sequence count on the flit's VC. Every one of
+the 144 bits carries function and is captured or launched by a flop at the
+pins.
 
 The 144 capture flops sit next to the ``rx_link`` pins with no logic in
 front of them, and are clocked by ``rx_fclk`` through the partition's test
-mux. In the next cycle the captured word is checked for parity and flit
-type. A word that fails either check is dropped before the FIFO and counted
-by the ``rx_fclk`` error counter (``stat_rx_errors``), and its credit fields
-are ignored.
+mux. In the next cycle the captured word is checked for parity and for its
+check bit. A word that fails either check is dropped before the FIFO and
+counted by the ``rx_fclk`` error counter (``stat_rx_errors``), and its credit
+fields are ignored.
 
-The receive side counts the flits it has stored on each VC, modulo 16. When
-a sound idle word shows a sent count ahead of that count, flits were lost on
-the link. We then write one loss marker into that VC's FIFO, holding the
-number lost, and move the stored count up to match. The marker always finds
+The receive side counts the flits it has accounted on each VC, modulo 16,
+and folds that count into the parity check of every flit. So once a flit is
+lost, every later flit of that VC fails too, until a sound idle word shows
+the sent count. We then write one loss marker into that VC's FIFO, holding
+the number lost, and move the count up to match. The marker always finds
 room, because the lost flits used credits but no entries. When the marker
 leaves the FIFO it frees as many credits as flits were lost, and the
-unpacker sees a missing flit at that place in the stream. For example, if
-the third data flit of a lone four-beat write fails parity, we have stored
-the header and three data flits when the next idle word shows one more flit
-sent than stored. A marker with a count of 1 then takes the place of the
-fourth data flit, and the write is answered with a link error.
+unpacker sees missing flits at that place in the stream. For example, if
+the third data flit of a lone four-beat write fails parity, the fourth fails
+the sequence check, and the next idle word shows two more flits sent than
+accounted. A marker with a count of 2 then takes the place of the last two
+data flits, and the write is answered with a link error.
+
+The sequence term was added after the link model found a write executed
+with another packet's data: with parity alone, the losses of D0 and H1 in
+H0 D0 H1 D1 left H0 followed by D1 in the FIFO, and the write ran before any
+idle word showed the loss. The check bit was added because a flipped valid
+or VC bit changes which count the check folds in, and one time in 16 that
+cancels the flip's own parity error. A sender waiting for credit sends idle
+words, and after a loss the receiver frees nothing more on that VC, so an
+idle word follows within one FIFO depth and no timer is needed.
 
 The receive FIFOs are written in ``rx_fclk`` and read in ``core_clk``. Their
 entries are clock-gated flops, and only the write count crosses, as a Gray

@@ -59,8 +59,8 @@ module nmb_tb;
   logic [287:0] pt_west_out;
   logic test_mode = 0;
   logic scan_en = 0;
-  logic [50:0] scan_in = '0;
-  logic [50:0] scan_out;
+  logic [58:0] scan_in = '0;
+  logic [58:0] scan_out;
 
   nmb dut (
     .core_clk(core_clk),
@@ -501,13 +501,14 @@ module nmb_tb;
   endtask
 
   // Requests
-  function automatic void push_flit(int port, bit vc, logic [127:0] flit, logic [1:0] kind,
-                                    logic [143:0] flip, int gap);
+  function automatic void push_flit(int port, bit vc, logic [127:0] flit, bit kind, logic [143:0] flip, int gap,
+                                    bit bad_check = 0);
     /*verilator no_inline_task*/
     tx_flit_t entry;
     entry.flit = flit;
     entry.kind = kind;
     entry.vc = vc;
+    entry.bad_check = bad_check;
     entry.flip = flip;
     entry.gap = gap;
     tx_queue[2 * port + vc].push_back(entry);
@@ -522,8 +523,8 @@ module nmb_tb;
 
   function automatic void noc_read(int port, int address, int beats_minus_one, int gap, int flip_bit = -1);
     /*verilator no_inline_task*/
-    push_flit(port, 0, request_header(2'd0, beats_minus_one, 8'($urandom), 11'(address), 8'($urandom), 1),
-              2'd0, bit_flip(flip_bit), gap);
+    push_flit(port, 0, request_header(2'd0, beats_minus_one, 8'($urandom), 11'(address), 8'($urandom), 1), 0,
+              bit_flip(flip_bit), gap);
   endfunction
 
   // flipped selects the flit (0 for the header, k + 1 for data flit k) that
@@ -531,10 +532,10 @@ module nmb_tb;
   function automatic void noc_write(int port, int address, int beats_minus_one, logic [7:0] enables, int gap,
                                     int flipped = -1, int flip_bit = 0);
     /*verilator no_inline_task*/
-    push_flit(port, 1, request_header(2'd1, beats_minus_one, 8'($urandom), 11'(address), enables, 1), 2'd0,
+    push_flit(port, 1, request_header(2'd1, beats_minus_one, 8'($urandom), 11'(address), enables, 1), 0,
               (flipped == 0) ? bit_flip(flip_bit) : '0, gap);
     for (int beat = 0; beat <= beats_minus_one; beat++)
-      push_flit(port, 1, random_128(), 2'd1, (flipped == beat + 1) ? bit_flip(flip_bit) : '0, 0);
+      push_flit(port, 1, random_128(), 1, (flipped == beat + 1) ? bit_flip(flip_bit) : '0, 0);
   endfunction
 
   // Any header, with its data flits when data is set. Data flit k fails
@@ -543,11 +544,11 @@ module nmb_tb;
   function automatic void noc_packet(int port, bit vc, logic [1:0] opcode, int address, int beats_minus_one,
                                      bit data, int gap, logic [3:0] lost = '0, logic [3:0] paused = '0);
     /*verilator no_inline_task*/
-    push_flit(port, vc, request_header(opcode, beats_minus_one, 8'($urandom), 11'(address), 8'($urandom), 1),
-              2'd0, '0, gap);
+    push_flit(port, vc, request_header(opcode, beats_minus_one, 8'($urandom), 11'(address), 8'($urandom), 1), 0,
+              '0, gap);
     if (data)
       for (int beat = 0; beat <= beats_minus_one; beat++)
-        push_flit(port, vc, random_128(), 2'd1, lost[beat] ? bit_flip(70) : '0, paused[beat] ? 2 : 0);
+        push_flit(port, vc, random_128(), 1, lost[beat] ? bit_flip(70) : '0, paused[beat] ? 2 : 0);
   endfunction
 
   function automatic void fabric_access(int port, bit write, int beat, int half, logic [1:0] enables, int gap);
@@ -851,6 +852,32 @@ module nmb_tb;
     wait_port_idle(port, 2000);
   endtask
 
+  // A fabric side that takes no response must not slow the port's NoC reads
+  task automatic stalled_fabric(int port);
+    /*verilator no_inline_task*/
+    int refused = 0;
+    int waited = 0;
+    fabric_ready_mode[port] = 2;
+    while (refused < 20) begin
+      @(negedge core_clk);
+      if (fabric_queue[port].size() == 0)
+        fabric_access(port, 0, 256 * port + 128 + $urandom % 128, $urandom % 2, 2'b11, 0);
+      refused = (fabric_req_valid[port] && !fabric_req_ready[port]) ? refused + 1 : 0;
+      if (++waited > 400) begin
+        fail($sformatf("fabric %0d still takes reads with rsp_ready low", port));
+        break;
+      end
+    end
+    $display("fabric %0d: %0d reads taken with rsp_ready low", port, fabric_outstanding[port]);
+    fork
+      stream(port, 0, 150, 400);
+      begin
+        cycles(600);
+        fabric_ready_mode[port] = 0;
+      end
+    join
+  endtask
+
   task automatic test_stream();
     /*verilator no_inline_task*/
     // The node frees its entries as late as allowed
@@ -862,6 +889,7 @@ module nmb_tb;
     stream(5, 1, 150, 400);
     stream(7, 2, 100, 300);
     stream(4, 3, 100, 300);
+    stalled_fabric(0);
     all_ports(3);
     wait_idle(2000);
     check_registers();
@@ -973,6 +1001,80 @@ module nmb_tb;
     ahb.expect_read(12'h4, register_window[0]);
   endtask
 
+  // Three fabric reads answered inside the port, one response taken, then
+  // a 2 ns core reset. The other two may come out in order or not at all.
+  task automatic stale_response(int port, real phase);
+    /*verilator no_inline_task*/
+    int waited = 0;
+    fabric_ready_mode[port] = 4;
+    fabric_take[port] = 0;
+    for (int k = 0; k < 3; k++)
+      fabric_access(port, 0, 256 * port + 60 + 4 * k, k % 2, 2'b11, 0);
+    cycles(60);
+    if (fabric_outstanding[port] != 3 || !fabric_rsp_valid[port])
+      fail($sformatf("fabric %0d: %0d reads outstanding and rsp_valid %0b", port, fabric_outstanding[port],
+                     fabric_rsp_valid[port]));
+    fabric_take[port] = 1;
+    while (fabric_take[port] != 0 && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(4);
+    #(phase);
+    fabric_ready_mode[port] = 0;
+    core_reset_pulse(2.0);
+    wait_loaded();
+    fabric_access(port, 0, 256 * port + 61, 1, 2'b11, 0);
+    fabric_access(port, 0, 256 * port + 65, 0, 2'b11, 0);
+    wait_idle(1000);
+  endtask
+
+  // The fabric port closes within a few fab_clk cycles of a core reset and
+  // opens again after the shadows are loaded
+  task automatic wait_reopen(int port);
+    /*verilator no_inline_task*/
+    int waited = 0;
+    repeat (3) @(posedge fab_clk);
+    while (fabric_req_ready[port] && waited < 4) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    waited = 0;
+    while (!fabric_req_ready[port]) begin
+      @(posedge fab_clk);
+      if (++waited > 300) begin
+        fail($sformatf("fabric %0d does not open again after a core reset", port));
+        return;
+      end
+    end
+  endtask
+
+  // Two 2 ns core resets, the second one spacing cycles after the fabric
+  // port has opened again, with a fabric request offered in every cycle
+  task automatic double_reset(int spacing);
+    /*verilator no_inline_task*/
+    bit offering = 1;
+    fork
+      while (offering) begin
+        @(negedge core_clk);
+        for (int port = 0; port < PORTS; port++)
+          if (fabric_queue[port].size() < 2)
+            fabric_access(port, 1'($urandom), 256 * port + $urandom % 256, $urandom % 2, 2'($urandom), 0);
+      end
+      begin
+        cycles(20);
+        core_reset_pulse(2.0);
+        wait_reopen(0);
+        cycles(spacing);
+        core_reset_pulse(2.0);
+        wait_reopen(0);
+        cycles(40);
+        offering = 0;
+      end
+    join
+    wait_idle(2000);
+  endtask
+
   task automatic test_reset_core();
     int offsets [PORTS];
     preload(0, PORTS - 1);
@@ -996,6 +1098,11 @@ module nmb_tb;
       wait_idle(5000);
       check_registers();
     end
+
+    for (int phase = 0; phase < 4; phase++)
+      stale_response(phase, 0.25 * phase * fab_period);
+    for (int spacing = 2; spacing <= 10; spacing++)
+      double_reset(spacing);
     read_back();
     check_registers();
   endtask
@@ -1044,10 +1151,38 @@ module nmb_tb;
     check_registers();
   endtask
 
+  // Fabric writes, NoC writes over them, then a fabric reset at a point of
+  // the fab_clk period. The fabric writes must not be replayed.
+  task automatic replay_round(real phase);
+    /*verilator no_inline_task*/
+    for (int port = 0; port < PORTS; port++)
+      for (int k = 0; k < 5; k++)
+        fabric_access(port, 1, 256 * port + 200 + 9 * k, 0, 2'b11, 0);
+    wait_idle(1000, 0);
+    for (int port = 0; port < PORTS; port++)
+      for (int k = 0; k < 5; k++)
+        noc_write(port, 256 * port + 200 + 9 * k, 0, 8'h03, 0);
+    wait_idle(1000, 0);
+
+    @(posedge fab_clk);
+    #(phase);
+    fab_reset(3.0 * fab_period);
+    wait_loaded();
+    for (int port = 0; port < PORTS; port++)
+      window_settle(port, $realtime);
+
+    for (int port = 0; port < PORTS; port++)
+      for (int k = 0; k < 5; k++)
+        noc_read(port, 256 * port + 200 + 9 * k, 0, 0);
+    wait_idle(1000, 2);
+  endtask
+
   task automatic test_reset_fab();
     preload(0, PORTS - 1);
     fab_reset_round(10.0 * fab_period, 8'b0000_1111);
     fab_reset_round(0.3 * fab_period, 8'b1111_0000);
+    for (int step = 0; step < 8; step++)
+      replay_round(step * fab_period / 8.0);
     read_back();
     check_registers();
   endtask
@@ -1101,9 +1236,32 @@ module nmb_tb;
     noc_read(port, base + 7, 3, 3);
     wait_port_idle(port, 600);
 
-    // Write headers: the data flits become orphans
-    noc_write(port, base + 16, 3, 8'hFF, 2, 0, 20);
-    noc_write(port, base + 20, 1, 8'hFF, 2, 0, 131);
+    // Every field of a write header and of a data flit
+    foreach (fields[i]) begin
+      noc_write(port, base + 56 + i, 0, 8'h03, 2, 0, fields[i]);
+      noc_write(port, base + 56 + i, 1, 8'h0F, 2, 1 + i % 2, fields[i]);
+    end
+    wait_port_idle(port, 600);
+
+    // Two lost words in H0 D0 H1 D1. H1 and D1 fail the sequence check as
+    // well, so one marker of three follows H0.
+    noc_write(port, base + 16, 0, 8'h03, 2, 1, 70);
+    noc_write(port, base + 17, 0, 8'h03, 0, 0, 20);
+    noc_write(port, base + 18, 0, 8'h03, 2);
+    wait_port_idle(port, 300);
+
+    // H0 and D0 lost, H1 lost to the sequence check, then an idle word and
+    // D1, which arrives sound and is an orphan
+    push_flit(port, 1, request_header(2'd1, 0, 8'($urandom), 11'(base + 19), 8'h03, 1), 0, bit_flip(20), 2);
+    push_flit(port, 1, random_128(), 1, bit_flip(70), 0);
+    push_flit(port, 1, request_header(2'd1, 0, 8'($urandom), 11'(base + 20), 8'h03, 1), 0, '0, 0);
+    push_flit(port, 1, random_128(), 1, '0, 1);
+    noc_write(port, base + 21, 0, 8'h03, 2);
+    wait_port_idle(port, 300);
+
+    // Write headers with the data flits right behind
+    noc_write(port, base + 22, 3, 8'hFF, 2, 0, 20);
+    noc_write(port, base + 26, 1, 8'hFF, 2, 0, 131);
 
     // Data flits with an idle word behind
     noc_write(port, base + 24, 3, 8'hFF, 3, 2, 70);
@@ -1117,13 +1275,13 @@ module nmb_tb;
     noc_read(port, base + 48, 1, 0, 137);
     noc_read(port, base + 50, 1, 0);
 
-    // Words of a reserved type, between packets and inside a write
-    push_flit(port, 0, random_128(), 2'd2, '0, 3);
-    push_flit(port, 1, random_128(), 2'd3, '0, 3);
-    push_flit(port, 1, request_header(2'd1, 1, 8'($urandom), 11'(base + 52), 8'hFF, 1), 2'd0, '0, 2);
-    push_flit(port, 1, random_128(), 2'd1, '0, 0);
-    push_flit(port, 1, random_128(), 2'd2, '0, 0);
-    push_flit(port, 1, random_128(), 2'd1, '0, 0);
+    // Sound parity over a wrong check bit, between packets and inside a write
+    push_flit(port, 0, random_128(), 0, '0, 3, 1);
+    push_flit(port, 1, random_128(), 1, '0, 3, 1);
+    push_flit(port, 1, request_header(2'd1, 2, 8'($urandom), 11'(base + 52), 8'hFF, 1), 0, '0, 2);
+    push_flit(port, 1, random_128(), 1, '0, 0);
+    push_flit(port, 1, random_128(), 1, '0, 0, 1);
+    push_flit(port, 1, random_128(), 1, '0, 0);
     wait_port_idle(port, 800);
 
     // A lost data flit at every place, with an idle word or the next packet behind
@@ -1150,7 +1308,7 @@ module nmb_tb;
     noc_write(port, base + 208, 1, 8'hFF, 0);
     noc_packet(port, 0, 2'd1, base + 212, 2, 1, 2, 4'b0001, 4'b0010);
     noc_packet(port, 1, 2'd1, base + 216, 2, 1, 2, 4'b0010, 4'b0100);
-    push_flit(port, 1, random_128(), 2'd1, '0, 2);
+    push_flit(port, 1, random_128(), 1, '0, 2);
     noc_read(port, base + 220, 0, 2);
     wait_port_idle(port, 800);
     cycles(10);
@@ -1256,9 +1414,9 @@ module nmb_tb;
     noc_packet(port, 0, 2'd2, outside, 0, 0, 1);
     noc_write(port, outside, 1, 8'hFF, 1, 2, 90);
     // Orphan data flits on both VCs, then a request that must still work
-    push_flit(port, 0, random_128(), 2'd1, '0, 2);
-    push_flit(port, 1, random_128(), 2'd1, '0, 2);
-    push_flit(port, 1, random_128(), 2'd1, '0, 0);
+    push_flit(port, 0, random_128(), 1, '0, 2);
+    push_flit(port, 1, random_128(), 1, '0, 2);
+    push_flit(port, 1, random_128(), 1, '0, 0);
     noc_read(port, low, 0, 1);
     noc_write(port, low, 0, 8'h03, 1);
   endtask

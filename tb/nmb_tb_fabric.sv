@@ -206,6 +206,7 @@ module nmb_tb_fabric
       0: ready_next = 1;
       1: ready_next = ($urandom % 2) == 0;
       2: ready_next = 0;
+      4: ready_next = fabric_take[PORT] > 0;
       default: begin
         if (stall_left > 0) begin
           stall_left--;
@@ -292,8 +293,11 @@ module nmb_tb_fabric
     held = rsp_valid && !rsp_ready;
     held_response = {rsp_write, rsp_err, rsp_rdata};
 
-    if (rsp_fire)
+    if (rsp_fire) begin
       respond(now);
+      if (fabric_take[PORT] > 0)
+        fabric_take[PORT]--;
+    end
     if (req_fire) begin
       accept(now);
       taken = 1;

@@ -21,7 +21,8 @@ module nmb_tb_node
   int turn = 0;
   real release_time = 0.0;
 
-  // Our copy of what the block keeps in its receive FIFOs
+  // Our copy of the block's receive side. stored counts the flits it has
+  // accounted on each VC, kept or lost.
   int stored [2];
   bit collecting [2];
   logic [127:0] packet_header [2];
@@ -143,21 +144,21 @@ module nmb_tb_node
   // of lost flits. A marker inside a write breaks it and stands for as many
   // of its data flits as were lost. The rest of its data flits still belong
   // to it and are dropped without a count, unless a header comes first.
-  function automatic void unpack(bit vc, int lost, logic [127:0] flit, logic [1:0] kind, real at);
+  function automatic void unpack(bit vc, int lost, logic [127:0] flit, bit kind, real at);
     /*verilator no_inline_task*/
     if (swallow[vc] != 0) begin
       if (lost != 0) begin
         swallow[vc] = (lost >= swallow[vc]) ? 0 : swallow[vc] - lost;
         return;
       end
-      if (kind == 2'd1) begin
+      if (kind) begin
         swallow[vc]--;
         return;
       end
       swallow[vc] = 0;
     end
     if (collecting[vc]) begin
-      if (lost == 0 && kind == 2'd1) begin
+      if (lost == 0 && kind) begin
         packet_data[vc][packet_count[vc]] = flit;
         packet_count[vc]++;
         if (packet_count[vc] == int'(packet_header[vc][3:2]) + 1) begin
@@ -176,7 +177,7 @@ module nmb_tb_node
     end
     if (lost != 0)
       return;
-    if (kind == 2'd1) begin
+    if (kind) begin
       req_errors_expected[PORT]++;
       return;
     end
@@ -214,6 +215,7 @@ module nmb_tb_node
     logic [143:0] word;
     logic [143:0] flip = '0;
     int chosen = -1;
+    bit starved = 0;
     tx_flit_t entry;
     real now = $realtime;
 
@@ -228,7 +230,9 @@ module nmb_tb_node
       node_occupancy[PORT][vc] = occupancy[vc];
     end
 
-    // Pick a flit
+    // Pick a flit. A head without credit makes us send an idle word instead
+    // of the other VC's flit, because after a loss only an idle word lets
+    // the block account the lost flits and free their credits.
     if (now >= release_time + 8.0 * core_period - 0.001) begin
       for (int k = 0; k < 2; k++) begin
         int vc = (turn + k) % 2;
@@ -237,15 +241,20 @@ module nmb_tb_node
             head_wait[vc]++;
           end else if (credits[vc] == 0) begin
             node_credit_stalls[PORT]++;
+            starved = 1;
           end else begin
             chosen = vc;
           end
         end
       end
+      if (starved)
+        chosen = -1;
     end
 
     if (chosen >= 0) begin
       entry = tx_queue[2 * PORT + chosen].pop_front();
+      word = link_word(entry.flit, 1, entry.kind, entry.vc, 4'(freed[0]), 4'(freed[1]), 4'(sent[chosen]),
+                       entry.bad_check);
       head_wait[chosen] = 0;
       credits[chosen]--;
       sent[chosen]++;
@@ -253,10 +262,14 @@ module nmb_tb_node
       node_unreturned[PORT][chosen] = sent[chosen] - block_freed[chosen];
       turn = 1 - chosen;
       node_flits_sent[PORT]++;
-      word = link_word(entry.flit, 1, entry.kind, entry.vc, 4'(freed[0]), 4'(freed[1]));
       flip = entry.flip;
-      if (flip != '0 || entry.kind[1]) begin
+
+      // After a discarded flit the block's count trails ours, so it
+      // discards the rest of the VC until a sound idle word.
+      if (!word_sound(word ^ flip, 4'(stored[0]), 4'(stored[1]))) begin
         rx_errors_expected[PORT]++;
+      end else if (flip != '0 || entry.bad_check) begin
+        fail($sformatf("port %0d: corrupted flit %h passes the link checks", PORT, word ^ flip));
       end else begin
         stored[chosen]++;
         unpack(entry.vc, 0, entry.flit, entry.kind, now);
@@ -265,17 +278,19 @@ module nmb_tb_node
       logic [127:0] counts = '0;
       counts[3:0] = 4'(sent[0]);
       counts[7:4] = 4'(sent[1]);
-      word = link_word(counts, 0, 2'd0, 0, 4'(freed[0]), 4'(freed[1]));
+      word = link_word(counts, 0, 0, 0, 4'(freed[0]), 4'(freed[1]), 4'd0);
       if (idle_flip[PORT].size() != 0)
         flip = idle_flip[PORT].pop_front();
-      if (flip != '0) begin
+      if (!word_sound(word ^ flip, 4'(stored[0]), 4'(stored[1]))) begin
         rx_errors_expected[PORT]++;
+      end else if (flip != '0) begin
+        fail($sformatf("port %0d: corrupted idle word %h passes the link checks", PORT, word ^ flip));
       end else begin
         for (int vc = 0; vc < 2; vc++) begin
           int lost = (sent[vc] - stored[vc]) & 15;
           if (lost != 0) begin
             stored[vc] = sent[vc];
-            unpack(vc[0], lost, '0, 2'd0, now);
+            unpack(vc[0], lost, '0, 0, now);
           end
         end
       end
@@ -297,7 +312,7 @@ module nmb_tb_node
     /*verilator no_inline_task*/
     real now = $realtime;
     bit vc = word[131];
-    logic [1:0] kind = word[130:129];
+    bit kind = word[129];
     logic [127:0] flit = word[127:0];
 
     if (!powered)
@@ -316,8 +331,13 @@ module nmb_tb_node
     if (core_in_reset)
       return;
 
-    if (word[143:140] != parity_of(word)) begin
-      fail($sformatf("port %0d: tx_link parity error in %h", PORT, word));
+    if (word[130] != (word[128] ^ vc)) begin
+      fail($sformatf("port %0d: tx_link check bit error in %h", PORT, word));
+      return;
+    end
+    if (!word_sound(word, 4'(received[0]), 4'(received[1]))) begin
+      fail($sformatf("port %0d: tx_link parity error in %h after %0d and %0d flits", PORT, word, received[0],
+                     received[1]));
       return;
     end
 
@@ -339,7 +359,7 @@ module nmb_tb_node
 
     if (!word[128]) begin
       node_idle_received[PORT]++;
-      if (kind != 2'd0 || vc != 0 || flit[127:8] != '0)
+      if (kind || vc || flit[127:8] != '0)
         fail($sformatf("port %0d: idle word %h has nonzero fields", PORT, word));
       if (flit[3:0] != 4'(received[0]) || flit[7:4] != 4'(received[1]))
         fail($sformatf("port %0d: idle word sent counts %h, received %0d and %0d", PORT, flit[7:0],
@@ -362,17 +382,12 @@ module nmb_tb_node
       free_at[vc].push_back(at);
     end
 
-    if (kind > 2'd1) begin
-      fail($sformatf("port %0d: flit of reserved type %0d", PORT, kind));
-      return;
-    end
-
     // Read data
     if (vc == 0 && data_left != 0) begin
       int beat = current.beats_minus_one + 1 - data_left;
       int address = current.address + beat;
       string allowed;
-      if (kind != 2'd1) begin
+      if (!kind) begin
         fail($sformatf("port %0d: header where read data beat %0d was due", PORT, beat));
         return;
       end
@@ -389,7 +404,7 @@ module nmb_tb_node
       return;
     end
 
-    if (kind != 2'd0) begin
+    if (kind) begin
       fail($sformatf("port %0d: data flit %h on VC%0d without a response header", PORT, flit, vc));
       return;
     end

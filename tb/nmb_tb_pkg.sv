@@ -71,13 +71,22 @@ package nmb_tb_pkg;
     return parity;
   endfunction
 
-  function automatic logic [143:0] link_word(logic [127:0] flit, bit valid, logic [1:0] kind, bit vc,
-                                             logic [3:0] credit0, logic [3:0] credit1);
+  // A flit's parity also takes in the sender's sequence count on its VC.
+  // bad_check sends the check bit inverted, with parity computed over it.
+  function automatic logic [143:0] link_word(logic [127:0] flit, bit valid, bit kind, bit vc,
+                                             logic [3:0] credit0, logic [3:0] credit1, logic [3:0] count,
+                                             bit bad_check = 0);
     /*verilator no_inline_task*/
     logic [143:0] word;
-    word = {4'b0000, credit1, credit0, vc, kind, valid, flit};
-    word[143:140] = parity_of(word);
+    word = {4'b0000, credit1, credit0, vc, valid ^ vc ^ bad_check, kind, valid, flit};
+    word[143:140] = parity_of(word) ^ (valid ? count : 4'd0);
     return word;
+  endfunction
+
+  // The receiver's verdict on a word, given its counts of flits accounted
+  function automatic bit word_sound(logic [143:0] word, logic [3:0] count0, logic [3:0] count1);
+    logic [3:0] count = !word[128] ? 4'd0 : word[131] ? count1 : count0;
+    return word[143:140] == (parity_of(word) ^ count) && word[130] == (word[128] ^ word[131]);
   endfunction
 
   function automatic logic [127:0] request_header(logic [1:0] opcode, int beats_minus_one, logic [7:0] tag,
@@ -109,8 +118,9 @@ package nmb_tb_pkg;
   // Node transmit queues, one per port and VC (index 2 * port + vc)
   typedef struct {
     logic [127:0] flit;
-    logic [1:0] kind;
+    bit kind;
     bit vc;
+    bit bad_check;
     logic [143:0] flip;
     int gap;
   } tx_flit_t;
@@ -188,8 +198,11 @@ package nmb_tb_pkg;
     int gap;
   } fabric_request_t;
 
+  // rsp_ready modes: 0 always, 1 random, 2 never, 3 long stalls, 4 for the
+  // next fabric_take responses only
   fabric_request_t fabric_queue [PORTS][$];
   int fabric_ready_mode [PORTS];
+  int fabric_take [PORTS];
   bit fabric_wide [PORTS];
   int fabric_outstanding [PORTS];
 
@@ -496,6 +509,7 @@ package nmb_tb_pkg;
       rx_errors_expected[port] = 0;
       req_errors_expected[port] = 0;
       fabric_ready_mode[port] = 0;
+      fabric_take[port] = 0;
       fabric_wide[port] = 1;
       fabric_outstanding[port] = 0;
     end

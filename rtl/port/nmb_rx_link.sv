@@ -1,9 +1,9 @@
 // The receive link captures each link word on rx_fclk straight from the pins
-// and checks its parity and flit type in the following cycle. A good flit is
-// written into its VC's receive FIFO, and a sound idle word that shows more
-// flits sent than we stored leaves one loss marker in that FIFO instead. The
-// peer's credit fields are followed one step per cycle by Gray counters,
-// which are the only receive-side state that crosses into core_clk.
+// and checks it in the following cycle. A flit's parity also covers our count
+// of the flits accounted on its VC, so after a loss every later flit of that
+// VC fails too, until a sound idle word shows the sent count and we store one
+// loss marker for the whole gap. The peer's credit fields are followed one
+// step per cycle by Gray counters, which cross into core_clk.
 module nmb_rx_link (
   input  logic              rx_clk,
   input  logic              rx_rst_n,
@@ -29,17 +29,21 @@ module nmb_rx_link (
   end
 
   // Word checks
-  logic [3:0] parity_error;
+  // A flit's sequence term is the first input of the parity tree. It comes
+  // from registers, so synthesis can put it on a short branch of the tree.
+  logic [1:0][3:0] stored_count;
+  logic [3:0]      parity_error;
 
   always_comb begin
-    parity_error = '0;
+    parity_error = captured[128] ? stored_count[captured[131]] : 4'd0;
     for (int position = 0; position < 144; position++) begin
       parity_error[position % 4] = parity_error[position % 4] ^ captured[position];
     end
   end
 
   logic            flit_valid;
-  logic [1:0]      flit_type;
+  logic            flit_type;
+  logic            flit_check;
   logic            flit_vc;
   logic [1:0][3:0] peer_freed;
   logic [1:0][3:0] peer_sent;
@@ -47,39 +51,42 @@ module nmb_rx_link (
   logic            discard;
 
   assign flit_valid = captured[128];
-  assign flit_type  = captured[130:129];
+  assign flit_type  = captured[129];
+  assign flit_check = captured[130];
   assign flit_vc    = captured[131];
   assign peer_freed = captured[139:132];
   assign peer_sent  = captured[7:0];
 
-  assign sound   = ~|parity_error & ~(flit_valid & flit_type[1]);
+  // The check bit catches a flipped valid or VC bit, which changes the
+  // sequence term and could otherwise cancel its own parity error.
+  assign sound   = ~|parity_error & (flit_check == (flit_valid ^ flit_vc));
   assign discard = rx_rst_n & ~sound;
 
   // Stored flits, loss markers and credit followers per VC
-  // Each follower moves at most one step per cycle, so the Gray value seen
-  // in core_clk is always a count that the peer really reported.
+  // The stored count also takes in the flits covered by loss markers. Each
+  // follower moves at most one step per cycle, so the Gray value seen in
+  // core_clk is always a count that the peer really reported.
   for (genvar vc = 0; vc < 2; vc++) begin : g_vc
-    logic [3:0] stored_count;
     logic [3:0] lost_count;
     logic       store;
     logic       mark;
     logic [3:0] follower_binary;
     logic [3:0] follower_next;
 
-    assign lost_count = peer_sent[vc] - stored_count;
+    assign lost_count = peer_sent[vc] - stored_count[vc];
     assign store = sound & flit_valid & (flit_vc == vc);
     assign mark = sound & ~flit_valid & (lost_count != 4'd0);
 
     assign fifo_write[vc] = rx_rst_n & (store | mark);
-    assign fifo_data[vc] = {mark, flit_type[0], captured[127:4], mark ? lost_count : captured[3:0]};
+    assign fifo_data[vc] = {mark, flit_type, captured[127:4], mark ? lost_count : captured[3:0]};
 
     always_ff @(posedge rx_clk) begin
       if (!rx_rst_n) begin
-        stored_count <= '0;
+        stored_count[vc] <= '0;
       end else if (store) begin
-        stored_count <= stored_count + 4'd1;
+        stored_count[vc] <= stored_count[vc] + 4'd1;
       end else if (mark) begin
-        stored_count <= peer_sent[vc];
+        stored_count[vc] <= peer_sent[vc];
       end
     end
 

@@ -1,9 +1,10 @@
 // The transmit link launches one link word per core_clk cycle from flops at
 // the pins and forwards the inverted clock of the same branch as tx_fclk.
-// Every word carries our freed counts for the peer's credits, and an idle
-// word carries our sent counts so that the peer can find lost flits. Credits
-// per VC are the peer's depth plus the freed count it reports, less what we
-// sent, and no flit leaves in the first eight cycles after reset.
+// Every word carries our freed counts for the peer's credits, and the peer
+// finds lost flits from our per-VC sent counts, which an idle word carries and
+// a flit's parity covers. Credits per VC are the peer's depth plus the freed
+// count it reports, less what we sent, and no flit leaves in the first eight
+// cycles after reset.
 module nmb_tx_link (
   input  logic            clk,
   input  logic            rst_n,
@@ -89,13 +90,14 @@ module nmb_tx_link (
   logic [3:0]   parity;
 
   always_comb begin
+    parity = send_valid ? sent_count[send_vc] : 4'd0;
     word[127:8] = send_flit[127:8];
     word[7:0] = send_valid ? send_flit[7:0] : sent_count;
     word[128] = send_valid;
-    word[130:129] = {1'b0, send_valid & send_type};
+    word[129] = send_valid & send_type;
+    word[130] = send_valid & ~send_vc;
     word[131] = send_valid & send_vc;
     word[139:132] = own_freed;
-    parity = '0;
     for (int position = 0; position < 140; position++) begin
       parity[position % 4] = parity[position % 4] ^ word[position];
     end
