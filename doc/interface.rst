@@ -608,6 +608,9 @@ that was granted last keeps first place until it has had ``WEIGHT`` + 1
 grants in a row, and then first place moves to the next port number. With
 every ``WEIGHT`` at 0 this is plain round robin.
 
+Within a port, the NoC and the fabric share the port's crossbar slot. When
+beats of both wait, they take the slot in turn, one beat each.
+
 Ordering
 --------
 
