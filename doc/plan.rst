@@ -608,8 +608,13 @@ In the fabric port a reset of either domain runs one closing sequence. Both
 sides close the port, each half of both FIFOs is held clear while its own
 domain or the other one is in reset, and the port reopens only when each
 side sees the other's pointers at zero. The fabric request port stays not
-ready, and the response port not valid, until then. ``make model`` checks
-the FIFO pair and this sequence cycle by cycle in both clocks.
+ready, and the response port not valid, until then. The RTL closes with
+counted holds: the fabric side closes at once on either reset and holds
+for eight ``fab_clk`` cycles, and each side clears its pointers only while
+it knows the other is closed. The crossing model of ``make model`` checks a
+four-phase request and acknowledge scheme instead, so this sequence rests on
+the bench's reset runs, which replay the model's counterexamples at the
+pins.
 
 On a fabric reset alone, the fabric requests that have already issued still
 complete at the banks. The core side flushes the fabric ring, discarding
@@ -803,3 +808,56 @@ the fabric FIFOs and the crossbar slot. Six chains would hold 1,222 flops
 each, over the limit, so the partition has seven, of about 1,050. The top
 has about 2,000 flops, 1,152 of them in the pass-through, which three chains
 hold easily.
+
+Protocol models
+---------------
+
+``make model`` runs three Murphi models with rumur, outside CI, at the
+smallest sizes where requests collide, and seven more runs that keep the
+counterexamples of rejected designs reproducible. Each model checks
+ownership (no FIFO or reorder entry is overwritten while live, and credits
+never exceed the depth), data (a read returns the last write in the defined
+orders, and a write executes only with its own data), order (responses in
+issue order, exactly one per request) and freedom from deadlock. A message
+that a state does not expect is an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - States
+   * - fabric_crossing
+     - fabric FIFOs of 2, a ring of 2, both resets pulsing any number of
+       times, four-phase handshake
+     - 258,110
+   * - link_protocol
+     - VC FIFOs of 2 and 3, NoC and fabric rings of 2, one NoC and one
+       fabric read and write, one damaged word, one core and one fabric
+       reset
+     - 4,646,294
+   * - link_errors
+     - two NoC writes and two reads, three damaged words, no resets
+     - 837,395
+   * - port_pipeline
+     - two ports, two banks, eight beats, registered grants, reorder
+       allocation and retirement
+     - 919,098
+
+The models leave out multi-beat packets, window and opcode errors (the
+reference model covers those) and parity aliasing: every damaged word is
+taken as detected. The pipeline model keeps port 1's transmit side always
+ready. The arbitration figures for eight ports come from the cycle model in
+``model/nmb_ref.py``: 500 beats per 1,000 cycles for the lowest port on
+spread addresses and 406 on random ones.
+
+What the models found went into this plan. Credits granted once at link
+start deadlock when the grant word is lost, and running counts do not. The
+loss of D0 and H1 in H0 D0 H1 D1 let a write run with D1's data, which led
+to the sequence term in the parity. The crossing as first drawn replayed
+requests after a fabric reset and presented stale responses after a core
+reset. One reorder ring shared by NoC and fabric, with the response slot
+claimed at retirement, let a stalled fabric stop the NoC, which led to the
+separate rings, and the local arbiter must pass over a source whose ring is
+full. The bench replays each of these cases at the pins.
+
