@@ -39,6 +39,11 @@ total. The clock tree and hold repair will add to both.
 Placement
 ---------
 
+The picture shows the placed partition, outer edge (NoC and fabric pins) at
+the top, flops in red and other cells in green. Flops fill most of it.
+
+.. image:: nmb_port_placed.png
+
 ::
 
    tns max -12101.9
