@@ -40,3 +40,13 @@ the column says so.
      - 298,321 (M6 137,163)
      - not routed
      - 16,810 own synthesized, 48.8%
+   * - :doc:`r03_port_place_response_register`
+     - 150d242
+     - nmb_port
+     - placed
+     - -4.2
+     - -68.4
+     - not judged
+     - not routed
+     - not routed
+     - 7 scan chains
