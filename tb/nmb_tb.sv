@@ -883,10 +883,16 @@ module nmb_tb;
     // The node frees its entries as late as allowed
     for (int port = 0; port < PORTS; port++)
       free_delay_min[port] = 4;
-    preload(2, 2);
     all_ports(3);
-    stream(2, 0, 150, 400);
-    stream(5, 1, 150, 400);
+
+    // Writes, then reads of what they wrote, on every port in turn. Each
+    // read stream starts behind a write opcode on VC0, which gets status 3
+    // and must not hold up the VC0 packets behind it.
+    for (int port = 0; port < PORTS; port++) begin
+      stream(port, 1, 150, 400);
+      noc_packet(port, 0, 2'd1, 256 * port, 3, 1, 0);
+      stream(port, 0, 150, 400);
+    end
     stream(7, 2, 100, 300);
     stream(4, 3, 100, 300);
     stalled_fabric(0);
@@ -958,6 +964,36 @@ module nmb_tb;
     wait_idle(8000);
   endtask
 
+  // NoC and fabric streams on every port at once, so that each port's
+  // crossbar slot is the bottleneck. After 200 cycles to fill up, each side
+  // must get at least 40% of the port's beats.
+  task automatic shared_slot(int length);
+    /*verilator no_inline_task*/
+    real start = $realtime;
+    measure_start(start + 200.0 * core_period, start + length * core_period);
+    repeat (length) begin
+      @(negedge core_clk);
+      for (int port = 0; port < PORTS; port++) begin
+        int base = 256 * port;
+        if (tx_queue[2 * port].size() < 4)
+          noc_read(port, base + $urandom % 125, 3, 0);
+        if (tx_queue[2 * port + 1].size() < 6)
+          noc_write(port, base + $urandom % 125, 3, 8'hFF, 0);
+        while (fabric_queue[port].size() < 3)
+          fabric_access(port, 1'($urandom), base + 128 + $urandom % 128, $urandom % 2, 2'b11, 0);
+      end
+    end
+    wait_idle(3000);
+
+    for (int port = 0; port < PORTS; port++) begin
+      int noc = source_beats[port][0];
+      int fabric = source_beats[port][1];
+      $display("port %0d: %0d NoC and %0d fabric beats in %0d cycles", port, noc, fabric, length - 200);
+      if (noc + fabric == 0 || 10 * noc < 4 * (noc + fabric) || 10 * fabric < 4 * (noc + fabric))
+        fail($sformatf("port %0d: NoC and fabric get %0d and %0d beats of a shared slot", port, noc, fabric));
+    end
+  endtask
+
   task automatic test_fabric();
     /*verilator no_inline_task*/
     int lowest = 1 << 30;
@@ -992,6 +1028,8 @@ module nmb_tb;
         lowest = port_rate(port);
     end
     $display("FIGURE fabric_beats_per_kcycle %0d", lowest);
+
+    shared_slot(1000);
     check_registers();
   endtask
 

@@ -164,7 +164,7 @@ module nmb_tb_fabric
       read_close(item.read);
     if (rsp_err)
       req_errors_expected[PORT]++;
-    count_beats(PORT, 1);
+    count_beats(PORT, 1, 1);
   endfunction
 
   // Drive on the falling edge, sample just before the rising edge

@@ -395,7 +395,7 @@ module nmb_tb_node
         if (!read_check(current.read, 2 * address + half, flit[64 * half +: 64], allowed))
           fail($sformatf("port %0d: read of beat %03h half %0d returned %016h, allowed%s", PORT,
                          address, half, flit[64 * half +: 64], allowed));
-      count_beats(PORT, 1);
+      count_beats(PORT, 1, 0);
       data_left--;
       if (data_left == 0) begin
         read_close(current.read);
@@ -445,7 +445,7 @@ module nmb_tb_node
 
     if (item.group != 0) begin
       write_done(item.group, now);
-      count_beats(PORT, item.beats_minus_one + 1);
+      count_beats(PORT, item.beats_minus_one + 1, 0);
       noc_outstanding[PORT]--;
     end else if (item.read != 0) begin
       current = item;

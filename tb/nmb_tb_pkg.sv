@@ -154,12 +154,15 @@ package nmb_tb_pkg;
   real rate_first [PORTS];
   real rate_last [PORTS];
   int rate_beats [PORTS];
+  int source_beats [PORTS][2];
 
-  function automatic void count_beats(int port, int beats);
+  // kind is 0 for NoC beats and 1 for fabric beats
+  function automatic void count_beats(int port, int beats, bit kind);
     /*verilator no_inline_task*/
     real now = $realtime;
     if (now < measure_from || now > measure_to)
       return;
+    source_beats[port][kind] += beats;
     if (rate_first[port] == NEVER) begin
       rate_first[port] = now;
       rate_beats[port] = 0;
@@ -177,6 +180,8 @@ package nmb_tb_pkg;
       rate_first[port] = NEVER;
       rate_last[port] = NEVER;
       rate_beats[port] = 0;
+      source_beats[port][0] = 0;
+      source_beats[port][1] = 0;
     end
   endfunction
 
