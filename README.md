@@ -12,19 +12,28 @@ ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 
 **Status: not signed off.** The block is placed at both levels. Clock trees,
 routing, GDS and the full `signoff` runs are not done yet, and every target
-that needs them is open.
+that needs them is open. The first global route of the top overflows on M6
+in the macro band (runs/r02_top_first_place.rst), so routing waits for a
+floorplan change.
+
+Known weaknesses: two mutants survive, a lost reset on the first stage of a
+reset synchronizer and an inverted clock at one clock-gate cell, which no
+zero-delay simulation at the pins can tell apart. The fabric reset crossing
+of the RTL uses counted holds, which the crossing model does not check; it
+rests on the bench's reset runs.
 
 ## Targets and results
 
 | Target | Specification | Result | From |
 |---|---|---|---|
-| Throughput, all ports busy on spread addresses | at least 500 beats per 1,000 cycles, lowest port | 500 | bench run `test=workload`, commit 8e1f443 |
-| Read latency, uncontended, pin to pin | at most 13 cycles | 12 | bench run `test=latency`, commit 8e1f443 |
-| Random addresses (recorded, not held) | none | 467 beats per 1,000 cycles | bench run `test=random`, commit 8e1f443 |
-| Fabric read stream | none | 499 beats per 1,000 cycles | bench run `test=fabric`, commit 8e1f443 |
-| Placed WNS, partition | no worse than -50 ps at placement | -100.2 ps (before the fabric response register) | runs/r01_port_first_place.rst |
-| Placed WNS, top alone | no worse than -50 ps at placement | -25.5 ps | runs/r02_top_first_place.rst |
-| Flat grant loop at placement | met | -101 to -186 ps, open | runs/r02_top_first_place.rst |
+| Throughput, all ports busy on spread addresses | at least 500 beats per 1,000 cycles, lowest port | 500 | bench run `test=workload`, commit db3a45c |
+| Read latency, uncontended, pin to pin | at most 13 cycles | 12 | bench run `test=latency`, commit db3a45c |
+| Random addresses (recorded, not held) | none | 467 beats per 1,000 cycles | bench run `test=random`, commit db3a45c |
+| Fabric read stream | none | 499 beats per 1,000 cycles | bench run `test=fabric`, commit db3a45c |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants`, commit db3a45c |
+| Placed WNS, partition | no worse than -50 ps at placement | -4.2 ps, TNS -68.4 ps | runs/r03_port_place_response_register.rst, RTL 150d242 |
+| Placed WNS, top alone | no worse than -50 ps at placement | -25.5 ps | runs/r02_top_first_place.rst, RTL f954c45 |
+| Flat grant loop at placement | met | -101 to -186 ps with one arbiter per bank; the per-column copies of 150d242 are not placed yet | runs/r02_top_first_place.rst |
 | Partition utilization | 58% | 58.7% | runs/r01_port_first_place.rst |
 | Top utilization | 52% | 48.8% | runs/r02_top_first_place.rst |
 | SLVT share | at most 35% of cells | 24.0% partition, 0.4% top | runs/r01, r02 |
