@@ -99,8 +99,9 @@ set_false_path -hold -from [get_ports {core_rst_n fab_rst_n noc_rst_n}]
 # Clock domain crossings
 # fab_clk is asynchronous to core_clk. Between them run the shadow load
 # handshake, the register values that the shadows sample while the request
-# is held, the REQ_ERRORS Gray counts and the reset bridges. Each ends in a
-# synchronizer or in a register loaded under a synchronized request, and is
+# is held, the REQ_ERRORS Gray counts, the reset bridges, and the fabric
+# FIFO data that the partitions' timing views show from core_clk to the
+# fabric pins. Each is read under a synchronized pointer or request, and is
 # bounded by the 1.0 ns crossing limit.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]

@@ -13,9 +13,9 @@ model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "nmb_port"
-lef = "build/views/nmb_port.lef"
+lef = "build/orfs/results/asap7/nmb_port/base/nmb_port.lef"
 gds = "build/orfs/results/asap7/nmb_port/base/6_final.gds"
-lib = { slow = "build/views/nmb_port_slow.lib", typical = "build/views/nmb_port_typical.lib", fast = "build/views/nmb_port_fast.lib" }
+lib = { slow = "build/orfs/results/asap7/nmb_port/base/nmb_port_slow.lib", typical = "build/orfs/results/asap7/nmb_port/base/nmb_port_typ.lib", fast = "build/orfs/results/asap7/nmb_port/base/nmb_port_fast.lib" }
 
 [[mode]]
 name = "func"

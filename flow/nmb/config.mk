@@ -74,8 +74,8 @@ export SCAN_CHAIN_LIMIT = 1200
 # Placement
 export PLACE_DENSITY = 0.55
 # The pass-through wires cross the partition rows, and global placement
-# leaves their repeaters over the partitions. The nearest rows are in the
-# channels, up to 48 um away across a partition and 62 um along it.
+# leaves their repeaters over the partitions, up to 48 um across and 75 um
+# along a partition from the nearest row. The limit is in microns.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 250}
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
