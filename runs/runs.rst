@@ -50,3 +50,13 @@ the column says so.
      - not routed
      - not routed
      - 7 scan chains
+   * - :doc:`r04_top_place_column_arbiters`
+     - 150d242
+     - nmb
+     - global placement, diverged (GPL-0305)
+     - none
+     - none
+     - not judged
+     - not routed
+     - not routed
+     - 18,621 own synthesized

@@ -197,19 +197,5 @@ foreach {name registers box} [list \
   create_region $name INCLUSIVE $box [with_data_gates $registers]
 }
 
-# Each column's copy of the four bank arbiters sits in the middle of the
-# column's half 0 channel, under the crossbar pins of the column's two ports,
-# at 30% density. The rest of the channel is left to the logic at the macro
-# pins.
-foreach column {0 1 2 3} {
-  set members [members_of "^u_column${column}_arbiter\\d/"]
-  if {[llength $members] == 0} {
-    error "no cells of the column $column arbiters"
-  }
-  set x0 [snap [expr {[um [[[dict get $pair_macros "$column 0 lower"] getBBox] xMax]] + $::env(MACRO_ROWS_HALO_X)}] $site_width]
-  set x1 [snap [expr {[um [[[dict get $pair_macros "$column 0 upper"] getBBox] xMin]] - $::env(MACRO_ROWS_HALO_X)}] $site_width]
-  set height [expr {max([cell_area $members] / (($x1 - $x0) * 0.3), 2 * $row_height)}]
-  set y0 [snap [expr {($die_height - $height) / 2}] $row_height]
-  set y1 [snap [expr {($die_height + $height) / 2}] $row_height]
-  create_region column${column}_arbiters INCLUSIVE [list $x0 $y0 $x1 $y1] $members
-}
+# The column copies of the bank arbiters get no region. Each copy drives the
+# grants of its own column's two ports and is left to settle beside them.
