@@ -22,6 +22,11 @@ zero-delay simulation at the pins can tell apart. The fabric reset crossing
 of the RTL uses counted holds, which the crossing model does not check; it
 rests on the bench's reset runs.
 
+The locked planned sizes in `signoff/*.limits.toml` (44,000 cells for
+`nmb_port`, 34,000 for `nmb`) are twice the customer's estimates of about
+22,000 and 17,000 cells. They stay as locked, and `signoff/pending` lists
+the difference.
+
 ## Targets and results
 
 | Target | Specification | Result | From |
