@@ -17,7 +17,8 @@ plan's 52%. Channels between partitions are 8.04 um and the macro channels
 picture shows the placed top, with the partitions and macros in blue, flops
 in red and other cells in green.
 
-.. image:: nmb_placed.png
+The picture of this placement was replaced by that of run r05, which looks
+the same apart from the cells in the channels.
 
 Timing of the top alone
 -----------------------

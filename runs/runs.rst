@@ -60,3 +60,13 @@ the column says so.
      - not routed
      - not routed
      - 18,621 own synthesized
+   * - :doc:`r05_top_place_free_arbiters`
+     - 150d242 (top), 19e1157 (synthesis)
+     - nmb
+     - placed, first global route
+     - -0.6 (top alone), -97.0 (flat)
+     - -0.6 (top alone)
+     - not judged
+     - 10,044 gcells over capacity
+     - not routed
+     - 24,713 placed, 49.6%

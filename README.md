@@ -8,13 +8,14 @@ configuration registers, and a 2 x 288-bit NoC pass-through. It is built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 `nmb_port`, hardened once and placed eight times, and the top `nmb`.
 
-![Placed top level: partitions and macros blue, flops red, other cells green](runs/nmb_placed.png)
+![Placed top level (run r05): partitions and macros blue, flops red, other cells green](runs/nmb_placed.png)
 
 **Status: not signed off.** The block is placed at both levels. Clock trees,
 routing, GDS and the full `signoff` runs are not done yet, and every target
-that needs them is open. The first global route of the top overflows on M6
-in the macro band (runs/r02_top_first_place.rst), so routing waits for a
-floorplan change.
+that needs them is open. The flat grant loop still fails by up to 97 ps,
+and the top's global route still has 10,044 gcells over capacity with the
+macro band's M6 at 97 to 99% of its tracks (runs/r05_top_place_free_arbiters.rst),
+so routing waits for those.
 
 Known weaknesses: two mutants survive, a lost reset on the first stage of a
 reset synchronizer and an inverted clock at one clock-gate cell, which no
@@ -37,11 +38,11 @@ the difference.
 | Fabric read stream | none | 499 beats per 1,000 cycles | bench run `test=fabric`, commit db3a45c |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants`, commit db3a45c |
 | Placed WNS, partition | no worse than -50 ps at placement | -4.2 ps, TNS -68.4 ps | runs/r03_port_place_response_register.rst, RTL 150d242 |
-| Placed WNS, top alone | no worse than -50 ps at placement | -25.5 ps | runs/r02_top_first_place.rst, RTL f954c45 |
-| Flat grant loop at placement | met | -101 to -186 ps with one arbiter per bank; the per-column copies of 150d242 are not placed yet | runs/r02_top_first_place.rst |
+| Placed WNS, top alone | no worse than -50 ps at placement | -0.6 ps | runs/r05_top_place_free_arbiters.rst, RTL 150d242 |
+| Flat grant loop at placement | met | -40 to -97 ps with per-column arbiter copies (-101 to -186 ps with one arbiter per bank), open | runs/r05_top_place_free_arbiters.rst |
 | Partition utilization | 58% | 58.7% | runs/r01_port_first_place.rst |
-| Top utilization | 52% | 48.8% | runs/r02_top_first_place.rst |
-| SLVT share | at most 35% of cells | 24.0% partition, 0.4% top | runs/r01, r02 |
+| Top utilization | 52% | 49.6% | runs/r05_top_place_free_arbiters.rst |
+| SLVT share | at most 35% of cells | 24.0% partition, 0.0% top | runs/r01, r05 |
 | RX lane skew | within 40 ps of rx_fclk insertion | not measured (no clock tree) | open |
 | TX lane skew | within 60 ps of tx_fclk's falling edge | not measured | open |
 | rx_fclk insertion | at most 350 ps | not measured | open |
