@@ -18,8 +18,8 @@ macro band's M6 at 97 to 99% of its tracks (runs/r05_top_place_free_arbiters.rst
 so routing waits for those.
 
 Known weaknesses: two mutants survive, a lost reset on the first stage of a
-reset synchronizer and an inverted clock at one clock-gate cell, which no
-zero-delay simulation at the pins can tell apart. The fabric reset crossing
+reset synchronizer and an inverted clock at one clock-gate cell, for which
+no test at the pins has been found in zero-delay simulation. The fabric reset crossing
 of the RTL uses counted holds, which the crossing model does not check; it
 rests on the bench's reset runs.
 
