@@ -62,7 +62,7 @@ export SCAN_CHAIN_LIMIT = 1200
 
 # Placement
 export PLACE_DENSITY = 0.68
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/place_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
 # The detailed placement optimizer ignores regions and moved capture flops out

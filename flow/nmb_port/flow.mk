@@ -23,7 +23,7 @@ $(NMB_PORT_STAMPS)/floorplan.sum: $(NMB_PORT_STAMPS)/synth.sum flow-always
 	$(call content_stamp,$< flow/nmb_port/floorplan.tcl flow/nmb_port/pdn.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/scan_insert.tcl)
 
 $(NMB_PORT_STAMPS)/gp.sum: $(NMB_PORT_STAMPS)/floorplan.sum flow-always
-	$(call content_stamp,$< flow/lib/connect_supplies.tcl)
+	$(call content_stamp,$< flow/lib/connect_supplies.tcl flow/lib/place_stitch.tcl flow/lib/scan_stitch.tcl)
 
 $(NMB_PORT_STAMPS)/place.sum: $(NMB_PORT_STAMPS)/gp.sum flow-always
 	$(call content_stamp,$< flow/lib/place_repair.tcl)

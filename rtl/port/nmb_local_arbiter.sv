@@ -1,12 +1,14 @@
 // The local arbiter shares the port's crossbar slot between NoC and fabric
 // beats, alternating per beat when both wait. A beat waits in the arbitration
 // register until its bank grants it and then moves into the transfer
-// register. The grant arrives late, so it only steers the arbitration,
-// transfer and skid registers, and the ready signals towards the beat
-// request registers come from flops.
+// register. The grant arrives late, so it only steers the arbitration and
+// skid registers, and the ready signals towards the beat request registers
+// come from flops. The wide beat registers load through clock gates, so the
+// grant reaches two gate enables instead of about 300 mux selects.
 module nmb_local_arbiter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         noc_valid,
   input  logic         noc_write,
@@ -106,17 +108,31 @@ module nmb_local_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      arb_beat <= skid_valid ? skid_beat : incoming_beat;
-    end
+  // Beat registers
+  logic arb_clk;
+  logic skid_clk;
+
+  nmb_clock_gate u_arb_gate (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (arb_clk)
+  );
+
+  nmb_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (~advance & incoming_valid),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge arb_clk) begin
+    arb_beat <= skid_valid ? skid_beat : incoming_beat;
   end
 
-  always_ff @(posedge clk) begin
-    if (!advance && incoming_valid) begin
-      skid_bank <= incoming_bank;
-      skid_beat <= incoming_beat;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_bank <= incoming_bank;
+    skid_beat <= incoming_beat;
   end
 
   assign xbar_req_valid = arb_valid;

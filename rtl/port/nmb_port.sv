@@ -289,6 +289,7 @@ module nmb_port #(
   nmb_local_arbiter u_local_arbiter (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .noc_valid      (noc_beat_valid),
     .noc_write      (noc_beat_write),
     .noc_addr       (noc_beat_addr),
