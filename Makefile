@@ -11,6 +11,7 @@ include flow/lib/orfs.mk
 include flow/nmb_port/flow.mk
 include flow/nmb/flow.mk
 include model/model.mk
+include mk/xcheck.mk
 
 # CI: the README's test command
 ci:

@@ -159,12 +159,12 @@ except ``pt_west_in`` and ``pt_east_out``, which are on the east edge.
      - out
      - 1
      - fab_clk
-     - 1 for a write acknowledgement, 0 for read data
+     - 1 for a write acknowledgement, 0 for read data, 0 while valid is 0
    * - ``fabric<n>_rsp_err``
      - out
      - 1
      - fab_clk
-     - the request was outside the port's window and made no access
+     - the request was outside the port's window and made no access, 0 while valid is 0
    * - ``fabric<n>_rsp_rdata``
      - out
      - 128

@@ -384,8 +384,10 @@ module nmb_fabric_port (
 
   // Valid drops as soon as either reset asserts, ahead of the next edge
   assign fabric_rsp_valid = rsp_out_valid & ~f_close;
-  assign fabric_rsp_write = rsp_out_write;
-  assign fabric_rsp_err = rsp_out_err;
+  // The response register has no reset, so its control bits are masked by
+  // valid to keep them known from power-up.
+  assign fabric_rsp_write = rsp_out_write & fabric_rsp_valid;
+  assign fabric_rsp_err = rsp_out_err & fabric_rsp_valid;
   assign fabric_rsp_rdata = rsp_out_rdata;
 
 endmodule
