@@ -109,6 +109,12 @@ after the release, when the fabric side clears its pointers.
        ``nmb_tx_link``
      - FAIL, 16 outputs (flit and parity of every ``tx_link<n>``)
 
+The masking was then taken into the RTL at commit a500775, where
+``make xcheck`` gives::
+
+   xcheck: 131 outputs, 110 samples from 17.47 ns to 71.97 ns, resets released at 21.45 ns
+   xcheck: PASS
+
 The last row shows that the check catches a register without reset. The
 sent counts ride in bits [7:0] of every idle word and in its parity, and
 they stay X from the first word after the release (sample at 23.97 ns):
