@@ -8,6 +8,7 @@ SHELL := /bin/bash
 all: nmb_port-place nmb-place
 
 include flow/lib/orfs.mk
+include flow/lib/backend.mk
 include flow/nmb_port/flow.mk
 include flow/nmb/flow.mk
 include model/model.mk

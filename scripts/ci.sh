@@ -8,8 +8,8 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 steps=(
-    "function-nmb|signoff run signoff/nmb.toml --only lock,design,bench,mutants"
-    "function-nmb_port|signoff run signoff/nmb_port.toml --only lock,design,bench"
+    "function-nmb|signoff run signoff/nmb.toml --only lock,design,bench,coverage,mutants"
+    "function-nmb_port|signoff run signoff/nmb_port.toml --only lock,design,bench,coverage"
     "flow-nmb_port|make --no-print-directory nmb_port-ci"
     "early-nmb|make --no-print-directory nmb-ci"
 )

@@ -298,11 +298,11 @@ module nmb_tb;
     end
   end
 
-  // tx_fclk is core_clk inverted
+  // tx_fclk is core_clk inverted, or test_clk inverted in test mode
   always @(core_clk) begin
     #(0.1 * core_period);
-    if (powered && tx_fclk != {PORTS{~core_clk}})
-      fail($sformatf("tx_fclk %b does not follow core_clk", tx_fclk));
+    if (powered && tx_fclk != {PORTS{~(test_mode ? test_clk : core_clk)}})
+      fail($sformatf("tx_fclk %b does not follow %s", tx_fclk, test_mode ? "test_clk" : "core_clk"));
   end
 
   // End of run
@@ -1225,6 +1225,46 @@ module nmb_tb;
     check_registers();
   endtask
 
+  // With test_mode at 1 every clock of the block is test_clk, which we hold
+  // low, so no output may move while the other clocks run on. Test mode is
+  // entered after a falling edge of core_clk to avoid a rising edge on any
+  // root clock.
+  task automatic hold_clocks();
+    /*verilator no_inline_task*/
+    logic [143:0] link [PORTS];
+    logic [PORTS-1:0] request_ready;
+    logic [PORTS-1:0] response_valid;
+    logic ready;
+
+    wait_idle(2000);
+    @(negedge core_clk);
+    test_mode = 1;
+    clocks_held = 1;
+    note("test_mode raised with test_clk held low");
+    cycles(2);
+    for (int port = 0; port < PORTS; port++) begin
+      link[port] = tx_link[port];
+      request_ready[port] = fabric_req_ready[port];
+      response_valid[port] = fabric_rsp_valid[port];
+    end
+    ready = ahb_hreadyout;
+
+    // Requests that would be answered within 40 cycles in functional mode
+    for (int port = 0; port < PORTS; port++) begin
+      noc_read(port, 256 * port, 0, 0);
+      fabric_access(port, 0, 256 * port, 0, 2'b11, 0);
+    end
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      @(negedge core_clk);
+      for (int port = 0; port < PORTS; port++)
+        if (tx_link[port] != link[port] || fabric_req_ready[port] != request_ready[port]
+            || fabric_rsp_valid[port] != response_valid[port])
+          fail($sformatf("port %0d: outputs move in test mode with test_clk held", port));
+      if (ahb_hreadyout != ready)
+        fail("ahb_hreadyout moves in test mode with test_clk held");
+    end
+  endtask
+
   task automatic test_reset_noc();
     fork
       background_traffic(700, 30, 1);
@@ -1255,6 +1295,7 @@ module nmb_tb;
     join
     wait_idle(4000);
     check_registers();
+    hold_clocks();
   endtask
 
   task automatic parity_cases(int port);
@@ -1349,6 +1390,23 @@ module nmb_tb;
     push_flit(port, 1, random_128(), 1, '0, 2);
     noc_read(port, base + 220, 0, 2);
     wait_port_idle(port, 800);
+
+    // Writes cut short by the next header, which starts a packet of its
+    // own. The second loses a data flit first, so a marker of one stands
+    // before the header.
+    push_flit(port, 1, request_header(2'd1, 3, 8'($urandom), 11'(base + 224), 8'hFF, 1), 0, '0, 2);
+    push_flit(port, 1, random_128(), 1, '0, 0);
+    push_flit(port, 1, random_128(), 1, '0, 0);
+    noc_write(port, base + 228, 0, 8'h03, 0);
+    push_flit(port, 1, request_header(2'd1, 3, 8'($urandom), 11'(base + 232), 8'hFF, 1), 0, '0, 2);
+    push_flit(port, 1, random_128(), 1, '0, 0);
+    push_flit(port, 1, random_128(), 1, bit_flip(70), 0);
+    noc_write(port, base + 236, 1, 8'h0F, 2);
+    wait_port_idle(port, 300);
+    push_flit(port, 0, request_header(2'd1, 2, 8'($urandom), 11'(base + 240), 8'hFF, 1), 0, '0, 2);
+    push_flit(port, 0, random_128(), 1, '0, 0);
+    noc_read(port, base + 240, 0, 0);
+    wait_port_idle(port, 300);
     cycles(10);
     for (int k = 0; k < 64; k++)
       noc_read(port, base + 4 * k, 3, 0);

@@ -70,12 +70,29 @@ module nmb_tb_pass
       fail($sformatf("pass-through %s: reset bits %h are neither cleared nor passed", name, out & RESET_BITS));
   endfunction
 
+  // Outputs at the first falling edge with the block's clocks held
+  bit frozen = 0;
+  logic [287:0] east_frozen;
+  logic [287:0] west_frozen;
+
+  function automatic void check_frozen();
+    if (!frozen) begin
+      frozen = 1;
+      east_frozen = east_out;
+      west_frozen = west_out;
+    end else if (east_out != east_frozen || west_out != west_frozen) begin
+      fail("pass-through outputs move on noc_clk in test mode");
+    end
+  endfunction
+
   // Sample and drive on the falling edge
   always @(negedge noc_clk) begin
     cycles++;
-    if (cycles > 3)
+    if (clocks_held)
+      check_frozen();
+    if (cycles > 3 && !clocks_held)
       check("east", east_out, east_history[1]);
-    if (cycles > 3)
+    if (cycles > 3 && !clocks_held)
       check("west", west_out, west_history[1]);
     if (active) begin
       east_in = {random_128(), random_128(), 32'($urandom)};

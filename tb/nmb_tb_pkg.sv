@@ -37,6 +37,9 @@ package nmb_tb_pkg;
   int core_reset_epoch = 0;
   int fab_reset_epoch = 0;
 
+  // test_mode is 1 and test_clk is held low, so every clock of the block stands
+  bit clocks_held = 0;
+
   // Errors and tracing
   int error_count = 0;
   bit trace = 0;

@@ -67,7 +67,7 @@ proc scan_port_net {block name} {
 # clock branch to another, a lockup latch clocked by the launching branch holds
 # the bit for half a cycle. The last flop of a chain is never the first stage
 # of a synchronizer.
-proc scan_stitch {plan_file in_prefix out_prefix stitched_file} {
+proc scan_stitch {plan_file in_prefix out_prefix stitched_file {first_port 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set latch_high [$db findMaster DHLx1_ASAP7_75t_R]
@@ -91,7 +91,8 @@ proc scan_stitch {plan_file in_prefix out_prefix stitched_file} {
   puts $out "# chain position instance kind clock_net"
   set latches 0
   dict for {chain members} $chains {
-    set start [scan_port_location $block "$in_prefix\[$chain\]"]
+    set port [expr {$first_port + $chain}]
+    set start [scan_port_location $block "$in_prefix\[$port\]"]
 
     # Groups by domain, then by edge
     set domains {}
@@ -135,7 +136,7 @@ proc scan_stitch {plan_file in_prefix out_prefix stitched_file} {
     lset groups end [list $domain $edge $order]
 
     # Wires
-    set previous_net [scan_port_net $block "$in_prefix\[$chain\]"]
+    set previous_net [scan_port_net $block "$in_prefix\[$port\]"]
     set previous_domain ""
     set previous_inst ""
     set position 0
@@ -172,9 +173,9 @@ proc scan_stitch {plan_file in_prefix out_prefix stitched_file} {
     }
 
     # Scan output, taken off its tie cell
-    set bterm [$block findBTerm "$out_prefix\[$chain\]"]
+    set bterm [$block findBTerm "$out_prefix\[$port\]"]
     if {$bterm eq "NULL"} {
-      error "scan port $out_prefix\[$chain\] does not exist"
+      error "scan port $out_prefix\[$port\] does not exist"
     }
     set tie_net [$bterm getNet]
     if {$tie_net ne "NULL"} {
@@ -195,7 +196,7 @@ proc scan_stitch {plan_file in_prefix out_prefix stitched_file} {
       }
     }
     $bterm connect $previous_net
-    puts "scan: chain $chain stitched with $position elements"
+    puts "scan: chain $chain ($in_prefix\[$port\] to $out_prefix\[$port\]) stitched with $position elements"
   }
   close $out
   puts "scan: $latches lockup latches"

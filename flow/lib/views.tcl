@@ -8,10 +8,21 @@ read_db [file join $::env(RESULTS_DIR) $::env(FLOW_ODB)]
 
 # write_timing_model counts the driving cell of the clock port into every arc
 set ::sdc_without_drivers 1
+set ::clock_tree_built 1
 read_sdc $::env(NMB_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+
+# The routed block's extracted parasitics where they exist. ASAP7 has one
+# set of extraction rules, so the same SPEF serves every corner.
+set spef [file join $::env(RESULTS_DIR) 6_final.spef]
+if {$::env(FLOW_ODB) eq "6_final.odb"} {
+  if {![file exists $spef]} {
+    error "views: $spef is missing"
+  }
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {

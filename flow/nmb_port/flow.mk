@@ -7,12 +7,18 @@ NMB_PORT_RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/common/*.sv)) $(sort 
 NMB_PORT_SDC := constraints/nmb_port.func.sdc constraints/nmb_port.shift.sdc
 NMB_PORT_CONFIG := flow/lib/orfs.mk flow/nmb_port/config.mk
 
-.PHONY: nmb_port-synth nmb_port-floorplan nmb_port-gp nmb_port-place nmb_port-views nmb_port-ci nmb_port-clean
+.PHONY: nmb_port-synth nmb_port-floorplan nmb_port-gp nmb_port-place nmb_port-cts nmb_port-grt nmb_port-route \
+	nmb_port-final nmb_port-gds nmb_port-views nmb_port-ci nmb_port-clean
 
 nmb_port-synth: $(NMB_PORT_RESULTS)/1_synth.odb
 nmb_port-floorplan: $(NMB_PORT_RESULTS)/2_floorplan.odb
 nmb_port-gp: $(NMB_PORT_RESULTS)/3_3_place_gp.odb
 nmb_port-place: $(NMB_PORT_REPORTS)/placed_timing.rpt
+nmb_port-cts: $(NMB_PORT_RESULTS)/4_cts.odb
+nmb_port-grt: $(NMB_PORT_RESULTS)/5_1_grt.odb
+nmb_port-route: $(NMB_PORT_RESULTS)/5_route.odb
+nmb_port-final: $(NMB_PORT_RESULTS)/6_final.odb
+nmb_port-gds: $(NMB_PORT_RESULTS)/6_final.gds
 nmb_port-views: $(NMB_PORT_RESULTS)/nmb_port.lef
 
 # Stamps
@@ -31,7 +37,11 @@ $(NMB_PORT_STAMPS)/place.sum: $(NMB_PORT_STAMPS)/gp.sum flow-always
 $(NMB_PORT_STAMPS)/report.sum: $(NMB_PORT_STAMPS)/place.sum flow-always
 	$(call content_stamp,$< flow/lib/report_placed.tcl)
 
-$(NMB_PORT_STAMPS)/views.sum: $(NMB_PORT_STAMPS)/place.sum flow-always
+$(NMB_PORT_STAMPS)/cts.sum: $(NMB_PORT_STAMPS)/place.sum flow-always
+	$(call content_stamp,$< flow/nmb_port/backend.mk flow/lib/backend.mk flow/lib/clock_wires.tcl flow/lib/clock.tcl \
+		flow/nmb_port/clock.tcl flow/lib/floorplan.tcl)
+
+$(NMB_PORT_STAMPS)/views.sum: $(NMB_PORT_STAMPS)/cts.sum flow-always
 	$(call content_stamp,$< flow/lib/views.tcl)
 
 # Stages
@@ -51,11 +61,27 @@ $(NMB_PORT_REPORTS)/placed_timing.rpt: $(NMB_PORT_RESULTS)/3_place.odb $(NMB_POR
 	$(call orfs,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing \
 		FLOW_ODB=3_place.odb TIMING_REPORT=$@)
 
-# Views for the top, each corner in its own session
-$(NMB_PORT_RESULTS)/nmb_port.lef: $(NMB_PORT_RESULTS)/3_place.odb $(NMB_PORT_STAMPS)/views.sum
-	$(call orfs,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow FLOW_ODB=3_place.odb VIEW_CORNER=slow)
-	$(call orfs,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ FLOW_ODB=3_place.odb VIEW_CORNER=typ)
-	$(call orfs,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast FLOW_ODB=3_place.odb VIEW_CORNER=fast)
+# Clock tree, routing and GDS
+$(NMB_PORT_RESULTS)/4_cts.odb: $(NMB_PORT_RESULTS)/3_place.odb $(NMB_PORT_STAMPS)/cts.sum
+	$(call orfs_backend,nmb_port,do-4_1_cts do-4_cts)
+
+$(NMB_PORT_RESULTS)/5_1_grt.odb: $(NMB_PORT_RESULTS)/4_cts.odb
+	$(call orfs_backend,nmb_port,do-5_1_grt)
+
+$(NMB_PORT_RESULTS)/5_route.odb: $(NMB_PORT_RESULTS)/5_1_grt.odb
+	$(call orfs_backend,nmb_port,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(NMB_PORT_RESULTS)/6_final.odb: $(NMB_PORT_RESULTS)/5_route.odb
+	$(call orfs_backend,nmb_port,do-finish)
+
+$(NMB_PORT_RESULTS)/6_final.gds: $(NMB_PORT_RESULTS)/6_final.odb
+	$(call orfs_backend,nmb_port,do-gds)
+
+# Views for the top from the routed block, each corner in its own session
+$(NMB_PORT_RESULTS)/nmb_port.lef: $(NMB_PORT_RESULTS)/6_final.odb $(NMB_PORT_STAMPS)/views.sum
+	$(call orfs_backend,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow FLOW_ODB=6_final.odb VIEW_CORNER=slow)
+	$(call orfs_backend,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ FLOW_ODB=6_final.odb VIEW_CORNER=typ)
+	$(call orfs_backend,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast FLOW_ODB=6_final.odb VIEW_CORNER=fast)
 
 # CI: through global placement, then the flow checks and the early sign-off
 nmb_port-ci: $(NMB_PORT_RESULTS)/3_3_place_gp.odb

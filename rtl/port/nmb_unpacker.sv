@@ -287,21 +287,19 @@ module nmb_unpacker (
   // Error count
   // Up to four events can fall in one cycle, but the Gray count that crosses
   // to fab_clk may move one step per cycle, so the events queue in a pending
-  // count. It saturates at 31, which only a long burst of errors reaches.
+  // count. The pending count wraps at 256 like the register, so a burst that
+  // runs more than 256 ahead only drops whole turns and the count stays right
+  // modulo 256.
   logic [2:0] error_events;
-  logic [4:0] error_pending;
-  logic [5:0] error_pending_next;
+  logic [7:0] error_pending;
 
   assign error_events = {2'b00, error_event} + {2'b00, orphan_pop[0]} + {2'b00, orphan_pop[1]} + {2'b00, fabric_error};
-  assign error_pending_next = {1'b0, error_pending} + {3'b000, error_events} - {5'b00000, (error_pending != 5'd0)};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_pending <= 5'd0;
-    end else if (error_pending_next > 6'd31) begin
-      error_pending <= 5'd31;
+      error_pending <= 8'd0;
     end else begin
-      error_pending <= error_pending_next[4:0];
+      error_pending <= error_pending + {5'b00000, error_events} - {7'b0000000, (error_pending != 8'd0)};
     end
   end
 
@@ -310,7 +308,7 @@ module nmb_unpacker (
   ) u_error_count (
     .clk        (clk),
     .rst_n      (rst_n),
-    .step       (error_pending != 5'd0),
+    .step       (error_pending != 8'd0),
     .count_gray (stat_req_errors)
   );
 

@@ -1,0 +1,21 @@
+# Settings of the port partition from the clock tree on, over those of placement
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree
+# The platform's clock wire estimate is about 2.7 times the resistance of
+# M5, where the tree is routed, so the tree hook sets M5's values.
+export PRE_CTS_TCL = $(FLOW_LIB)/clock_wires.tcl
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+
+# Repair margins
+# The block is timed alone here, and flat timing was 4 to 6 ps worse on hold
+# inside a block, so hold is repaired with 10 ps to spare.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
