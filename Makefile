@@ -17,3 +17,4 @@ include mk/xcheck.mk
 # CI: the README's test command
 ci:
 	scripts/ci.sh
+include mk/cell_share.mk
