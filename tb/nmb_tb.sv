@@ -1517,6 +1517,28 @@ module nmb_tb;
     noc_write(port, low, 0, 8'h03, 1);
   endtask
 
+  // A long run of error responses on one port, all outside its window. The
+  // link carries an error every cycle and the fabric one every other cycle,
+  // more than REQ_ERRORS can take in its one step per cycle, so the block
+  // must hold the excess and still count every error modulo 256.
+  task automatic error_burst(int port, int reads, int address, int orphans, int accesses, int beat);
+    /*verilator no_inline_task*/
+    int start = req_errors_expected[port];
+    for (int k = 0; k < reads; k++) begin
+      noc_read(port, address, 0, 0);
+      if (k < orphans)
+        push_flit(port, 1, random_128(), 1, '0, 0);
+    end
+    for (int k = 0; k < accesses; k++)
+      fabric_access(port, 0, beat, 0, 2'b11, 0);
+    wait_idle(4000);
+    if (req_errors_expected[port] != start + reads + orphans + accesses)
+      fail($sformatf("port %0d: %0d errors seen in a burst of %0d", port, req_errors_expected[port] - start,
+                     reads + orphans + accesses));
+    cycles(300);
+    check_registers();
+  endtask
+
   // Shares of one bank among all ports, each of which keeps it busy
   task automatic weight_case(int bank, int weights [PORTS]);
     /*verilator no_inline_task*/
@@ -1684,6 +1706,11 @@ module nmb_tb;
     join
     wait_idle(4000);
     check_registers();
+
+    // Error bursts of 230 and 960. The second runs for about 640 cycles and
+    // leaves more than 300 errors waiting to be counted.
+    error_burst(0, 150, 1500, 0, 80, 1000);
+    error_burst(1, 480, 40, 160, 320, 1900);
 
     register_checks();
 
