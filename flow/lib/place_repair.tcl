@@ -11,7 +11,7 @@ if {[llength $transmit] > 0} {
 }
 repair_timing_helper -setup
 if {[llength $transmit] > 0} {
-  reset_path -setup -to $transmit
+  unset_path_exceptions -setup -to $transmit
 }
 
 detailed_placement
