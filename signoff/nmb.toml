@@ -41,3 +41,67 @@ input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Scan
+# The flow swaps every flop for its scan twin and stitches the top's own
+# three chains after global placement. The RTL has the scan ports, with the
+# top's own scan_out bits tied low, so the netlist is compared with scan_en
+# held at 0.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.acknowledge_q", "u_ahb_regs.request_q", "u_ahb_regs.u_core_reset_bridge.flag_q", "u_ahb_regs.u_core_reset_bridge.u_forward_sync.q", "u_ahb_regs.u_fab_reset_bridge.flag_q", "u_ahb_regs.u_fab_reset_bridge.u_forward_sync.q", "u_port*.stat_req_errors", "u_port*.stat_rx_errors"]
+reason = "the shadow load handshake toggles, the reset bridges' flags and the partitions' Gray-coded status counts, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["noc_rst_n"]
+to = ["u_noc_reset_sync.stage1", "u_noc_reset_sync.stage2"]
+reason = "asynchronous NoC reset, released through the noc_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset_sync.stage1", "u_fab_reset_sync.stage2"]
+reason = "asynchronous fabric reset, released through the fab_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "asynchronous core reset, released through the core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n", "core_rst_n"]
+to = ["u_port*.fab_rst_n", "u_port*.core_rst_n"]
+reason = "the raw resets enter each partition, where only its reset synchronizers take them; the partition's own run checks that structure"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.reg_win_lo_q", "u_ahb_regs.reg_win_hi_q", "u_ahb_regs.reg_wide_q", "u_ahb_regs.reg_weight_q"]
+to = ["u_ahb_regs.cfg_win_lo", "u_ahb_regs.cfg_win_hi", "u_ahb_regs.cfg_wide", "u_ahb_regs.cfg_weight"]
+reason = "fab_clk registers copied into core_clk shadows through a clock gate enabled by the synchronized request toggle, while writes wait for the load to finish"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.tx_link"]
+to = ["tx_link*"]
+reason = "source-synchronous transmit data, launched in the partition on core_clk and timed at the pins against tx_fclk, which is core_clk inverted"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.scan_out"]
+to = ["scan_out"]
+reason = "scan chain outputs of the partitions, which only shift in the shift mode on test_clk"

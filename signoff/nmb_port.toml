@@ -84,3 +84,32 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_port.c_busy", "u_fabric_port.f_busy", "u_fabric_port.req_read_gray", "u_fabric_port.req_write_gray", "u_fabric_port.rsp_read_gray", "u_fabric_port.rsp_write_gray", "u_rx_fifo_vc0.write_gray", "u_rx_fifo_vc1.write_gray", "u_rx_link.credit_gray"]
+reason = "Gray pointers and counts that move one step per source cycle, and the fabric port's closing flags, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset.stage1", "u_fab_reset.stage2"]
+reason = "asynchronous fabric reset, asserted at once and released through the fab_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_fab_core_reset.stage1", "u_fab_core_reset.stage2", "u_rx_reset.stage1", "u_rx_reset.stage2"]
+reason = "asynchronous core reset, released through a reset synchronizer in each clock domain it reaches"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_port.g_rsp_entry[*].entry"]
+to = ["u_fabric_port.fabric_rsp_rdata", "u_fabric_port.rsp_out_err", "u_fabric_port.rsp_out_write"]
+reason = "response FIFO entries, written in core_clk and read in fab_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_port.g_req_entry[*].entry", "u_rx_fifo_vc0.g_entry[*].entry", "u_rx_fifo_vc1.g_entry[*].entry"]
+reason = "request and receive FIFO entries, read in core_clk only behind the synchronized write pointer"
