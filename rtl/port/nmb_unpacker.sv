@@ -286,20 +286,31 @@ module nmb_unpacker (
 
   // Error count
   // Up to four events can fall in one cycle, but the Gray count that crosses
-  // to fab_clk may move one step per cycle, so the events queue in a pending
-  // count. The pending count wraps at 256 like the register, so a burst that
-  // runs more than 256 ahead only drops whole turns and the count stays right
-  // modulo 256.
+  // to fab_clk may move one step per cycle. We keep a running total of the
+  // events and a count of the steps taken, and step while they differ. Both
+  // wrap at 256 like the register, so a burst that runs more than 256 ahead
+  // only drops whole turns and the count stays right modulo 256.
   logic [2:0] error_events;
-  logic [7:0] error_pending;
+  logic [7:0] error_total;
+  logic [7:0] error_counted;
+  logic       error_step;
 
   assign error_events = {2'b00, error_event} + {2'b00, orphan_pop[0]} + {2'b00, orphan_pop[1]} + {2'b00, fabric_error};
+  assign error_step = error_total != error_counted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_pending <= 8'd0;
+      error_total <= 8'd0;
     end else begin
-      error_pending <= error_pending + {5'b00000, error_events} - {7'b0000000, (error_pending != 8'd0)};
+      error_total <= error_total + {5'b00000, error_events};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_counted <= 8'd0;
+    end else if (error_step) begin
+      error_counted <= error_counted + 8'd1;
     end
   end
 
@@ -308,7 +319,7 @@ module nmb_unpacker (
   ) u_error_count (
     .clk        (clk),
     .rst_n      (rst_n),
-    .step       (error_pending != 8'd0),
+    .step       (error_step),
     .count_gray (stat_req_errors)
   );
 
