@@ -291,6 +291,7 @@ module nmb_unpacker (
   // wrap at 256 like the register, so a burst that runs more than 256 ahead
   // only drops whole turns and the count stays right modulo 256.
   logic [2:0] error_events;
+  logic [2:0] error_events_q;
   logic [7:0] error_total;
   logic [7:0] error_counted;
   logic       error_step;
@@ -298,11 +299,15 @@ module nmb_unpacker (
   assign error_events = {2'b00, error_event} + {2'b00, orphan_pop[0]} + {2'b00, orphan_pop[1]} + {2'b00, fabric_error};
   assign error_step = error_total != error_counted;
 
+  // The window check behind error_event starts from the configuration
+  // inputs late in the cycle, so the events are registered before the add.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      error_events_q <= 3'd0;
       error_total <= 8'd0;
     end else begin
-      error_total <= error_total + {5'b00000, error_events};
+      error_events_q <= error_events;
+      error_total <= error_total + {5'b00000, error_events_q};
     end
   end
 
