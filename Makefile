@@ -18,3 +18,5 @@ include mk/xcheck.mk
 ci:
 	scripts/ci.sh
 include mk/cell_share.mk
+include mk/signoff.mk
+include mk/scan_flush.mk

@@ -78,7 +78,10 @@ set_output_delay {*}$core -min -30 $crossbar_outputs
 set_input_delay {*}$core -max 650 [get_ports xbar_req_grant]
 set_input_delay {*}$core -min 0 [get_ports xbar_req_grant]
 set_input_delay {*}$core -max 850 $crossbar_inputs
-set_input_delay {*}$core -min 0 $crossbar_inputs
+# The responses come from the top's SRAMs and response registers, which
+# change them no sooner than 30 ps after the mean clock edge, as the
+# partition's outputs allow the top 30 ps below it.
+set_input_delay {*}$core -min 30 $crossbar_inputs
 
 # Configuration and status
 # The shadows come from the west margin of the top, up to 430 um away, so

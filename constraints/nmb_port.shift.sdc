@@ -47,8 +47,11 @@ set_output_delay {*}$test -min 0 $outputs
 # Resets
 set_input_delay {*}$test 0 [get_ports {core_rst_n fab_rst_n}]
 # Both resets are asynchronous pins that reach only the reset synchronizers,
-# so they are bounded by the 1.0 ns crossing limit instead of a clock cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+# so their paths to registers are bounded by the 1.0 ns crossing limit
+# instead of a clock cycle. In shift the synchronizers pass the pin straight
+# through to logic that reaches some outputs, and those paths keep the
+# outputs' shift budget.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers]
 # The synchronizers take the release on their own clock, so an asynchronous
 # pin has no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]

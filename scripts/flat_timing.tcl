@@ -1,31 +1,67 @@
-# Flat timing of the top with its eight partitions at the slow corner, in sta
+# Flat timing of the top with its eight partitions, one mode and one corner per session
 
+if {![info exists ::flat_task]} {
+  set ::flat_task "flat timing"
+}
 proc fail {message} {
-  puts stderr "flat timing: $message"
+  puts stderr "$::flat_task: $message"
   exit 1
 }
 
-foreach name {WC_NLDM_LIB_FILES SRAM_LIB NMB_SDC FLAT_DIR TIMING_REPORT} {
+foreach name {FLAT_DIR FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_CLOCKS SRAM_LIB} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
 set flat_dir $::env(FLAT_DIR)
-foreach name {nmb.v nmb_port.v nmb_slow.spef nmb_port_slow.spef} {
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+foreach name {nmb.v nmb.spef nmb_port.v nmb_port.spef} {
   if {![file exists $flat_dir/$name]} {
     fail "missing $flat_dir/$name"
   }
 }
+if {![file exists $::env(FLAT_SDC)]} {
+  fail "missing $::env(FLAT_SDC)"
+}
+if {$::env(FLAT_CLOCKS) ni {ideal propagated}} {
+  fail "FLAT_CLOCKS must be ideal or propagated, not $::env(FLAT_CLOCKS)"
+}
 
-# Design
-# Only the standard cells and the SRAM are read as Liberty, so nmb_port links
-# to its own netlist and not to its timing model.
-foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(SRAM_LIB)] {
+# Slack floor
+# A test may raise it through FLAT_MIN_SLACK, never lower it below zero.
+set floor 0.0
+if {[info exists ::env(FLAT_MIN_SLACK)] && $::env(FLAT_MIN_SLACK) ne ""} {
+  set floor [expr {max(0.0, double($::env(FLAT_MIN_SLACK)))}]
+}
+
+# Libraries
+# The timer is given one corner only. With several, it takes the insertion
+# of a generated clock from the fastest corner for early paths and from the
+# slowest for late ones at every corner, which moves the tx_fclk checks.
+set library_variables {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES}
+if {![dict exists $library_variables $corner]} {
+  fail "unknown corner $corner"
+}
+set library_variable [dict get $library_variables $corner]
+if {![info exists ::env($library_variable)] || $::env($library_variable) eq ""} {
+  fail "$library_variable is not set"
+}
+# The SRAM has a typical view only, which serves every corner.
+foreach lib [concat $::env($library_variable) $::env(SRAM_LIB)] {
   read_liberty $lib
 }
+
+# Design
+# nmb_port links to its own netlist, not to its timing model.
+# A partition netlist whose pins differ from the top's instance links with
+# warnings only, so the link and SPEF messages are kept and checked.
+sta::redirect_string_begin
 read_verilog $flat_dir/nmb_port.v
 read_verilog $flat_dir/nmb.v
 link_design nmb
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
 
 set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == nmb_port" *] { get_full_name $cell }]]
 set srams [get_cells -filter "ref_name == fakeram_256x64" *]
@@ -33,15 +69,187 @@ if {[llength $partitions] != 8 || [llength $srams] != 16} {
   fail "expected 8 partitions and 16 SRAMs in the flat netlist, found [llength $partitions] and [llength $srams]"
 }
 
-read_sdc $::env(NMB_SDC)
+set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+read_sdc $::env(FLAT_SDC)
 
 # Parasitics
-read_spef $flat_dir/nmb_slow.spef
+sta::redirect_string_begin
+read_spef $flat_dir/nmb.spef
 foreach partition $partitions {
-  read_spef -path $partition $flat_dir/nmb_port_slow.spef
+  read_spef -path $partition $flat_dir/nmb_port.spef
+}
+set spef_messages [sta::redirect_string_end]
+puts -nonewline $spef_messages
+append messages $spef_messages
+set mismatches [regexp -all -line {^Warning (200|1647|1651|1655):} $messages]
+if {$mismatches > 0} {
+  fail "$mismatches pins or nets of the netlists and SPEF files do not match, see the warnings above"
 }
 
-# Path groups
+# Unannotated nets
+# Before its tree a level has no estimate on its clock nets, which is
+# expected with ideal clocks and is counted against propagated ones. Any
+# other driver without parasitics means a netlist and its SPEF differ,
+# unless it has no load (a dummy load of the tree) or only unclocked paths
+# reach it (a functional clock pin in shift).
+proc loaded {pin} {
+  set edges [[lindex [$pin vertices] end] out_edge_iterator]
+  set found [$edges has_next]
+  $edges finish
+  return $found
+}
+
+proc clocked {pin} {
+  set found 0
+  foreach edge {rise fall} {
+    set paths [[lindex [$pin vertices] end] path_iterator $edge max]
+    while {!$found && [$paths has_next]} {
+      set found [expr {![string match "* unclocked *" [[$paths next] tag]]}]
+    }
+    $paths finish
+  }
+  return $found
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "could not read the parasitic annotation report:\n$annotation"
+}
+sta::worst_slack_cmd max
+set unannotated_clocks {}
+set unannotated_signals {}
+set listed 0
+foreach line [split $annotation \n] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  incr listed
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    fail "unannotated driver $name is not a pin of the design"
+  }
+  if {![loaded $pin]} {
+    continue
+  }
+  if {[sta::is_clock $pin]} {
+    lappend unannotated_clocks [get_full_name $pin]
+  } elseif {[clocked $pin]} {
+    lappend unannotated_signals [get_full_name $pin]
+  }
+}
+if {$listed != $unannotated + $partial} {
+  fail "read $listed unannotated drivers, the report counts [expr {$unannotated + $partial}]"
+}
+if {[llength $unannotated_signals] > 0} {
+  fail "[llength $unannotated_signals] signal drivers have no parasitics, first [lrange $unannotated_signals 0 4]"
+}
+
+# Clock latency
+# Latest (max) or earliest (min) arrival of a clock's rising edge at a
+# register or SRAM clock pin, less the edge time, in ps. Empty where the
+# clock does not reach the pin.
+proc clock_latency {pin clock side} {
+  set found {}
+  set edge_time [expr {[[sta::find_clock $clock] time rise]}]
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock} {
+        continue
+      }
+      set latency [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+      if {$found eq "" || ($side eq "max" ? $latency > $found : $latency < $found)} {
+        set found $latency
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Limits in ps
+# A test may tighten a limit through the environment variable of its name,
+# never loosen it.
+proc limit {name value} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return [expr {min(double($value), double($::env($name)))}]
+  }
+  return [expr {double($value)}]
+}
+
+# The lane and clock skew scripts share the loading above.
+if {[info exists ::flat_load_only] && $::flat_load_only} {
+  return
+}
+
+if {![info exists ::env(TIMING_REPORT)] || $::env(TIMING_REPORT) eq ""} {
+  fail "TIMING_REPORT is not set"
+}
+
+# Clock groups
+proc group_slack {group side} {
+  set ends [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set total 0.0
+  foreach end $ends {
+    set total [expr {$total + [sta::time_sta_ui [$end slack]]}]
+  }
+  set worst [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1]
+  if {[llength $worst] == 0} {
+    return [list {} 0.0 0]
+  }
+  return [list [sta::time_sta_ui [[lindex $worst 0] slack]] $total [llength $ends]]
+}
+
+proc slack_text {value} {
+  if {$value eq ""} {
+    return -
+  }
+  return [format %.1f $value]
+}
+
+set report [open $::env(TIMING_REPORT) w]
+proc out {line} {
+  puts $::report $line
+  puts $line
+}
+
+out "Flat timing, $mode mode, $corner corner, [expr {$::clock_tree_built ? {propagated} : {ideal}}] clocks"
+if {[info exists ::env(FLAT_LABEL)]} {
+  out $::env(FLAT_LABEL)
+}
+set failures {}
+if {[llength $unannotated_clocks] > 0} {
+  out "[llength $unannotated_clocks] clock drivers have no parasitics, first [lindex $unannotated_clocks 0]"
+  if {$::clock_tree_built} {
+    lappend failures "[llength $unannotated_clocks] clock drivers without parasitics"
+  }
+}
+out ""
+out [format "%-22s %10s %12s %6s %10s %12s %6s" group setup_wns setup_tns ends hold_wns hold_tns ends]
+
+foreach group [lsort [sta::path_group_names]] {
+  lassign [group_slack $group max] setup_wns setup_tns setup_count
+  lassign [group_slack $group min] hold_wns hold_tns hold_count
+  if {$setup_wns eq "" && $hold_wns eq ""} {
+    continue
+  }
+  out [format "%-22s %10s %12.1f %6d %10s %12.1f %6d" $group [slack_text $setup_wns] $setup_tns $setup_count \
+    [slack_text $hold_wns] $hold_tns $hold_count]
+  if {$setup_wns ne "" && $setup_wns < $floor} {
+    lappend failures "setup slack [format %.1f $setup_wns] ps in $group, below [format %.1f $floor]"
+  }
+  if {$hold_wns ne "" && $hold_wns < $floor} {
+    lappend failures "hold slack [format %.1f $hold_wns] ps in $group, below [format %.1f $floor]"
+  }
+}
+out ""
+
+# Crossbar groups
 # For each port: the grant loop from any partition's arbitration register
 # through a bank arbiter back to this port's register enables, the AND-OR bus
 # from this port's transfer register to the SRAM pins, and the response path
@@ -58,41 +266,62 @@ foreach partition $partitions {
   dict set groups "$partition response" [list -from $srams -through [get_pins $partition/xbar_rsp_rdata*]]
 }
 
-set report [open $::env(TIMING_REPORT) w]
-puts $report "Flat timing at the slow corner, placed netlists and parasitics estimated from placement"
-puts $report ""
-puts $report [format "%-10s %12s %12s %12s" partition grant_loop request_bus response]
-
+out "Crossbar paths, setup and hold slack (ps)"
+out [format "%-10s %16s %16s %16s" partition grant_loop request_bus response]
 set worst {}
 set empty {}
 foreach partition $partitions {
   set row [list $partition]
   foreach kind {grant_loop request_bus response} {
-    set ends [find_timing_paths {*}[dict get $groups "$partition $kind"] -path_delay max -group_path_count 1]
-    if {[llength $ends] == 0} {
-      lappend empty "$partition $kind"
-      lappend row -
-      continue
+    set pair {}
+    foreach side {max min} {
+      set ends [find_timing_paths {*}[dict get $groups "$partition $kind"] -path_delay $side -group_path_count 1]
+      if {[llength $ends] == 0} {
+        lappend empty "$partition $kind $side"
+        lappend pair -
+        continue
+      }
+      set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+      lappend pair [format %.1f $slack]
+      if {![dict exists $worst "$kind $side"] || $slack < [lindex [dict get $worst "$kind $side"] 0]} {
+        dict set worst "$kind $side" [list $slack $partition]
+      }
     }
-    set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
-    lappend row [format %.1f $slack]
-    if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
-      dict set worst $kind [list $slack $partition]
-    }
+    lappend row [join $pair " / "]
   }
-  puts $report [format "%-10s %12s %12s %12s" {*}$row]
+  out [format "%-10s %16s %16s %16s" {*}$row]
 }
-puts $report ""
-puts $report "Slack in ps. Worst path of each group:"
+out ""
+
+# Verdict
+# It is written ahead of the path listings as well as after them, so that
+# it stays in view.
+if {[llength $empty] > 0} {
+  lappend failures "no path in [join $empty {, }]"
+}
+set verdict [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
+foreach failure $failures {
+  out "  failed: $failure"
+}
+out "flat timing $mode $corner: $verdict"
+out ""
+out "Worst path of each crossbar group:"
 close $report
 
-dict for {kind value} $worst {
+dict for {key value} $worst {
+  lassign $key kind side
   set partition [lindex $value 1]
-  report_checks {*}[dict get $groups "$partition $kind"] -path_delay max -format full_clock -digits 1 \
+  report_checks {*}[dict get $groups "$partition $kind"] -path_delay $side -format full_clock -digits 1 \
     -fields {slew cap fanout} >> $::env(TIMING_REPORT)
 }
+set report [open $::env(TIMING_REPORT) a]
+puts $report "Worst path of each clock group:"
+close $report
+report_checks -path_delay min_max -group_path_count 1 -format full_clock -digits 1 >> $::env(TIMING_REPORT)
+set report [open $::env(TIMING_REPORT) a]
+puts $report "flat timing $mode $corner: $verdict"
+close $report
 
-if {[llength $empty] > 0} {
-  fail "no path in [join $empty {, }]"
+if {$verdict ne "PASS"} {
+  exit 1
 }
-puts "flat timing: [dict size $worst] groups over [llength $partitions] partitions, report in $::env(TIMING_REPORT)"

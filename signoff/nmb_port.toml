@@ -47,6 +47,11 @@ modes = ["func"]
 input_ns = [0.0, 0.65]
 
 [[timing.port]]
+name = "xbar_rsp*"
+modes = ["func"]
+input_ns = [0.03, 0.85]
+
+[[timing.port]]
 name = "xbar_*"
 modes = ["func"]
 input_ns = [0.0, 0.85]

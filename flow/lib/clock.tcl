@@ -224,3 +224,170 @@ proc report_capture_skew {bus clock file_name} {
   close $out
   puts "clock: worst capture skew on $bus $worst ps"
 }
+
+# Latency of each clock at its register clock pins: count, least, mean and
+# most in ps, one line a clock
+proc clock_latency_summary {clocks file_name} {
+  set out [open $file_name w]
+  puts $out "# clock registers min_ps mean_ps max_ps"
+  foreach clock $clocks {
+    set values {}
+    set unreached 0
+    # A falling-edge register's arrival counts from the falling edge.
+    set fall_edge [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    foreach {edge property offset} [list rise arrival_max_rise 0.0 fall arrival_max_fall $fall_edge] {
+      foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+        set arrival [get_property $pin $property]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+          lappend values [expr {$arrival - $offset}]
+        } else {
+          incr unreached
+        }
+      }
+    }
+    if {$unreached > 0} {
+      puts "clock: $unreached register clock pins of $clock have no arrival"
+    }
+    if {[llength $values] == 0} {
+      error "no register clock pins on $clock"
+    }
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    set sorted [lsort -real $values]
+    puts $out [format "%s %d %.1f %.1f %.1f" $clock [llength $values] [lindex $sorted 0] \
+      [expr {$sum / [llength $values]}] [lindex $sorted end]]
+  }
+  close $out
+}
+
+# Mean rising latency over clock pins. A pin that the clock does not reach
+# has no finite arrival and is left out.
+proc mean_latency {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no clock arrival at any of [llength $pins] pins"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Put a pair of inverters ahead of an instance's input pin A
+proc insert_inverter_pair {inst_name cell label} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set box [$inst getBBox]
+  set location [list [$box xMin] [$box yMin]]
+  set first [clock_buffer "${label}a" $cell $net $location]
+  set second [clock_buffer "${label}b" $cell $first $location]
+  $input disconnect
+  $input connect $second
+}
+
+# Inverter pairs ahead of a branch's root until the mean latency at its sinks
+# reaches the target less the tolerance. Inverters pass rising and falling
+# edges alike, where a chain of buffers would narrow the clock's high phase.
+proc delay_branch {root_name sinks target tolerance cell} {
+  set added 0
+  for {set round 0} {$round < 12} {incr round} {
+    if {[mean_latency $sinks] >= $target - $tolerance} {
+      break
+    }
+    insert_inverter_pair $root_name $cell "${root_name}_delay$added"
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "clock: branch %s at %.1f ps against %.1f ps, %d inverter pairs" $root_name [mean_latency $sinks] $target $added]
+}
+
+# Buffers ahead of the port buffer of a forwarded clock
+proc delay_port_clock {clock_port count cell} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $clock_port] getNet]
+  set port_buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_buffer [[$iterm getInst] getName]
+    }
+  }
+  if {$port_buffer eq ""} {
+    error "no buffer drives $clock_port"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $port_buffer/A] \
+      -buffer_name "${clock_port}_delay$index" -net_name "${clock_port}_delay$index"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "clock: $count delay buffers on $clock_port"
+}
+
+# Hold at the inputs. The input budgets count from the clock's mean arrival,
+# so a register clocked later than the mean can miss hold on a path straight
+# from its pin, and the resizer does not buffer those paths. A delay cell
+# goes in front of each load of the port buffer that misses hold, as long as
+# that load keeps 25 ps of setup slack over the margin, until the load's hold
+# slack reaches the margin.
+proc repair_input_hold {margin cell} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    set failing {}
+    foreach port [all_inputs -no_clocks] {
+      set name [get_full_name $port]
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$bterm eq "NULL"} {
+        error "no block pin for port $name"
+      }
+      set buffers [clock_loads [$bterm getNet]]
+      if {[llength $buffers] != 1} {
+        continue
+      }
+      set buffer_output [[lindex $buffers 0] findITerm Y]
+      if {$buffer_output eq "NULL" || [$buffer_output getNet] eq "NULL"} {
+        continue
+      }
+      set output [$buffer_output getNet]
+      foreach load [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"] {
+        set hold [get_property $load slack_min]
+        set setup [get_property $load slack_max]
+        if {[string is double -strict $hold] && $hold < $margin && $setup > $margin + 25.0} {
+          lappend failing $load
+        }
+      }
+    }
+    if {[llength $failing] == 0} {
+      break
+    }
+    foreach load $failing {
+      regsub -all {[^A-Za-z0-9]+} [get_full_name $load] _ label
+      insert_buffer -buffer_cell $cell -load_pins $load \
+        -buffer_name "hold_${label}_$added" -net_name "hold_${label}_$added"
+      incr added
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set worst 1e30
+  foreach port [all_inputs -no_clocks] {
+    set slack [get_property $port slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts [format "clock: %d input hold cells, worst input hold slack %.1f ps" $added $worst]
+}

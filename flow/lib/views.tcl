@@ -24,6 +24,10 @@ if {$::env(FLOW_ODB) eq "6_final.odb"} {
   estimate_parasitics -placement
 }
 
+# Clock latency inside the block, which the top's tree balances against
+source [file join [file dirname [info script]] clock.tcl]
+clock_latency_summary {core_clk rx_fclk fab_clk} $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_clock_$corner.txt
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -14,13 +14,16 @@ NMB_SYNTH_DONT_USE := $(ORFS_DONT_USE) *_ASAP7_75t_SL
 NMB_PORT_VIEW_DIR = $(or $(PORT_VIEWS),$(call orfs_results,nmb_port))
 NMB_PORT_VIEWS = $(addprefix $(NMB_PORT_VIEW_DIR)/,nmb_port.lef nmb_port_slow.lib nmb_port_fast.lib)
 
-.PHONY: nmb-synth nmb-floorplan nmb-place nmb-grt nmb-flat nmb-ci nmb-clean
+.PHONY: nmb-synth nmb-floorplan nmb-place nmb-grt nmb-cts nmb-route nmb-final nmb-gds nmb-flat nmb-ci nmb-clean
 
 nmb-synth: $(NMB_RESULTS)/1_synth.odb
 nmb-floorplan: $(NMB_RESULTS)/2_floorplan.odb $(NMB_REPORTS)/floorplan_check.rpt
 nmb-place: $(NMB_REPORTS)/placed_timing.rpt $(NMB_REPORTS)/placement_check.rpt
 nmb-grt: $(NMB_REPORTS)/m6_cut_load.rpt
-nmb-flat: $(NMB_REPORTS)/flat_timing.rpt
+nmb-cts: $(NMB_RESULTS)/4_cts.odb
+nmb-route: $(NMB_RESULTS)/5_route.odb
+nmb-final: $(NMB_RESULTS)/6_final.odb
+nmb-gds: $(NMB_RESULTS)/6_final.gds
 
 # Stamps
 $(NMB_STAMPS)/synth.sum: flow-always $(NMB_PORT_VIEW_DIR)/nmb_port.lef
@@ -48,6 +51,26 @@ $(NMB_RESULTS)/3_3_place_gp.odb: $(NMB_RESULTS)/2_floorplan.odb $(NMB_STAMPS)/gp
 $(NMB_RESULTS)/3_place.odb: $(NMB_RESULTS)/3_3_place_gp.odb $(NMB_STAMPS)/place.sum
 	$(call orfs,nmb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
+# Clock tree, routing and GDS
+$(NMB_STAMPS)/cts.sum: $(NMB_STAMPS)/place.sum flow-always
+	$(call content_stamp,$< flow/nmb/backend.mk flow/lib/backend.mk flow/nmb/clock_pre.tcl flow/nmb/clock.tcl \
+		flow/lib/clock.tcl flow/lib/floorplan.tcl flow/nmb/final_rc.tcl $(NMB_PORT_VIEW_DIR)/nmb_port_clock_slow.txt)
+
+$(NMB_RESULTS)/4_cts.odb: $(NMB_RESULTS)/3_place.odb $(NMB_STAMPS)/cts.sum
+	$(call orfs_backend,nmb,do-4_1_cts do-4_cts)
+
+$(NMB_RESULTS)/5_1_grt.odb: $(NMB_RESULTS)/4_cts.odb
+	$(call orfs_backend,nmb,do-5_1_grt)
+
+$(NMB_RESULTS)/5_route.odb: $(NMB_RESULTS)/5_1_grt.odb
+	$(call orfs_backend,nmb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(NMB_RESULTS)/6_final.odb: $(NMB_RESULTS)/5_route.odb
+	$(call orfs_backend,nmb,do-finish)
+
+$(NMB_RESULTS)/6_final.gds: $(NMB_RESULTS)/6_final.odb
+	$(call orfs_backend,nmb,do-gds)
+
 # Reports and checks
 $(NMB_REPORTS)/floorplan_check.rpt: $(NMB_RESULTS)/2_floorplan.odb scripts/top_floorplan_check.tcl
 	$(call orfs,nmb,run RUN_SCRIPT=$(CURDIR)/scripts/top_floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
@@ -69,21 +92,83 @@ $(NMB_REPORTS)/m6_cut_load.rpt: $(NMB_RESULTS)/3_place.odb scripts/m6_cut_load.t
 	mv $@.new $@
 
 # Flat timing
-# Each level writes its placed netlist and estimated parasitics in its own
-# session, one SPEF per corner (nmb_slow.spef and so on). The flat run reads
-# them in sta, which links Verilog without a technology.
-$(NMB_FLAT)/nmb.v: $(NMB_RESULTS)/3_place.odb flow/nmb/placed_netlist.tcl
-	$(call orfs,nmb,run RUN_SCRIPT=$(CURDIR)/flow/nmb/placed_netlist.tcl RUN_LOG_NAME_STEM=placed_netlist \
-		FLOW_ODB=3_place.odb NETLIST=$@ SPEF=$(NMB_FLAT)/nmb.spef)
+# Each level gives a netlist and a SPEF, and sta links them flat. A level is
+# read from a placed or clock-tree database, with parasitics estimated from
+# placement, or from its routed netlist and extracted SPEF. FLAT_STAGE=final
+# takes both levels routed, and NMB_FLAT_FROM and NMB_PORT_FLAT_FROM pick a
+# stage per level (3_place, 4_cts or 6_final). Clocks are ideal in flat
+# timing while either level is still placed only, and always propagated in
+# the skew reports.
+FLAT_STAGE ?= place
+ifeq ($(FLAT_STAGE),final)
+NMB_FLAT_FROM ?= 6_final
+NMB_PORT_FLAT_FROM ?= 6_final
+else
+NMB_FLAT_FROM ?= 3_place
+NMB_PORT_FLAT_FROM ?= 3_place
+endif
+FLAT_CLOCKS ?= $(if $(filter 3_%,$(NMB_FLAT_FROM) $(NMB_PORT_FLAT_FROM)),ideal,propagated)
+NMB_FLAT_RUN := $(NMB_FLAT)/$(NMB_FLAT_FROM)-$(NMB_PORT_FLAT_FROM)
+FLAT_INPUTS := $(addprefix $(NMB_FLAT_RUN)/,nmb.v nmb.spef nmb_port.v nmb_port.spef)
+FLAT_CORNERS := slow fast typical
+FLAT_MODES := func shift
+# Each session times one corner with one thread, so make -j4 keeps to four.
+FLAT_THREADS ?= 1
 
-$(NMB_FLAT)/nmb_port.v: $(call orfs_results,nmb_port)/3_place.odb flow/nmb/placed_netlist.tcl
-	$(call orfs,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/nmb/placed_netlist.tcl RUN_LOG_NAME_STEM=placed_netlist \
-		FLOW_ODB=3_place.odb NETLIST=$@ SPEF=$(NMB_FLAT)/nmb_port.spef)
+.PHONY: nmb-lane-skew nmb-clock-skew
 
-$(NMB_REPORTS)/flat_timing.rpt: $(NMB_FLAT)/nmb.v $(NMB_FLAT)/nmb_port.v scripts/flat_timing.tcl $(NMB_SDC)
-	$(call orfs,nmb,run OPENROAD_CMD='sta -no_init -exit' RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_timing \
-		FLAT_DIR=$(NMB_FLAT) TIMING_REPORT=$@.new)
+nmb-flat: $(NMB_FLAT_RUN)/flat_timing.rpt
+nmb-lane-skew: $(NMB_FLAT_RUN)/lane_skew.rpt
+nmb-clock-skew: $(NMB_FLAT_RUN)/clock_skew.rpt
+
+# $(call flat_level,LEVEL,STAGE): the level's netlist and SPEF in the run folder
+define flat_level
+ifeq ($(2),6_final)
+$$(NMB_FLAT_RUN)/$(1).v: $$(call orfs_results,$(1))/6_final.v
+	@mkdir -p $$(@D)
+	ln -sf $$< $$@
+
+$$(NMB_FLAT_RUN)/$(1).spef: $$(call orfs_results,$(1))/6_final.spef
+	@mkdir -p $$(@D)
+	ln -sf $$< $$@
+else
+$$(NMB_FLAT_RUN)/$(1).v $$(NMB_FLAT_RUN)/$(1).spef &: $$(call orfs_results,$(1))/$(2).odb flow/nmb/placed_netlist.tcl
+	$$(call orfs,$(1),run RUN_SCRIPT=$$(CURDIR)/flow/nmb/placed_netlist.tcl RUN_LOG_NAME_STEM=flat_netlist \
+		NUM_CORES=$$(FLAT_THREADS) FLOW_ODB=$(2).odb NETLIST=$$(NMB_FLAT_RUN)/$(1).v SPEF=$$(NMB_FLAT_RUN)/$(1).spef)
+endif
+endef
+$(eval $(call flat_level,nmb,$(NMB_FLAT_FROM)))
+$(eval $(call flat_level,nmb_port,$(NMB_PORT_FLAT_FROM)))
+
+# $(call flat_sta,SCRIPT,MODE,CORNER,VARIABLE=VALUE ...)
+flat_sta = $(call orfs,nmb,run OPENROAD_CMD='sta -no_init -exit -threads $(FLAT_THREADS)' \
+	RUN_SCRIPT=$(CURDIR)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$(2)_$(3) \
+	FLAT_DIR=$(NMB_FLAT_RUN) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(CURDIR)/constraints/nmb.$(2).sdc \
+	FLAT_LABEL='Top from $(NMB_FLAT_FROM) and partition from $(NMB_PORT_FLAT_FROM)' $(4))
+
+# One report per mode and corner, each written beside the run and renamed
+# only when its check passes, then one file for all of them.
+$(NMB_FLAT_RUN)/flat_timing.%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(NMB_SDC)
+	$(call flat_sta,flat_timing,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),FLAT_CLOCKS=$(FLAT_CLOCKS) TIMING_REPORT=$@.new)
 	mv $@.new $@
+
+$(NMB_FLAT_RUN)/lane_skew.%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/lane_skew.tcl constraints/nmb.func.sdc
+	$(call flat_sta,lane_skew,func,$*,FLAT_CLOCKS=propagated LANE_REPORT=$@.new LANE_TABLE=$(@D)/lane_skew_bits.$*.rpt)
+	mv $@.new $@
+
+$(NMB_FLAT_RUN)/clock_skew.%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_skew.tcl constraints/nmb.func.sdc
+	$(call flat_sta,clock_skew,func,$*,FLAT_CLOCKS=propagated CLOCK_REPORT=$@.new)
+	mv $@.new $@
+
+$(NMB_FLAT_RUN)/flat_timing.rpt: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(NMB_FLAT_RUN)/flat_timing.$(mode).$(corner).rpt))
+	cat $^ > $@
+
+$(NMB_FLAT_RUN)/lane_skew.rpt: $(foreach corner,$(FLAT_CORNERS),$(NMB_FLAT_RUN)/lane_skew.$(corner).rpt)
+	cat $^ > $@
+	cat $(foreach corner,$(FLAT_CORNERS),$(@D)/lane_skew_bits.$(corner).rpt) > $(@D)/lane_skew_bits.rpt
+
+$(NMB_FLAT_RUN)/clock_skew.rpt: $(foreach corner,$(FLAT_CORNERS),$(NMB_FLAT_RUN)/clock_skew.$(corner).rpt)
+	cat $^ > $@
 
 # CI
 # CI does not place the partition, so the top is synthesized with nmb_port as

@@ -12,8 +12,8 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 
 # Repair margins
 # The block is timed alone here, and flat timing was 4 to 6 ps worse on hold
-# inside a block, so hold is repaired with 10 ps to spare.
-export HOLD_SLACK_MARGIN = 10
+# inside a block, so hold is repaired with 5 ps to spare.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
 # Routing

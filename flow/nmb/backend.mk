@@ -1,0 +1,24 @@
+# Settings of the top from the clock tree on, over those of placement
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree
+# The partitions and SRAMs come off core_clk before the tree and go back on
+# after it, by the H-tree and onto the register tree.
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock_pre.tcl
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+
+# Repair margins
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report on the top's mesh.
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_rc.tcl

@@ -1,0 +1,349 @@
+Flat timing, lane skew and clock skew across the levels
+=======================================================
+
+The sign-off times each level alone, and the top sees the partition only
+through its Liberty view. Here we link the top and all eight partitions flat
+in sta and time them in both modes at all three corners, then measure the
+lane skew of every link bit and the core_clk tree over both levels. The runs
+were made from the working tree at commit b9b6693, with the top's placed database (placed against an
+earlier partition view with the same pins) and the partition's new placement.
+The lane and clock figures use the partition's first clock tree (``4_cts``),
+which has the capture branch and the matched delays of
+``flow/nmb_port/clock.tcl``. The top has no clock tree yet, so every figure
+that depends on the top's clock wiring is placed-only and is marked as such
+below.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Sessions
+   * - ``make -k -j4 nmb-flat``
+     - ``scripts/flat_timing.tcl``
+     - func and shift at slow, fast and typical
+   * - ``make -k -j3 nmb-lane-skew NMB_PORT_FLAT_FROM=4_cts``
+     - ``scripts/lane_skew.tcl``
+     - func at slow, fast and typical
+   * - ``make -k -j3 nmb-clock-skew NMB_PORT_FLAT_FROM=4_cts``
+     - ``scripts/clock_skew.tcl``
+     - func at slow, fast and typical
+
+The levels' databases were marked old (``make -o``) so that make would not
+rebuild them. Each level's netlist and SPEF go into
+``build/orfs/flat/nmb/<top>-<partition>/``.
+From a placed or clock-tree database, ``flow/nmb/placed_netlist.tcl`` writes
+the netlist and the parasitics estimated from placement. ``FLAT_STAGE=final``
+links the routed ``6_final.v`` and ``6_final.spef`` of both levels instead,
+and the same scripts run on them unchanged. ASAP7 has one extraction rule
+set, so one SPEF per level serves all three corners.
+
+Every session loads a single corner. With several corners in one session,
+OpenSTA takes a generated clock's insertion from the fastest corner for early
+paths and from the slowest for late paths at every corner. We saw this on the
+partition's ``tx_fclk`` pin, where the slow corner's early arrival came out at
+the fast corner's 412 ps instead of 685 ps, and it would have moved every
+``tx_link`` check.
+
+Flat timing uses ideal clocks while either level is placed only. The lane and
+clock reports always propagate the clocks and use each corner's nominal
+delays, without the SDC's 5% derates. Data and clock are compared within the
+late arrivals and within the early ones, so the part of the core_clk tree
+that the transmit data and ``tx_fclk`` share cancels. The derated windows at
+the link pins are timed by the flat timing itself.
+
+Flat timing
+-----------
+
+Slack in ps, placed netlists of both levels, ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup (group)
+     - Setup TNS
+     - Worst hold (group)
+     - Result
+   * - func
+     - slow
+     - -14.5 (tx_fclk0 to 7), -7.1 (core_clk)
+     - -9,715.4
+     - 12.2 (noc_clk)
+     - FAIL
+   * - func
+     - fast
+     - 33.0 (tx_fclk)
+     - 0
+     - 0.0 (noc_clk)
+     - PASS
+   * - func
+     - typical
+     - 16.2 (tx_fclk)
+     - 0
+     - 6.5 (noc_clk)
+     - PASS
+   * - shift
+     - slow
+     - -9,728.1 (test_clk), -3,367.2 (path delay)
+     - -208,436.6
+     - 12.2
+     - FAIL
+   * - shift
+     - fast
+     - -5,284.0 (test_clk), -3,040.2 (path delay)
+     - -135,566.0
+     - 0.2
+     - FAIL
+   * - shift
+     - typical
+     - -6,902.7 (test_clk), -3,160.8 (path delay)
+     - -151,722.2
+     - 6.5
+     - FAIL
+
+The crossbar groups all pass now. At the slow corner the grant loop has
+13.3 to 69.9 ps, the request bus 241.0 to 441.8 ps and the response path
+96.6 to 166.5 ps, against -97.0 ps on the grant loop with the partition of
+run r05. The tightest hold is the request bus at the fast corner, 38.2 ps
+at ``u_port2``.
+
+The two func setup failures at the slow corner are of different kinds. The
+core_clk one is a real cross-level path from a partition's request register
+to a column arbiter's mask::
+
+   Startpoint: u_port3/u_local_arbiter/xbar_req_bank[1]$_SDFFE_PN0P_
+   Endpoint: u_column1_arbiter1/mask_q[3]$_SDFFE_PN1P_
+   -7.1   slack (VIOLATED)
+
+The ``tx_fclk`` failures come from the ideal clocks. With ideal clocks the
+``tx_link`` data gets its clock-to-output delay and ``tx_fclk`` gets none,
+although both leave the same clock branch, so this check means something
+only once both levels have their trees.
+
+Shift fails for two reasons that the levels alone cannot show. First, in
+shift the partitions' reset synchronizers pass the pin straight through, so
+``core_rst_n`` reaches the fabric response outputs. The 1.0 ns max delay from
+the reset pins then meets the 3.5 ns output budget and leaves -2.5 ns
+required time::
+
+   Startpoint: core_rst_n (input port clocked by test_clk)
+   Endpoint: fabric3_rsp_err (output port clocked by test_clk)
+   867.2   data arrival time
+   -3367.2   slack (VIOLATED)
+
+The top's shift SDC excludes only ``fab_rst_n`` to ``ahb_hreadyout``, and the
+partition's view has no arc from its reset pins to its outputs, which is why
+the top alone did not show these 451 endpoints. Second, ``test_clk`` reaches
+the ``tx_fclk`` pins as data, and before the tree its 284-sink net through the
+core clock mux takes 9.5 ns. The falling launch edge leaves 1.2 ns before the
+3.5 ns output budget, and about 550 ps of that go inside the partition, so
+the top's tree will have little room on this path. Both belong to the
+constraints, which were left as they are.
+
+Lane skew
+---------
+
+Top placed, partition with its clock tree. Skew is the data delay from the
+pin to the flop less the clock's delay to that flop (receive), or the
+``tx_link`` pin's switching time less the ``tx_fclk`` pin's falling edge, both
+after the core_clk edge at the block pin (transmit). Worst of the 144 bits of
+each port, in ps. The limits are +/-40 ps receive and +/-60 ps transmit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - RX slow
+     - RX fast
+     - RX typical
+     - rx_fclk insertion slow (capture, all)
+     - TX slow
+     - TX fast
+     - TX typical
+   * - 0
+     - -25.4 to 18.9
+     - -15.2 to 2.0
+     - -18.1 to 7.9
+     - 124.1, 301.3
+     - -93.3 to -78.1
+     - -44.6 to -36.6
+     - -61.2 to -50.4
+   * - 1
+     - -28.8 to 18.9
+     - -16.4 to 2.0
+     - -20.3 to 7.9
+     - 127.5, 304.1
+     - -93.3 to -78.1
+     - -44.6 to -36.6
+     - -61.2 to -50.4
+   * - 2
+     - -29.9 to 18.9
+     - -16.8 to 2.0
+     - -20.9 to 7.9
+     - 128.6, 305.1
+     - -93.3 to -78.1
+     - -44.6 to -36.6
+     - -61.2 to -50.4
+   * - 3
+     - -30.4 to 18.9
+     - -17.0 to 2.0
+     - -21.1 to 7.9
+     - 129.1, 305.5
+     - -93.3 to -78.1
+     - -44.6 to -36.6
+     - -61.2 to -50.4
+   * - 4
+     - -26.9 to 18.9
+     - -15.7 to 2.0
+     - -19.1 to 7.9
+     - 125.6, 302.6
+     - -93.3 to -78.1
+     - -44.6 to -36.6
+     - -61.2 to -50.4
+   * - 5
+     - -28.7 to 18.9
+     - -16.4 to 2.0
+     - -20.3 to 7.9
+     - 127.4, 304.1
+     - -93.3 to -78.1
+     - -44.6 to -36.6
+     - -61.2 to -50.4
+   * - 6
+     - -29.8 to 18.9
+     - -16.7 to 2.0
+     - -20.9 to 7.9
+     - 128.5, 305.0
+     - -93.3 to -78.1
+     - -44.6 to -36.6
+     - -61.2 to -50.4
+   * - 7
+     - -30.3 to 18.9
+     - -16.9 to 2.0
+     - -21.1 to 7.9
+     - 129.0, 305.4
+     - -93.3 to -78.1
+     - -44.6 to -36.6
+     - -61.2 to -50.4
+
+The full table of every bit is generated as
+``build/orfs/flat/nmb/3_place-4_cts/lane_skew_bits.<corner>.rpt``.
+
+The receive side meets its limits at every corner, and the receive clock
+stays under 350 ps to every register it clocks (305.5 ps worst). The top's ``rx_fclk`` and ``rx_link`` wires are short stubs
+at the edge, so these figures should hold once the top is routed.
+
+The transmit data switches 78 to 93 ps before the falling edge of
+``tx_fclk`` at the slow corner and 50 to 61 ps before it at the typical
+corner, which misses the 60 ps limit. After the launch branch's leaf
+inverters, the partition sends ``tx_fclk`` through its inverter and five BUFx4
+delay cells, while the data needs only its clock-to-output and output
+buffer. Delays after the leaf at the slow corner, from the flat report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cells after the leaf
+     - Delay (ps)
+   * - ``tx_link0[143]``
+     - SDFHx1 clock to QN 57.9, INVx2 9.3, output BUFx2 29.8, wires 2.4
+     - 99.4
+   * - ``tx_fclk0``
+     - INVx3 9.0, five BUFx4 121.5, output BUFx2 33.2, wires 1.8
+     - 165.5
+
+Each BUFx4 is about 24 ps at the slow corner, so three fewer would bring the
+slow corner to about -20 ps. The delay cells help the ``tx_link`` setup check
+against the rising edge, so that check has to be read again when their count
+changes. The difference arises inside the partition after the launch branch
+splits, so the top's tree will not change it.
+
+Clock insertion and skew
+------------------------
+
+The top's core_clk is still one unbuffered net of 284 sinks from the clock
+mux, with about 3 ns of slew at the partitions' pins. Every core_clk figure
+that includes the top is therefore placed-only and fails, as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top sinks (ps)
+     - Partition sinks (ps)
+     - Inside a partition, from its pin (ps)
+     - Skew over both levels (ps)
+     - Worst crossbar skew (ps)
+   * - slow
+     - 1409.8 to 1994.2
+     - 1680.8 to 1926.9
+     - 271.0 to 517.1
+     - 584.4
+     - 498.4
+   * - fast
+     - 670.2 to 868.0
+     - 774.9 to 864.4
+     - 104.8 to 194.2
+     - 197.8
+     - 193.4
+   * - typical
+     - 931.9 to 1250.1
+     - 1086.2 to 1223.7
+     - 154.2 to 291.8
+     - 318.2
+     - 285.4
+
+The slow tail inside the partition comes from that slew, too. The partition's
+own netlist timed alone with the SDC's driver on its clock pin gives 239.2 to
+283.8 ps at the slow corner, which is the depth the top's tree has to match
+at its own registers and SRAMs.
+
+Failing inputs
+--------------
+
+Each script was run once on a bad input to show that it fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Input
+     - Result
+   * - flat_timing.tcl
+     - run folder without ``nmb_port.spef``
+     - ``flat timing: missing .../nmb_port.spef``, exit 1
+   * - flat_timing.tcl
+     - an older partition netlist with six scan chains against the top's
+       seven
+     - ``176 pins or nets of the netlists and SPEF files do not match``,
+       exit 1
+   * - flat_timing.tcl
+     - func, fast corner, ``FLAT_MIN_SLACK=20``
+     - FAIL, hold 0.0 ps in noc_clk, 3.5 ps in fab_clk and 12.5 ps in
+       core_clk below 20.0, exit 1 (PASS with the default of 0)
+   * - lane_skew.tcl
+     - partition netlist with one matched-delay BUFx2 of ``rx_link[7]``
+       replaced by HB4xp67
+     - FAIL, ``rx_link0[7]`` to ``rx_link7[7]`` at 42.8 ps (fast corner,
+       -3.6 to 1.1 ps before), exit 1
+   * - clock_skew.tcl
+     - partition netlist with the core_clk leaf BUFx8 that clocks
+       ``xbar_req_wdata[7]`` and 20 other registers replaced by BUFx2
+     - crossbar skew through ``xbar_req_wdata[7]`` 199.6 ps instead of
+       193.4 ps at the fast corner, FAIL, exit 1 (the unchanged netlist fails
+       as well, on the top's missing tree)
+
+Not checked
+-----------
+
+The flat timing has not been run with the partition's clock tree and
+propagated clocks, because the top has no tree to propagate. Hold on the
+crossbar and at the link pins is therefore still judged with ideal clocks.
+The ``tx_link`` checks and the core_clk skew over the levels and on the
+crossbar paths (100 ps and 30 ps) can only be judged after the top's clock
+tree, and the final figures need the routed netlists of both levels.
