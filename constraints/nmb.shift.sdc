@@ -47,11 +47,13 @@ set_output_delay {*}$test -min 0 $outputs
 # Resets
 set_input_delay {*}$test 0 [get_ports {core_rst_n fab_rst_n noc_rst_n}]
 # The reset pins are asynchronous and reach only reset synchronizers, here
-# and in the partitions, so their paths to registers are bounded by the
-# 1.0 ns crossing limit. In shift the synchronizers pass the pin straight
-# through to logic that reaches some outputs, and those paths keep the
-# outputs' shift budget.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n noc_rst_n}] -to [all_registers]
+# and in the partitions, so they are bounded by the 1.0 ns crossing limit.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n noc_rst_n}]
 # The synchronizers take the release on their own clock, so an asynchronous
 # pin has no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n noc_rst_n}]
+# In shift the reset synchronizers pass the pin straight through to logic
+# that reaches some outputs (the fabric ready and valid bits). The resets
+# are held inactive while the chains shift, so those paths carry no event
+# and are not timed.
+set_false_path -from [get_ports {core_rst_n fab_rst_n noc_rst_n}] -to [all_outputs]
