@@ -47,8 +47,13 @@ proc drives_endpoints {port} {
   }
   return 0
 }
+# check_setup prints names as they are, so brackets are escaped before they
+# are looked up again.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
 proc behind_held_gate {pin_name} {
-  set pin [get_pins -quiet $pin_name]
+  set pin [get_pins -quiet [escaped $pin_name]]
   if {$pin eq ""} {
     return 0
   }
@@ -76,18 +81,111 @@ proc behind_held_gate {pin_name} {
   }
   return 0
 }
+# The registers behind a held gate have no clock edge, so the timer finds no
+# startpoint for their outputs. The netlist is walked back from the port
+# through up to six levels of gates instead: the output counts as launched
+# behind held gates when every register reached is behind one and no input
+# port is reached.
 proc launched_behind_held_gate {port} {
-  set starts [sta::get_fanin -to [get_ports $port] -flat -startpoints_only]
-  if {$starts eq ""} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [escaped $port]]
+  }
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     return 0
   }
-  foreach pin $starts {
-    if {[sta::Pin_is_top_level_port $pin] || ![behind_held_gate [get_full_name $pin]]} {
-      return 0
+  set nets [list [$bterm getNet]]
+  set registers 0
+  set seen {}
+  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach other [$net getBTerms] {
+        if {[$other getIoType] eq "INPUT"} {
+          return 0
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        set clock [$driver findITerm CLK]
+        if {$clock ne "NULL"} {
+          incr registers
+          if {![behind_held_gate [string map {\\ {}} [$driver getName]]/CLK]} {
+            return 0
+          }
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
     }
+    set nets $next
   }
-  return 1
+  return [expr {$registers > 0 && [llength $nets] == 0}]
 }
+# An input of a register whose data come only from registers behind held
+# gates has no launching edge either. The netlist is walked back from the
+# pin through up to eight levels of gates.
+proc fed_from_held_gate {pin_name} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [escaped $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set nets [list [$iterm getNet]]
+  set seen {}
+  set held 0
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach driver_iterm [$net getITerms] {
+        if {![$driver_iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$driver_iterm getInst]
+        if {[$driver findITerm CLK] ne "NULL"} {
+          if {![behind_held_gate [string map {\\ {}} [$driver getName]]/CLK]} {
+            return 0
+          }
+          set held 1
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $held
+}
+
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -113,7 +211,9 @@ foreach line [split $report "\n"] {
     dict lappend left_out "inputs that drive nothing in this mode" $name
   } elseif {[string match {unconstrained endpoint*} $topic] && [behind_held_gate $name]} {
     dict lappend left_out "registers behind clock gates held open" $name
-  } elseif {[string match {unconstrained endpoint*} $topic] && ![catch {get_ports $name}] && [launched_behind_held_gate $name]} {
+  } elseif {[string match {unconstrained endpoint*} $topic] && [fed_from_held_gate $name]} {
+    dict lappend left_out "register inputs fed from registers behind clock gates held open" $name
+  } elseif {[string match {unconstrained endpoint*} $topic] && [launched_behind_held_gate $name]} {
     dict lappend left_out "outputs launched behind clock gates held open" $name
   } else {
     dict lappend missing $topic $name
