@@ -123,7 +123,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # Scan ports
 # scan_en is held low, so no flop takes what its scan input brings, but the
-# scan flops keep their scan input checks. The ports get the edge of core_clk
-# so that those checks and the chain ends are timed.
-set_input_delay {*}$core 0 [get_ports scan_in*]
-set_output_delay {*}$core 0 [get_ports scan_out*]
+# scan flops keep their scan input checks. The ports get a tenth of the
+# core_clk cycle on either side so that those checks and the chain ends are
+# timed.
+set_input_delay {*}$core -max 100 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -523,19 +523,41 @@ matches a partition's internal insertion. Skew must stay within 100 ps
 across both levels and insertion at 590 ps or less. On the crossbar paths
 between the levels we hold the skew to 30 ps.
 
-``rx_fclk`` reaches the 144 capture flops through the test mux and at most
-two buffer levels, about 165 ps at the slow corner. A data bit's own path
-from the pin is only about 35 ps. Each data bit therefore gets a matched
-delay of about three cells of the same kinds as the clock path, about 430
-cells per partition, so that it tracks the clock at every corner. Every bit
-then lands within 40 ps of the clock's insertion, and the insertion stays
-well under 350 ps. The receive FIFO's write side is on a deeper branch of the
-same clock.
+``rx_fclk`` reaches the 144 capture flops through the test mux and one
+level of four buffers (BUFx6f), which the partition's clock hook builds after
+the tree builder has run, because the tree builder would balance the capture
+flops with the receive FIFO's write side, about 300 ps deep. A data bit's
+own path from the pin is only about 25 ps, so each bit gets a matched delay
+of BUFx2 cells of the same kind as the clock path until it lies within
+15 ps of the clock's insertion at its flop. That is about three cells a
+bit, 432 a partition, and it tracks the clock across corners. The receive
+FIFO's write side stays on the tree builder's deeper branch of the same
+clock, and its insertion stays under 350 ps.
 
-On the transmit side, ``tx_fclk`` is taken from the launch flops' own clock
-branch as described above, so every data pin switches within 60 ps of the
-falling edge of ``tx_fclk``. The lane-skew table from the clock tree run
-lists every bit of every port at all three corners.
+On the transmit side, ``tx_fclk`` is ``core_clk`` inverted. The tree
+builder leaves the clock inverter on the ``core_clk`` pin's net, ahead of
+the whole tree, so the hook moves the 144 launch flops and the inverter onto
+a branch of their own, built of inverters so that the clock's duty cycle is
+kept (a BUFx4 passes a rising edge in about 26 ps and a falling one in
+14 ps at the slow corner, so a chain of buffers narrows the high phase and
+moves the rising edge of ``tx_fclk``). The branch is delayed by inverter
+pairs to the mean latency of the other ``core_clk`` registers, so that the
+paths into the launch flops see the usual skew. Two BUFx4 cells ahead of
+``tx_fclk``'s port buffer then place its falling edge with the data, within
+the 60 ps of the lane-skew target at every corner. The lane-skew table is
+measured flat, one corner at a time, by ``make nmb-lane-skew``.
+
+With two corners in one session, OpenSTA mixes them in a generated clock's
+latency (slow data against a fast strobe), so the flow cannot judge the
+transmit outputs. Its repairs after the tree leave them alone, and sign-off
+and the lane-skew script, which load one corner at a time, judge them.
+
+The top builds its own tree for its registers, hangs each SRAM's clock pin
+on the nearest leaf of that tree, and reaches the eight partitions'
+``core_clk`` pins by an H-tree of BUFx16f cells from the middle of the
+band. The earlier side then gets delay cells until the mean latency of the
+top's registers and that of the partitions' registers (pin arrival plus the
+partition's own insertion from its timing run) are within 10 ps.
 
 Clock-domain crossings
 ----------------------

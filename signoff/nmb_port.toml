@@ -67,6 +67,14 @@ name = "stat_*"
 modes = ["func"]
 output_ns = [0.0, 0.5]
 
+# Scan ports in func: scan_en is low, and the ports get a tenth of the cycle
+# only so that the scan input checks have a start.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
