@@ -67,9 +67,13 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
 
 # Scan
+# The top's own three chains use scan_in[58:56] and scan_out[58:56]; the
+# lower 56 pass through the partitions.
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_insert.tcl
 export SCAN_CHAINS = 3
 export SCAN_CHAIN_LIMIT = 1200
+export SCAN_FIRST_PORT = 56
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/place_stitch.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
@@ -79,3 +83,7 @@ export PLACE_DENSITY = 0.55
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 250}
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+# The M6 regions of fastroute.tcl last only for the session that sets them,
+# so global placement (routability mode) and the global route read it again.
+export PRE_GLOBAL_PLACE_TCL = $(FASTROUTE_TCL)
+export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)

@@ -9,6 +9,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cells and mesh
 # M6 and M7 carry no straps, so the buses keep them. The rails reach the
 # mesh through M5 straps in the margins and channels.
+# Every stack from M5 up to M8 is limited to four cut rows. A full array
+# under a 1.6 um strap left a 1.6 um pad on M6 that closed 25 east-west
+# tracks at each of the 1,600 stacks, and the global router lost every M6
+# track of the gcells under it. Four rows leave a 0.25 um pad (four tracks).
+set stack_rows 4
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -17,7 +22,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M8} -max_rows $stack_rows
 # The default via array between M8 and M9 breaks the cut spacing rule.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -25,7 +30,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # A partition brings its supply out as M5 straps, which meet the M8 mesh
 # through stacked vias.
 define_pdn_grid -name partition -macro -cells nmb_port -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid partition -layers {M5 M8}
+add_pdn_connect -grid partition -layers {M5 M8} -max_rows $stack_rows
 
 # SRAM macros
 # The macro's supply is a set of M4 stripes under its obstruction. M5 straps
@@ -36,4 +41,4 @@ set strip $::env(SRAM_BAND_GAP)
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo [list 1.0 $strip 1.0 $strip]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows $stack_rows
