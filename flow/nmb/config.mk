@@ -77,6 +77,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/place_stitch.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+# Timing-driven global placement diverged (GPL-0305) with the partition's
+# new timing views: the overflow stayed near 1.0 while the density penalty
+# grew to 1e32, where run r05 had converged with the same settings. The
+# cause was not found, so placement is wirelength and routability driven,
+# and timing is repaired after it.
+export GPL_TIMING_DRIVEN = 0
 # The pass-through wires cross the partition rows, and global placement
 # leaves their repeaters over the partitions, up to 48 um across and 75 um
 # along a partition from the nearest row. The limit is in microns.
