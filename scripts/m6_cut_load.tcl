@@ -7,7 +7,7 @@ load_design $::env(FLOW_ODB) 3_place.sdc
 source $::env(FASTROUTE_TCL)
 set congestion_file $::env(REPORTS_DIR)/m6_cut_congestion.rpt
 file delete $congestion_file
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion_file
+global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $congestion_file
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

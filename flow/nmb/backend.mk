@@ -22,3 +22,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 # of the final report on the top's mesh.
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_rc.tcl
+
+# Global route
+# Thirty congestion iterations took 1 h 37 min on this top and still left
+# 5 gcells over capacity, against 14 min and 421 gcells with ten, so the
+# top routes with ten and leaves the rest to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The ASAP7 technology LEF has no antenna rules, and check_antennas found
+# nothing on the routed partition, while the repair step took 10 minutes
+# there.
+export SKIP_ANTENNA_REPAIR = 1
