@@ -70,3 +70,23 @@ the column says so.
      - 10,044 gcells over capacity
      - not routed
      - 24,713 placed, 49.6%
+   * - :doc:`r06_port_clock_tree`
+     - 75fe9d7 (RTL), 162dfac (flow)
+     - nmb_port
+     - clock tree, six runs
+     - -6.8 after the tree, +5.0 after global route
+     - -12.3 after the tree, 0.0 after global route
+     - +4.8 after the tree, +3.9 after global route
+     - 0 (10 congestion iterations)
+     - see the routed run
+     - 3,743 hold buffers, 434 matched delays
+   * - :doc:`r07_top_global_route`
+     - 150d242 (top), r03 partition views
+     - nmb
+     - placed, global route
+     - 0.0 (top alone)
+     - 0.0 (top alone)
+     - not judged
+     - 421 gcells (10 iterations), 5 (30 iterations)
+     - not routed
+     - 49.6%

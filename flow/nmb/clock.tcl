@@ -94,7 +94,8 @@ foreach entry $detached {
 # in four columns on either side of the band. A buffer between each column's
 # two pins, one between each pair of columns and one at the middle make an
 # H-tree whose branches are all the same length. The trunk from the clock
-# mux in the west margin to the middle gets repeaters every 70 um.
+# mux in the west margin to the middle gets a repeater at the mux and then
+# one every 70 um.
 set partitions {}
 foreach entry $detached {
   lassign $entry name pin net_name
@@ -125,13 +126,20 @@ set pair_xs [list [expr {([lindex $column_xs 0] + [lindex $column_xs 1]) / 2}] \
   [expr {([lindex $column_xs 2] + [lindex $column_xs 3]) / 2}]]
 set root_x [expr {([lindex $pair_xs 0] + [lindex $pair_xs 1]) / 2}]
 
+# The clock mux is an AO21 cell, which took 100 ps to drive the trunk and
+# the register tree's root in the first run. A BUFx16f at the mux takes all
+# its loads, and the first repeater of the trunk sits beside it.
 lassign [net_driver_location $core_root] mux_x mux_y
+insert_buffer -buffer_cell $tree_cell -net [get_nets [$core_root getName]] \
+  -location [list [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0}]] \
+  -buffer_name core_clock_source -net_name core_clock_source
+set core_root [[[$block findInst core_clock_source] findITerm Y] getNet]
 set trunk_net $core_root
 set span [expr {$root_x - $mux_x}]
-set repeaters [expr {max(0, int(ceil($span / 70000.0)) - 1)}]
+set repeaters [expr {max(1, int(ceil($span / 70000.0)))}]
 for {set index 1} {$index <= $repeaters} {incr index} {
-  set x [expr {$mux_x + $span * $index / ($repeaters + 1)}]
-  set y [expr {$mux_y + ($middle_y - $mux_y) * $index / ($repeaters + 1)}]
+  set x [expr {$mux_x + $span * ($index - 1) / $repeaters}]
+  set y [expr {$mux_y + ($middle_y - $mux_y) * ($index - 1) / $repeaters}]
   set trunk_net [clock_buffer "core_htree_trunk$index" $tree_cell $trunk_net [list $x $y]]
 }
 set root_net [clock_buffer core_htree_root $tree_cell $trunk_net [list $root_x $middle_y]]
@@ -197,10 +205,14 @@ for {set round 0} {$round < 12} {incr round} {
     break
   }
   if {$top < $ports} {
-    set htree_input [expr {$repeaters > 0 ? "core_htree_trunk1/A" : "core_htree_root/A"}]
-    set loads [get_full_name [get_pins -of_objects [get_nets [$core_root getName]] -filter "direction == input"]]
-    set loads [lsearch -all -inline -not -exact $loads $htree_input]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $loads] \
+    set htree_input core_htree_trunk1/A
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets [$core_root getName]] -filter "direction == input"] {
+      if {[get_full_name $pin] ne $htree_input} {
+        lappend loads $pin
+      }
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
       -buffer_name "core_top_delay$added" -net_name "core_top_delay$added"
   } else {
     insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins core_htree_root/A] \
