@@ -128,12 +128,13 @@ set root_x [expr {([lindex $pair_xs 0] + [lindex $pair_xs 1]) / 2}]
 
 # The clock mux is an AO21 cell, which took 100 ps to drive the trunk and
 # the register tree's root in the first run. A BUFx16f at the mux takes all
-# its loads, and the first repeater of the trunk sits beside it.
+# its loads, and the first repeater of the trunk sits beside it. The net
+# keeps its name and loads and is driven by the new buffer.
 lassign [net_driver_location $core_root] mux_x mux_y
+estimate_parasitics -placement
 insert_buffer -buffer_cell $tree_cell -net [get_nets [$core_root getName]] \
   -location [list [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0}]] \
   -buffer_name core_clock_source -net_name core_clock_source
-set core_root [[[$block findInst core_clock_source] findITerm Y] getNet]
 set trunk_net $core_root
 set span [expr {$root_x - $mux_x}]
 set repeaters [expr {max(1, int(ceil($span / 70000.0)))}]
