@@ -54,9 +54,9 @@ the difference.
 | Partition utilization | 58% | 58.1% placed, 69.0% after the clock tree and global route (19,719 and 25,917 cells) | `scripts/cell_figures.tcl` on the partition of commit 162dfac |
 | Top utilization | 52% | 55.8% placed (cells, taps and SRAMs over the core less the partitions; 29,900 cells) | `scripts/cell_figures.tcl` on the top of commit c47ff3e |
 | SLVT share | at most 35% of cells | 11.4% of the block (12.8% partition after global route, 1.5% top placed), 237,236 cells in all | `scripts/cell_share.tcl` on the same two databases |
-| RX lane skew | within 40 ps of rx_fclk insertion | -30.4 to +18.9 ps at the slow corner, all 1,152 bits, on the partition's first tree | runs/flat_timing.rst |
-| TX lane skew | within 60 ps of tx_fclk's falling edge | 78 to 93 ps early at the slow corner on the first tree, open; the forwarded clock's delay was cut from five buffers to two since | runs/flat_timing.rst, runs/r06_port_clock_tree.rst |
-| rx_fclk insertion | at most 350 ps | 305.5 ps on the partition's first tree | runs/flat_timing.rst |
+| RX lane skew | within 40 ps of rx_fclk insertion | -30.4 to +18.9 ps at the slow corner, all 1,152 bits | runs/flat_timing.rst, and again at commit 3043395 |
+| TX lane skew | within 60 ps of tx_fclk's falling edge | 78 to 93 ps early at the slow corner, with five and with two delay buffers on tx_fclk, measured before the top had a tree; open | runs/flat_timing.rst, `make nmb-lane-skew NMB_PORT_FLAT_FROM=4_cts` at commit 3043395 |
+| rx_fclk insertion | at most 350 ps | 305.5 ps | runs/flat_timing.rst, and again at commit 3043395 |
 | core_clk skew and insertion | 100 ps, 590 ps | about 750 ps to the partitions' registers on the top's first tree, open | runs/r09_top_clock_tree.rst |
 | Static IR drop | 1% partition, 2% top | not measured | open |
 | Both levels signed off | SIGNOFF PASS | not run | open |
