@@ -61,3 +61,19 @@ longer stages on M7, the mux's output pin placed at the band's middle
 rather than the west margin, and a shallower tree inside the partition
 (its tree builder inserted two delay buffers at the root to balance the
 gated branches) are the next steps. None of them has been tried.
+
+Timing after the tree
+---------------------
+
+The top's tree stage then repaired against the built tree, with both
+corners loaded and the transmit outputs left out::
+
+   tns max -3846.84
+   wns max -153.35
+   worst slack min -49.58
+
+Repair added 1,076 hold buffers and resized 2,761 cells. The setup misses
+follow from the balance, which delays the top's registers by about 215 ps
+against the H-tree's partitions, and the worst hold miss is on an input
+(-49.6 ps), whose budget counts from the mean arrival that the balance
+moved. Neither was worked further in this run.
