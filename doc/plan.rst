@@ -883,3 +883,14 @@ claimed at retirement, let a stalled fabric stop the NoC, which led to the
 separate rings, and the local arbiter must pass over a source whose ring is
 full. The bench replays each of these cases at the pins.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 75fe9d7, after the changes that the first clock
+trees called for: the local arbiter's beat registers load through clock
+gates (fd56508), the fabric response's control bits are masked by valid
+(a500775), and the error count keeps a running total of registered events
+against the steps taken (b9b6693, 75fe9d7). A later change to ``rtl/``
+needs a reason from a report, a review or a failing test, named in its
+commit.

@@ -38,12 +38,12 @@ the difference.
 
 | Target | Specification | Result | From |
 |---|---|---|---|
-| Throughput, all ports busy on spread addresses | at least 500 beats per 1,000 cycles, lowest port | 500 | bench run `test=workload`, commit 75fe9d7 |
-| Read latency, uncontended, pin to pin | at most 13 cycles | 12 | bench run `test=latency`, commit 75fe9d7 |
-| Random addresses (recorded, not held) | none | 466 beats per 1,000 cycles | bench run `test=random`, commit 75fe9d7 |
-| Fabric read stream | none | 499 beats per 1,000 cycles | bench run `test=fabric`, commit 75fe9d7 |
-| Coverage | 90% of lines and branches | 100% and 100% (566 lines, 227 branches at the top) | `signoff --only coverage`, commit 9d98b87 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants`, commit 9d98b87 |
+| Throughput, all ports busy on spread addresses | at least 500 beats per 1,000 cycles, lowest port | 500 | bench run `test=workload`, commit 75fe9d7 and the CI run of 53ab0a7 |
+| Read latency, uncontended, pin to pin | at most 13 cycles | 12 | bench run `test=latency`, commit 75fe9d7 and the CI run of 53ab0a7 |
+| Random addresses (recorded, not held) | none | 466 beats per 1,000 cycles | bench run `test=random`, commit 75fe9d7 and the CI run of 53ab0a7 |
+| Fabric read stream | none | 499 beats per 1,000 cycles | bench run `test=fabric`, commit 75fe9d7 and the CI run of 53ab0a7 |
+| Coverage | 90% of lines and branches | 100% and 100% (573 lines, 230 branches at the top) | CI run of commit 53ab0a7 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | CI run of commit 53ab0a7 |
 | No control output unknown after reset | four-state simulation | pass, 131 outputs | `make xcheck`, runs/xcheck.rst, commit a500775 |
 | Scan chains flush | every chain | 7 of 7 on the placed partition | `make nmb_port-scan-flush`, runs/scan_flush.rst, commit 69b09df |
 | Clock-domain crossings | every crossing listed and of its scheme | pass, both levels, on placed netlists | `signoff --only crossings`, commit 22f0840 |
