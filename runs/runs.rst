@@ -90,3 +90,23 @@ the column says so.
      - 421 gcells (10 iterations), 5 (30 iterations)
      - not routed
      - 49.6%
+   * - :doc:`r08_port_route`
+     - 75fe9d7 (RTL), 162dfac (flow)
+     - nmb_port
+     - global route, detailed route in progress
+     - +5.0 after global route
+     - 0.0 after global route
+     - +3.9 after global route
+     - 0
+     - 6 router violations after the fifth pass
+     - 25,917 cells, 69.0%
+   * - :doc:`r09_top_clock_tree`
+     - 75fe9d7 (RTL), 3043395 (flow)
+     - nmb
+     - clock tree
+     - -153.4 (top alone)
+     - -3,846.8 (top alone)
+     - -49.6
+     - not routed
+     - not routed
+     - 29,900 cells placed, 55.8%
