@@ -7,6 +7,13 @@ global and detailed routing on M2 to M5 with eight threads.
 Global route
 ------------
 
+.. image:: nmb_port_grt.png
+
+The picture shows the globally routed partition (flops red, clock cells
+yellow, other cells green): the capture and launch bands along the north
+edge and the crossbar registers along the south edge stay in place, and
+the hold buffers fill the rest of the core.
+
 The global route had no overflow, and repair against its parasitics met
 both checks with the 5 ps margins::
 

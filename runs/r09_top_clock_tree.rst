@@ -9,6 +9,8 @@ SRAM on the nearest leaf of the register tree afterwards, and reaches the
 eight partitions by an H-tree of BUFx16f cells. The latencies below are at
 the slow corner with estimated parasitics.
 
+.. image:: nmb_cts.png
+
 The first run reached the partitions' clock pins about 500 ps after the
 block pin. The clock mux, an AO21 cell, took 100 ps driving the trunk and
 the register tree's root, and the trunk's first repeater, 75 um away,

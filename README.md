@@ -8,7 +8,7 @@ configuration registers, and a 2 x 288-bit NoC pass-through. It is built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 `nmb_port`, hardened once and placed eight times, and the top `nmb`.
 
-![Placed top level (run r05): partitions and macros blue, flops red, other cells green](runs/nmb_placed.png)
+![Top level after its first clock tree (run r09): partitions and SRAMs blue, flops red, other cells green](runs/nmb_cts.png)
 
 **Status: not signed off.** The RTL is frozen at commit 75fe9d7. The
 partition has its scan chains, clock tree and global route, with setup and
