@@ -15,6 +15,9 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
 # Routing
+# Repair at global route adds buffers without supply connections, which the
+# grid check found on 704 pins of the partition's first global route.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/connect_supplies.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
