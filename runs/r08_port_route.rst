@@ -63,3 +63,29 @@ partition has no final database, GDS, extracted timing or sign-off run yet.
 The slow first pass comes from the density after the tree: the hold
 buffers on the scan links and the matched delays add about 30% to the
 placed cell count, in a core sized at 58% for the placed netlist.
+
+Partial sign-off on the global-routed database
+----------------------------------------------
+
+While the detailed route ran, ``signoff`` was run with ``--only
+size,structure,crossings,placement,macros,grid`` on a copy of the
+configuration that names the global-routed database (commit e391ede's
+predecessor, configuration otherwise as committed)::
+
+   PASS  placement    4 of 4 items passed, 10 s
+   PASS  size         2 of 2 items passed, 23 s
+         note: the design has 18285 of the 44000 cells planned
+   PASS  structure    7 of 7 items passed, 23 s
+         note: latches that are listed: 2
+   FAIL  grid         6 of 7 items passed, 23 s
+         fail pins: 704 supply pins are on no net of their kind
+   FAIL  crossings    5 of 7 items passed, 43 s
+         fail unlisted/func: 2 crossings with no [[crossing]] entry:
+         u_fabric_port.fabric_rsp_rdata[63] (fab_clk) to scan_out[3] (core_clk),
+         u_rx_link.u_error_count.count_gray[3] (rx_fclk) to scan_out[6] (core_clk)
+
+The grid misses are buffers that the global route's repair added without
+supply connections; the flow now runs ``global_connect`` after global
+routing (e391ede). The crossings misses are the chain ends into
+``scan_out``, which func mode times against ``core_clk`` since e9931ff.
+Both stand in ``signoff/pending`` until the next full run.
