@@ -69,8 +69,8 @@ Partial sign-off on the global-routed database
 
 While the detailed route ran, ``signoff`` was run with ``--only
 size,structure,crossings,placement,macros,grid`` on a copy of the
-configuration that names the global-routed database (commit e391ede's
-predecessor, configuration otherwise as committed)::
+configuration that names the global-routed database (commit e0a92e0,
+configuration otherwise as committed)::
 
    PASS  placement    4 of 4 items passed, 10 s
    PASS  size         2 of 2 items passed, 23 s
