@@ -57,9 +57,13 @@ each repair pass 10 to 25 minutes on eight threads, beside the top's runs:
      - 23
    * - 5
      - 6
+   * - 6
+     - 0
 
-The sixth pass was still running when this record was written, so the
-partition has no final database, GDS, extracted timing or sign-off run yet.
+The sixth pass, on the stubborn tiles, took about 25 minutes and left no
+violation. The router's antenna step after it was still running when this
+record was written, so the partition has no final database, GDS, extracted
+timing or sign-off run yet.
 The slow first pass comes from the density after the tree: the hold
 buffers on the scan links and the matched delays add about 30% to the
 placed cell count, in a core sized at 58% for the placed netlist.

@@ -93,12 +93,12 @@ the column says so.
    * - :doc:`r08_port_route`
      - 75fe9d7 (RTL), 162dfac (flow)
      - nmb_port
-     - global route, detailed route in progress
+     - detailed route, no violations after six passes
      - +5.0 after global route
      - 0.0 after global route
      - +3.9 after global route
      - 0
-     - 6 router violations after the fifth pass
+     - 0 router violations after the sixth pass
      - 25,917 cells, 69.0%
    * - :doc:`r09_top_clock_tree`
      - 75fe9d7 (RTL), 3043395 (flow)

@@ -13,7 +13,8 @@ ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 **Status: not signed off.** The RTL is frozen at commit 75fe9d7. The
 partition has its scan chains, clock tree and global route, with setup and
 hold met after global routing (+5.0 ps and +3.9 ps, run r06), and its
-detailed route was still converging when this state was recorded
+detailed route reached no violations after six passes, but its final
+database and GDS were not yet written when this state was recorded
 (runs/r08_port_route.rst). The top is placed and globally routed with 421
 gcells over capacity (run r07), and its first clock tree reaches the
 partitions' registers about 750 ps after the block pin, against a limit of
