@@ -13,6 +13,10 @@
 ORFS_BACKEND_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
 	O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# The stages from the tree on run with their own thread count, pinned so that
+# a rebuild repeats a run exactly; it is part of each level's tree stamp.
+BACKEND_THREADS ?= 8
+
 orfs_backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/backend.mk WORK_HOME=$(ORFS_WORK) \
-	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(ORFS_BACKEND_DONT_USE)' $(2)
+	NUM_CORES=$(BACKEND_THREADS) DONT_USE_CELLS='$(ORFS_BACKEND_DONT_USE)' $(2)

@@ -5,7 +5,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # The platform's clock wire estimate is about 2.7 times the resistance of
 # M5, where the tree is routed, so the tree hook sets M5's values.
 export PRE_CTS_TCL = $(FLOW_LIB)/clock_wires.tcl
-export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The tree is built of SLVT buffers: core_clk has 590 ps from the top's pin
+# to every register of both levels, and with LVT buffers the partition's own
+# insertion was 216 to 274 ps at the slow corner (views of its first global
+# route), which left the top's H-tree too little. The few hundred tree
+# buffers count little towards the SLVT share.
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl

@@ -39,7 +39,7 @@ $(NMB_PORT_STAMPS)/report.sum: $(NMB_PORT_STAMPS)/place.sum flow-always
 
 $(NMB_PORT_STAMPS)/cts.sum: $(NMB_PORT_STAMPS)/place.sum flow-always
 	$(call content_stamp,$< flow/nmb_port/backend.mk flow/lib/backend.mk flow/lib/clock_wires.tcl flow/lib/clock.tcl \
-		flow/nmb_port/clock.tcl flow/lib/floorplan.tcl)
+		flow/nmb_port/clock.tcl flow/lib/floorplan.tcl,$(BACKEND_THREADS) $(ORFS_BACKEND_DONT_USE))
 
 $(NMB_PORT_STAMPS)/views.sum: $(NMB_PORT_STAMPS)/cts.sum flow-always
 	$(call content_stamp,$< flow/lib/views.tcl)
