@@ -20,3 +20,4 @@ ci:
 include mk/cell_share.mk
 include mk/signoff.mk
 include mk/scan_flush.mk
+include mk/handoff.mk
