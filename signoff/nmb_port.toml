@@ -99,6 +99,18 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another"
 
 # Clock-domain crossings
+# The chains are stitched by location, so each one's last flop, which drives
+# its scan_out bit, can be in any clock domain. scan_out is timed against
+# core_clk in func mode only so that the partition's timing view keeps the
+# arcs that the top's shift mode times; with scan_en held low in func mode it
+# carries no data. This entry comes first so that it takes those paths.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan chain ends into scan_out, which carries data only in shift mode, where every register is clocked by test_clk"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fabric_port.c_busy", "u_fabric_port.f_busy", "u_fabric_port.req_read_gray", "u_fabric_port.req_write_gray", "u_fabric_port.rsp_read_gray", "u_fabric_port.rsp_write_gray", "u_rx_fifo_vc0.write_gray", "u_rx_fifo_vc1.write_gray", "u_rx_link.credit_gray"]
