@@ -5,7 +5,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # The partitions and SRAMs come off core_clk before the tree and go back on
 # after it, by the H-tree and onto the register tree.
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_pre.tcl
-export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# SLVT tree buffers, as in the partition, for the 590 ps insertion limit
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
@@ -15,6 +16,9 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
 # Routing
+# The stage's legalization after its repairs takes the top's displacement
+# limits (global_route_pre.tcl, which also sets the M6 capacity).
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_pre.tcl
 # Repair at global route adds buffers without supply connections, which the
 # grid check found on 704 pins of the partition's first global route.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/connect_supplies.tcl

@@ -89,72 +89,107 @@ foreach entry $detached {
   puts "clock: $name/$pin on [$best getName], [expr {$best_distance / 1000.0}] um from its buffer"
 }
 
-# H-tree to the partitions
-# The eight partition pins sit in the middle of the partitions' inner edges,
-# in four columns on either side of the band. A buffer between each column's
-# two pins, one between each pair of columns and one at the middle make an
-# H-tree whose branches are all the same length. The trunk from the clock
-# mux in the west margin to the middle gets a repeater at the mux and then
-# one every 70 um.
+# H-trees to the partitions
+# The eight partitions' core_clk and fab_clk pins sit side by side in the
+# middle of the partitions' inner edges, in four columns on either side of
+# the band. A buffer between each column's two pins, one between each pair
+# of columns and one at the middle make an H-tree whose branches are all the
+# same length. The first core_clk tree gave the trunk from the mux in the
+# west margin to the middle a repeater every 70 um, seven stages in all,
+# which put the partitions' registers about 120 ps over the insertion limit.
+# The trunk now gets a repeater only where it is longer than the root's
+# 104 um branches. A pair buffer driving its four pins directly, without the
+# column buffers, was tried too: the wire to the pins then took 78 ps and the
+# pins' slew was 243 ps, so the column buffers stay. The tree's cells are
+# SLVT, about 15% faster than LVT. fab_clk had the tree builder's macro tree,
+# which reached the partitions' pins with 238 ps of slew; it gets an H-tree
+# of its own in the same places.
+#
+# The clock mux is an AO21 cell, which took 100 ps to drive the trunk and
+# the register tree's root in the first run. It becomes SLVT, and a BUFx16f
+# at the mux takes all its loads and is the trunk's first stage. The net
+# keeps its name and loads and is driven by the new buffer. Returns the
+# H-tree's input pin on that net.
+set tree_cell BUFx16f_ASAP7_75t_SL
+proc build_htree {prefix root_net pin_name detached tree_cell} {
+  set block [ord::get_db_block]
+  set trunk_span 110000
+  set partitions {}
+  foreach entry $detached {
+    lassign $entry name pin net_name
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] eq "nmb_port" && $pin eq $pin_name} {
+      set box [[$inst findITerm $pin] getBBox]
+      lappend partitions [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $partitions] != 8} {
+    error "expected 8 partitions on $pin_name, found [llength $partitions]"
+  }
+  set columns {}
+  foreach partition $partitions {
+    lassign $partition inst x y
+    dict lappend columns [expr {round($x / 1000.0)}] $partition
+  }
+  set column_keys [lsort -integer [dict keys $columns]]
+  if {[llength $column_keys] != 4} {
+    error "expected 4 columns of partitions on $pin_name, found [llength $column_keys]"
+  }
+  set ys [lmap partition $partitions { lindex $partition 2 }]
+  set middle_y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  set column_xs [lmap key $column_keys { lindex [dict get $columns $key] 0 1 }]
+  set pair_xs [list [expr {([lindex $column_xs 0] + [lindex $column_xs 1]) / 2}] \
+    [expr {([lindex $column_xs 2] + [lindex $column_xs 3]) / 2}]]
+  set root_x [expr {([lindex $pair_xs 0] + [lindex $pair_xs 1]) / 2}]
+
+  lassign [net_driver_location $root_net] mux_x mux_y
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set mux_cell [$iterm getInst]
+    }
+  }
+  set mux_master [[$mux_cell getMaster] getName]
+  if {[regsub {_ASAP7_75t_[LR]$} $mux_master _ASAP7_75t_SL mux_fast]} {
+    replace_cell [$mux_cell getName] $mux_fast
+  }
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $tree_cell -net [get_nets [$root_net getName]] \
+    -location [list [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0}]] \
+    -buffer_name ${prefix}_clock_source -net_name ${prefix}_clock_source
+  set trunk_net $root_net
+  set span [expr {$root_x - $mux_x}]
+  set segments [expr {max(1, int(ceil($span / double($trunk_span))))}]
+  for {set index 1} {$index < $segments} {incr index} {
+    set x [expr {$mux_x + $span * $index / $segments}]
+    set y [expr {$mux_y + ($middle_y - $mux_y) * $index / $segments}]
+    set trunk_net [clock_buffer "${prefix}_htree_trunk$index" $tree_cell $trunk_net [list $x $y]]
+  }
+  set htree_root [clock_buffer ${prefix}_htree_root $tree_cell $trunk_net [list $root_x $middle_y]]
+  foreach pair {0 1} {
+    set pair_net [clock_buffer "${prefix}_htree_pair$pair" $tree_cell $htree_root [list [lindex $pair_xs $pair] $middle_y]]
+    foreach column [lrange $column_keys [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      set members [dict get $columns $column]
+      set column_net [clock_buffer "${prefix}_htree_column$column" $tree_cell $pair_net [list [lindex $members 0 1] $middle_y]]
+      foreach partition $members {
+        [[lindex $partition 0] findITerm $pin_name] connect $column_net
+      }
+    }
+  }
+  return [expr {$segments > 1 ? "${prefix}_htree_trunk1/A" : "${prefix}_htree_root/A"}]
+}
+
+set htree_input [build_htree core $core_root core_clk $detached $tree_cell]
+set fab_root [clock_mux_net u_fab_clock_mux]
+set fab_htree_input [build_htree fab $fab_root fab_clk $detached $tree_cell]
 set partitions {}
 foreach entry $detached {
   lassign $entry name pin net_name
   set inst [$block findInst $name]
-  if {[[$inst getMaster] getName] eq "nmb_port"} {
-    set box [[$inst findITerm $pin] getBBox]
-    lappend partitions [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[[$inst getMaster] getName] eq "nmb_port" && $pin eq "core_clk"} {
+    lappend partitions [list $inst]
   }
 }
-if {[llength $partitions] != 8} {
-  error "expected 8 partitions on core_clk, found [llength $partitions]"
-}
-set columns {}
-foreach partition $partitions {
-  lassign $partition inst x y
-  dict lappend columns [expr {round($x / 1000.0)}] $partition
-}
-set column_keys [lsort -integer [dict keys $columns]]
-if {[llength $column_keys] != 4} {
-  error "expected 4 columns of partitions, found [llength $column_keys]"
-}
-
-set tree_cell BUFx16f_ASAP7_75t_L
-set ys [lmap partition $partitions { lindex $partition 2 }]
-set middle_y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-set column_xs [lmap key $column_keys { lindex [dict get $columns $key] 0 1 }]
-set pair_xs [list [expr {([lindex $column_xs 0] + [lindex $column_xs 1]) / 2}] \
-  [expr {([lindex $column_xs 2] + [lindex $column_xs 3]) / 2}]]
-set root_x [expr {([lindex $pair_xs 0] + [lindex $pair_xs 1]) / 2}]
-
-# The clock mux is an AO21 cell, which took 100 ps to drive the trunk and
-# the register tree's root in the first run. A BUFx16f at the mux takes all
-# its loads, and the first repeater of the trunk sits beside it. The net
-# keeps its name and loads and is driven by the new buffer.
-lassign [net_driver_location $core_root] mux_x mux_y
-estimate_parasitics -placement
-insert_buffer -buffer_cell $tree_cell -net [get_nets [$core_root getName]] \
-  -location [list [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0}]] \
-  -buffer_name core_clock_source -net_name core_clock_source
-set trunk_net $core_root
-set span [expr {$root_x - $mux_x}]
-set repeaters [expr {max(1, int(ceil($span / 70000.0)))}]
-for {set index 1} {$index <= $repeaters} {incr index} {
-  set x [expr {$mux_x + $span * ($index - 1) / $repeaters}]
-  set y [expr {$mux_y + ($middle_y - $mux_y) * ($index - 1) / $repeaters}]
-  set trunk_net [clock_buffer "core_htree_trunk$index" $tree_cell $trunk_net [list $x $y]]
-}
-set root_net [clock_buffer core_htree_root $tree_cell $trunk_net [list $root_x $middle_y]]
-foreach pair {0 1} {
-  set pair_net [clock_buffer "core_htree_pair$pair" $tree_cell $root_net [list [lindex $pair_xs $pair] $middle_y]]
-  foreach column [lrange $column_keys [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    set members [dict get $columns $column]
-    set column_net [clock_buffer "core_htree_column$column" $tree_cell $pair_net [list [lindex $members 0 1] $middle_y]]
-    foreach partition $members {
-      [[lindex $partition 0] findITerm core_clk] connect $column_net
-    }
-  }
-}
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 estimate_parasitics -placement
 
 # Balance between the levels
@@ -179,13 +214,7 @@ if {$port_insertion eq ""} {
 }
 
 proc top_core_latency {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
+  return [mean_register_latency core_clk arrival_max_rise]
 }
 
 proc partition_core_latency {partitions port_insertion} {
@@ -197,6 +226,52 @@ proc partition_core_latency {partitions port_insertion} {
   return [expr {$sum / [llength $partitions] + $port_insertion}]
 }
 
+# Mean latency of a clock at the top's own registers, and at the
+# partitions' pins of that clock
+# Only flip-flops count: the lockup latches of the scan chains sit on the
+# other phase, and their arrivals (-500 ps on core_clk, -1000 ps on fab_clk)
+# pulled a first fab_clk mean down to 86 ps.
+proc mean_register_latency {clock property} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if {![regexp {^(DFF|SDF|ASYNC_DFF)} [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin $property]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no registers on $clock"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc mean_pin_latency {pin_name partitions property} {
+  set sum 0.0
+  foreach partition $partitions {
+    set name [[lindex $partition 0] getName]
+    set sum [expr {$sum + [get_property [get_pins $name/$pin_name] $property]}]
+  }
+  return [expr {$sum / [llength $partitions]}]
+}
+
+# A partition's own mean insertion of a clock, from its views' summary
+proc port_clock_mean {file_name clock} {
+  set file [open $file_name]
+  set value ""
+  while {[gets $file line] >= 0} {
+    if {[lindex $line 0] eq $clock} {
+      set value [lindex $line 3]
+    }
+  }
+  close $file
+  if {![string is double -strict $value]} {
+    error "no $clock line in $file_name"
+  }
+  return $value
+}
+
 set added 0
 for {set round 0} {$round < 12} {incr round} {
   set top [top_core_latency]
@@ -206,7 +281,6 @@ for {set round 0} {$round < 12} {incr round} {
     break
   }
   if {$top < $ports} {
-    set htree_input core_htree_trunk1/A
     set loads {}
     foreach pin [get_pins -of_objects [get_nets [$core_root getName]] -filter "direction == input"] {
       if {[get_full_name $pin] ne $htree_input} {
@@ -216,15 +290,77 @@ for {set round 0} {$round < 12} {incr round} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
       -buffer_name "core_top_delay$added" -net_name "core_top_delay$added"
   } else {
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins core_htree_root/A] \
+    insert_buffer -buffer_cell $tree_cell -load_pins [get_pins core_htree_root/A] \
       -buffer_name "core_htree_delay$added" -net_name "core_htree_delay$added"
   }
   incr added
-  detailed_placement
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   estimate_parasitics -placement
 }
 puts "clock: $added balance buffers"
+
+# fab_clk
+# The fabric inputs, whose budgets count from the mean arrival at the top's
+# fab_clk registers, run straight to the partitions' pins. In the first
+# trials the tree builder balanced the top's registers against those pins,
+# as if the partitions had no tree of their own; their registers came about
+# 84 ps after the top's at the fast corner and the fabric inputs missed hold
+# by 45 ps. The register tree's root (or the H-tree, if the top is the
+# later) is now delayed until the means agree at the fast corner, where
+# hold binds; fab_clk's 2 ns period leaves setup room for what the top's
+# registers then lag at the slow corner. The early arrivals are the fast
+# corner's.
+set fast_clock_file $::env(PORT_VIEWS)/nmb_port_clock_fast.txt
+set fab_insertion [port_clock_mean $fast_clock_file fab_clk]
+# Without the partitions the tree builder's fab_clk tree is short (about
+# 90 ps at the fast corner, against about 320 ps to the partitions'
+# registers), so each round puts in as many delay buffers as the gap needs
+# at the delay that one buffer gave in the round before.
+set fab_added 0
+set step 13.0
+for {set round 0} {$round < 8} {incr round} {
+  set top [mean_register_latency fab_clk arrival_min_rise]
+  set ports [expr {[mean_pin_latency fab_clk $partitions arrival_min_rise] + $fab_insertion}]
+  puts [format "clock: fab_clk mean early latency, top registers %.1f ps, partition registers %.1f ps" $top $ports]
+  if {abs($top - $ports) <= 10.0} {
+    break
+  }
+  if {$round > 0 && $count > 0 && $top != $last_top} {
+    set step [expr {max(5.0, abs($top - $last_top) / $count)}]
+  }
+  set count [expr {max(1, int(round(abs($ports - $top) / $step)))}]
+  set last_top $top
+  for {set index 0} {$index < $count} {incr index} {
+    if {$top < $ports} {
+      set loads {}
+      foreach pin [get_pins -of_objects [get_nets [$fab_root getName]] -filter "direction == input"] {
+        if {[get_full_name $pin] ne $fab_htree_input} {
+          lappend loads $pin
+        }
+      }
+      if {[llength $loads] == 0} {
+        error "fab_clk: no branch to the top's registers on [$fab_root getName]"
+      }
+      set cell BUFx4_ASAP7_75t_L
+    } else {
+      set loads [get_pins $fab_htree_input]
+      set cell $tree_cell
+    }
+    insert_buffer -buffer_cell $cell -load_pins $loads \
+      -buffer_name "fab_balance_delay$fab_added" -net_name "fab_balance_delay$fab_added"
+    incr fab_added
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  estimate_parasitics -placement
+}
+puts "clock: $fab_added fab_clk balance buffers"
 clock_latency_summary {core_clk noc_clk fab_clk} $::env(REPORTS_DIR)/4_clock_latency.rpt
+
+# CLOCK_TREE_ONLY=1 stops here, to judge a tree before its repair.
+if {[info exists ::env(CLOCK_TREE_ONLY)] && $::env(CLOCK_TREE_ONLY)} {
+  report_clock_min_period
+  return
+}
 
 # With two corners in one session, OpenSTA mixes them in a generated clock's
 # latency (slow data against a fast strobe), so the tx_link outputs show
@@ -234,9 +370,18 @@ clock_latency_summary {core_clk noc_clk fab_clk} $::env(REPORTS_DIR)/4_clock_lat
 # corner at a time.
 set_false_path -to [get_ports tx_link*]
 
+# Long wires
+# The noc_clk reset synchronizer's output reaches the pass-through's reset
+# gates at both margins, and placement left a stretch of about 330 um of it
+# behind one buffer: 332 ps in one wire, on the top's worst setup path after
+# the tree (-162 ps before repair, -153 ps after). Wires longer than 170 um
+# are split before the repair; the resizer gives 173 um as the length below
+# which splitting adds delay, and a trial at 100 um added 4,454 buffers.
+repair_design -max_wire_length 170
+
 # Repair against the tree
 repair_timing_helper -max_buffer_percent 40
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 estimate_parasitics -placement
 repair_input_hold 5 HB2xp67_ASAP7_75t_L
 report_tns

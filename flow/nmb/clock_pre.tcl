@@ -1,8 +1,8 @@
-# Before the top's clock tree: clock wires on M5, and the partitions and
-# SRAMs taken off core_clk. The tree builder puts macros' clock pins on a tree
-# of their own that it does not balance with the registers, so the
-# partitions get the H-tree of flow/nmb/clock.tcl and the SRAMs go onto the
-# register tree once it is built.
+# Before the top's clock tree: clock wires on M5, and the partitions taken
+# off core_clk and fab_clk and the SRAMs off core_clk. The tree builder puts
+# macros' clock pins on a tree of their own that it does not balance with
+# the registers, so the partitions get the H-trees of flow/nmb/clock.tcl and
+# the SRAMs go onto the register tree once it is built.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
@@ -10,15 +10,17 @@ set detached [open $::env(RESULTS_DIR)/4_detached_clock_pins.txt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "nmb_port"} {
-    set pin core_clk
+    set pins {core_clk fab_clk}
   } elseif {$master eq "fakeram_256x64"} {
-    set pin clk
+    set pins clk
   } else {
     continue
   }
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  puts $detached [list [$inst getName] $pin [$net getName]]
-  $iterm disconnect
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    puts $detached [list [$inst getName] $pin [$net getName]]
+    $iterm disconnect
+  }
 }
 close $detached

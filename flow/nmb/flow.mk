@@ -26,8 +26,13 @@ nmb-final: $(NMB_RESULTS)/6_final.odb
 nmb-gds: $(NMB_RESULTS)/6_final.gds
 
 # Stamps
+# Synthesis and placement follow the partition's abstract, and the stages
+# from the tree on follow its timing views as well. A new timing view of the
+# partition with the same abstract therefore re-runs the top from the tree,
+# while placement keeps the repairs that it made against the views of its
+# own run, which runs/ records.
 $(NMB_STAMPS)/synth.sum: flow-always $(NMB_PORT_VIEW_DIR)/nmb_port.lef
-	$(call content_stamp,$(NMB_RTL) $(NMB_SDC) $(NMB_CONFIG) $(NMB_PORT_VIEWS),$(NMB_RTL) $(NMB_SYNTH_DONT_USE) $(FLOW_THREADS) $(FLOW_HOME))
+	$(call content_stamp,$(NMB_RTL) $(NMB_SDC) $(NMB_CONFIG) $(NMB_PORT_VIEW_DIR)/nmb_port.lef,$(NMB_RTL) $(NMB_SYNTH_DONT_USE) $(FLOW_THREADS) $(FLOW_HOME))
 
 $(NMB_STAMPS)/floorplan.sum: $(NMB_STAMPS)/synth.sum flow-always
 	$(call content_stamp,$< flow/nmb/floorplan.tcl flow/nmb/pdn.tcl flow/nmb/fastroute.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/scan_insert.tcl)
@@ -54,7 +59,8 @@ $(NMB_RESULTS)/3_place.odb: $(NMB_RESULTS)/3_3_place_gp.odb $(NMB_STAMPS)/place.
 # Clock tree, routing and GDS
 $(NMB_STAMPS)/cts.sum: $(NMB_STAMPS)/place.sum flow-always
 	$(call content_stamp,$< flow/nmb/backend.mk flow/lib/backend.mk flow/nmb/clock_pre.tcl flow/nmb/clock.tcl \
-		flow/lib/clock.tcl flow/lib/floorplan.tcl flow/nmb/final_rc.tcl $(NMB_PORT_VIEW_DIR)/nmb_port_clock_slow.txt)
+		flow/lib/clock.tcl flow/lib/floorplan.tcl flow/nmb/final_rc.tcl flow/lib/connect_supplies.tcl flow/nmb/global_route_pre.tcl \
+		$(NMB_PORT_VIEWS) $(NMB_PORT_VIEW_DIR)/nmb_port_clock_slow.txt $(NMB_PORT_VIEW_DIR)/nmb_port_clock_fast.txt,$(BACKEND_THREADS) $(ORFS_BACKEND_DONT_USE))
 
 $(NMB_RESULTS)/4_cts.odb: $(NMB_RESULTS)/3_place.odb $(NMB_STAMPS)/cts.sum
 	$(call orfs_backend,nmb,do-4_1_cts do-4_cts)
