@@ -57,6 +57,29 @@ foreach level [concat top $partitions] {
   }
 }
 
+# Insertion counts from the block's core_clk pin. The SDC's driving cell on
+# that pin stands for the clock's source outside the block, and its delay,
+# read at the first cell inputs on the pin's net, is taken off every figure.
+set pin_arrival {}
+foreach pin [get_pins -of_objects [get_nets core_clk]] {
+  if {[$pin is_hierarchical] || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set value [clock_latency $pin core_clk max]
+  if {$value ne "" && ($pin_arrival eq "" || $value < $pin_arrival)} {
+    set pin_arrival $value
+  }
+}
+if {$pin_arrival eq ""} {
+  fail "core_clk reaches no cell on the pin's net"
+}
+dict for {instance value} $latency {
+  dict set latency $instance [expr {$value - $pin_arrival}]
+}
+dict for {level sinks} $levels {
+  dict set levels $level [lmap sink $sinks { list [expr {[lindex $sink 0] - $pin_arrival}] [lindex $sink 1] }]
+}
+
 out "core_clk insertion and skew, $corner corner, nominal delays, limits insertion [format %.0f $insertion_limit] ps,\
 skew [format %.0f $skew_limit] ps, crossbar [format %.0f $crossbar_limit] ps"
 if {[info exists ::env(FLAT_LABEL)]} {
@@ -67,6 +90,7 @@ if {[llength $unannotated_clocks] > 0} {
   out "[llength $unannotated_clocks] clock drivers have no parasitics, first [lindex $unannotated_clocks 0]"
   lappend failures "[llength $unannotated_clocks] clock drivers without parasitics"
 }
+out [format "Insertion is counted from the core_clk pin; the SDC's driving cell ahead of it takes %.1f ps." $pin_arrival]
 out ""
 
 # Partition entry
@@ -87,7 +111,7 @@ proc entry_latency {partition} {
   if {$found eq ""} {
     fail "core_clk does not reach the cells inside $partition/core_clk"
   }
-  return $found
+  return [expr {$found - $::pin_arrival}]
 }
 
 # Insertion by level
