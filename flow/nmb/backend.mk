@@ -39,3 +39,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # nothing on the routed partition, while the repair step took 10 minutes
 # there.
 export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed routing settings, stamped apart from the tree's
+include $(BLOCK_DIR)/route.mk

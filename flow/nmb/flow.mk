@@ -68,7 +68,10 @@ $(NMB_RESULTS)/4_cts.odb: $(NMB_RESULTS)/3_place.odb $(NMB_STAMPS)/cts.sum
 $(NMB_RESULTS)/5_1_grt.odb: $(NMB_RESULTS)/4_cts.odb
 	$(call orfs_backend,nmb,do-5_1_grt)
 
-$(NMB_RESULTS)/5_route.odb: $(NMB_RESULTS)/5_1_grt.odb
+$(NMB_STAMPS)/route.sum: $(NMB_STAMPS)/cts.sum flow-always
+	$(call content_stamp,$< flow/nmb/route.mk)
+
+$(NMB_RESULTS)/5_route.odb: $(NMB_RESULTS)/5_1_grt.odb $(NMB_STAMPS)/route.sum
 	$(call orfs_backend,nmb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(NMB_RESULTS)/6_final.odb: $(NMB_RESULTS)/5_route.odb
