@@ -110,3 +110,13 @@ the column says so.
      - not routed
      - not routed
      - 29,900 cells placed, 55.8%
+   * - :doc:`r10_top_clock_trees`
+     - 75fe9d7 (RTL), 7c58a6b (flow)
+     - nmb
+     - clock tree
+     - -63.8 (top alone)
+     - -181.8 (top alone)
+     - -41.7
+     - not routed
+     - not routed
+     - 29,900 cells placed, 55.8%
