@@ -59,19 +59,19 @@ $(NMB_RESULTS)/3_place.odb: $(NMB_RESULTS)/3_3_place_gp.odb $(NMB_STAMPS)/place.
 # Clock tree, routing and GDS
 $(NMB_STAMPS)/cts.sum: $(NMB_STAMPS)/place.sum flow-always
 	$(call content_stamp,$< flow/nmb/backend.mk flow/lib/backend.mk flow/nmb/clock_pre.tcl flow/nmb/clock.tcl \
-		flow/lib/clock.tcl flow/lib/floorplan.tcl flow/nmb/final_rc.tcl flow/lib/connect_supplies.tcl flow/nmb/global_route_pre.tcl \
+		flow/lib/clock.tcl flow/lib/floorplan.tcl flow/nmb/final_rc.tcl \
 		$(NMB_PORT_VIEWS) $(NMB_PORT_VIEW_DIR)/nmb_port_clock_slow.txt $(NMB_PORT_VIEW_DIR)/nmb_port_clock_fast.txt,$(BACKEND_THREADS) $(ORFS_BACKEND_DONT_USE))
 
 $(NMB_RESULTS)/4_cts.odb: $(NMB_RESULTS)/3_place.odb $(NMB_STAMPS)/cts.sum
 	$(call orfs_backend,nmb,do-4_1_cts do-4_cts)
 
-$(NMB_RESULTS)/5_1_grt.odb: $(NMB_RESULTS)/4_cts.odb
+$(NMB_RESULTS)/5_1_grt.odb: $(NMB_RESULTS)/4_cts.odb $(NMB_STAMPS)/route.sum
 	$(call orfs_backend,nmb,do-5_1_grt)
 
 $(NMB_STAMPS)/route.sum: $(NMB_STAMPS)/cts.sum flow-always
-	$(call content_stamp,$< flow/nmb/route.mk)
+	$(call content_stamp,$< flow/nmb/route.mk flow/nmb/global_route_pre.tcl flow/nmb/fastroute.tcl flow/lib/connect_supplies.tcl)
 
-$(NMB_RESULTS)/5_route.odb: $(NMB_RESULTS)/5_1_grt.odb $(NMB_STAMPS)/route.sum
+$(NMB_RESULTS)/5_route.odb: $(NMB_RESULTS)/5_1_grt.odb
 	$(call orfs_backend,nmb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(NMB_RESULTS)/6_final.odb: $(NMB_RESULTS)/5_route.odb

@@ -1,6 +1,6 @@
 # Before the top's global route: the router's M6 capacity (fastroute.tcl),
-# and the top's displacement limits for the legalization that the stage runs
-# after its repairs.
+# no non-default rules on the clock nets, and the top's displacement limits
+# for the legalization that the stage runs after its repairs.
 source [file join [file dirname [info script]] fastroute.tcl]
 
 # The pass-through wires cross the partition rows, and the resizer puts their
@@ -14,3 +14,17 @@ if {[llength [info commands detailed_placement_stock]] == 0} {
     detailed_placement_stock {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
   }
 }
+
+# The tree builder gives its root nets a non-default rule (double spacing).
+# With overflow left after its ten congestion iterations, the router drops
+# the rule from one clock net and runs all ten again; on the top's first
+# tree of record that took 17 minutes a round, and a third round had begun
+# after 56 minutes. The rules are taken off all nets before routing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "global route: non-default rules taken off $ndr_nets nets"
