@@ -189,7 +189,7 @@ foreach entry $detached {
     lappend partitions [list $inst]
   }
 }
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+detailed_placement {*}$::env(NMB_DISPLACEMENT_LIMITS)
 estimate_parasitics -placement
 
 # Balance between the levels
@@ -294,7 +294,7 @@ for {set round 0} {$round < 12} {incr round} {
       -buffer_name "core_htree_delay$added" -net_name "core_htree_delay$added"
   }
   incr added
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  detailed_placement {*}$::env(NMB_DISPLACEMENT_LIMITS)
   estimate_parasitics -placement
 }
 puts "clock: $added balance buffers"
@@ -350,7 +350,7 @@ for {set round 0} {$round < 8} {incr round} {
       -buffer_name "fab_balance_delay$fab_added" -net_name "fab_balance_delay$fab_added"
     incr fab_added
   }
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  detailed_placement {*}$::env(NMB_DISPLACEMENT_LIMITS)
   estimate_parasitics -placement
 }
 puts "clock: $fab_added fab_clk balance buffers"
@@ -381,7 +381,7 @@ repair_design -max_wire_length 170
 
 # Repair against the tree
 repair_timing_helper -max_buffer_percent 40
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+detailed_placement {*}$::env(NMB_DISPLACEMENT_LIMITS)
 estimate_parasitics -placement
 repair_input_hold 5 HB2xp67_ASAP7_75t_L
 report_tns

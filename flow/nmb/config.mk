@@ -85,8 +85,12 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 # The pass-through wires cross the partition rows, and global placement
 # leaves their repeaters over the partitions, up to 48 um across and 75 um
-# along a partition from the nearest row. The limit is in microns.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 250}
+# along a partition from the nearest row. The limit is in microns. The flow
+# clears DETAIL_PLACEMENT_ARGS outside placement, so the tree and global
+# route hooks read the same limits from NMB_DISPLACEMENT_LIMITS (the tree
+# hook of run r10 legalized with the default of 100 rows).
+export NMB_DISPLACEMENT_LIMITS = -max_displacement {1000 250}
+export DETAIL_PLACEMENT_ARGS = $(NMB_DISPLACEMENT_LIMITS)
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 # The M6 regions of fastroute.tcl last only for the session that sets them,

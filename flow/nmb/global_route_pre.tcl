@@ -7,11 +7,11 @@ source [file join [file dirname [info script]] fastroute.tcl]
 # new buffers on the wire, up to 37 um from the nearest row over a partition.
 # The stage calls detailed_placement without limits, whose default of
 # 100 rows failed on 104 such buffers in a trial of the tree stage, so every
-# call in this session gets the limits of flow/nmb/config.mk.
+# call in this session gets the top's limits (flow/nmb/config.mk).
 if {[llength [info commands detailed_placement_stock]] == 0} {
   rename detailed_placement detailed_placement_stock
   proc detailed_placement {args} {
-    detailed_placement_stock {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
+    detailed_placement_stock {*}$::env(NMB_DISPLACEMENT_LIMITS) {*}$args
   }
 }
 

@@ -1,7 +1,30 @@
-# Routing of the top
+# Routing of the top, stamped apart from the tree (flow/nmb/flow.mk)
+
+# Detailed route
 # The top's global route leaves a few hundred gcells over capacity with ten
 # congestion iterations (run r07), which the detailed router has to clear.
 # Each of its later passes takes long on a die of this size, so it stops
 # after twenty; any violation left is reported by the stage and by
 # sign-off's routing check.
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# Global route hooks
+# The stage's legalization after its repairs takes the top's displacement
+# limits (global_route_pre.tcl, which also sets the M6 capacity).
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_pre.tcl
+# Repair at global route adds buffers without supply connections, which the
+# grid check found on 704 pins of the partition's first global route.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/connect_supplies.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Global route
+# Thirty congestion iterations took 1 h 37 min on this top and still left
+# 5 gcells over capacity, against 14 min and 421 gcells with ten, so the
+# top routes with ten and leaves the rest to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The ASAP7 technology LEF has no antenna rules, and check_antennas found
+# nothing on the routed partition, while the repair step took 10 minutes
+# there.
+export SKIP_ANTENNA_REPAIR = 1
+
