@@ -59,8 +59,13 @@ proc net_driver_location {net} {
 }
 
 # SRAMs
-# Each SRAM's clock pin goes onto the nearest leaf net of the register tree,
-# so that the SRAMs are clocked with the registers around them.
+# Each SRAM is clocked at the depth of the register tree's leaves, near the
+# registers around it. In run r10 its clock pin went straight onto the
+# nearest leaf net, up to 55 um from the leaf's buffer, and an SRAM was the
+# latest sink of the block (638 ps from the pin at the slow corner, against
+# 463 to 522 ps for the registers of both levels). Now the SRAM gets a
+# buffer of its own beside its clock pin, fed from the net that drives the
+# nearest leaf buffer, so that it sits one level down like the leaves.
 set core_root [clock_mux_net u_core_clock_mux]
 set leaves [register_leaf_nets $core_root]
 if {[llength $leaves] == 0} {
@@ -85,8 +90,19 @@ foreach entry $detached {
       set best_distance $distance
     }
   }
-  [$inst findITerm $pin] connect $best
-  puts "clock: $name/$pin on [$best getName], [expr {$best_distance / 1000.0}] um from its buffer"
+  set parent ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  if {$parent eq "" || $parent eq "NULL"} {
+    error "no net ahead of the leaf buffer of [$best getName]"
+  }
+  regsub -all {[^A-Za-z0-9]+} $name _ label
+  set sram_net [clock_buffer "sram_clock_$label" BUFx8_ASAP7_75t_SL $parent [list $x $y]]
+  [$inst findITerm $pin] connect $sram_net
+  puts "clock: $name/$pin on its own buffer from [$parent getName], nearest leaf [$best getName] [expr {$best_distance / 1000.0}] um away"
 }
 
 # H-trees to the partitions
