@@ -120,3 +120,13 @@ the column says so.
      - not routed
      - not routed
      - 29,900 cells placed, 55.8%
+   * - :doc:`r11_port_gds`
+     - 75fe9d7 (RTL), 6d334dc (flow), 4a0b345 (sign-off run)
+     - nmb_port
+     - routed, GDS, views, full sign-off run (SIGNOFF FAIL)
+     - -20.7 (sign-off, func SS)
+     - -875 on outputs (sign-off)
+     - -4.9 (func), -120.2 (shift)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 25,108 cells, 67.7%

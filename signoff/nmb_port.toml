@@ -83,6 +83,14 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The receive capture flops sit on a shallow branch of rx_fclk of their own
+# (flow/nmb_port/clock.tcl), about 120 ps ahead of the FIFO branch at the
+# slow corner, and each rx_link bit has a matched delay to that branch; the
+# lane-skew script judges each bit against its capture flop's clock.
+[[timing.offset]]
+name = ["u_rx_link/captured*"]
+reason = "the 144 capture flops are clocked from their own shallow rx_fclk branch, and each rx_link bit is matched to that branch, not to the clock's mean"
+
 # Scan
 # The flow swaps every flop for its scan twin and stitches the chains after
 # global placement. The RTL has the scan ports with scan_out tied low, so the

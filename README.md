@@ -8,19 +8,20 @@ configuration registers, and a 2 x 288-bit NoC pass-through. It is built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 `nmb_port`, hardened once and placed eight times, and the top `nmb`.
 
-![Top level after its first clock tree (run r09): partitions and SRAMs blue, flops red, other cells green](runs/nmb_cts.png)
+![The routed partition nmb_port (run r11), the flow's own image of its final report](runs/nmb_port_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 75fe9d7. The
-partition has its scan chains, clock tree and global route, with setup and
-hold met after global routing (+5.0 ps and +3.9 ps, run r06), and its
-detailed route reached no violations after six passes, but its final
-database and GDS were not yet written when this state was recorded
-(runs/r08_port_route.rst). The top is placed and globally routed with 421
-gcells over capacity (run r07), and its first clock tree reaches the
-partitions' registers about 750 ps after the block pin, against a limit of
-590 ps (run r09). No level has a GDS or a full `signoff` run yet, so every
-target that needs them is open, and `signoff/pending` lists what is known
-to miss.
+partition `nmb_port` is routed with no router violation and has its GDS
+and timing views (run r11). Its first full `signoff run` passed 23 checks,
+among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid,
+routing, power, ir, drc and lvs, and failed slack (-20.7 ps setup on the
+crossbar write-data outputs, hold misses on a crossbar input and on the
+scan inputs in shift), electrical (the scan enable has no buffer tree) and
+the receive clock's port skew, which the capture branch has by design and
+which is now listed as an offset. The top `nmb` has its second clock tree
+(run r10) and is being rebuilt against the routed partition's views; it has
+no detailed route, GDS or full `signoff` run yet. `signoff/pending` lists
+every known miss with its figure.
 
 Known weaknesses: two mutants survive, a lost reset on the first stage of a
 reset synchronizer and an inverted clock at one clock-gate cell, for which
@@ -43,24 +44,25 @@ the difference.
 | Read latency, uncontended, pin to pin | at most 13 cycles | 12 | bench run `test=latency`, commit 75fe9d7 and the CI run of 53ab0a7 |
 | Random addresses (recorded, not held) | none | 466 beats per 1,000 cycles | bench run `test=random`, commit 75fe9d7 and the CI run of 53ab0a7 |
 | Fabric read stream | none | 499 beats per 1,000 cycles | bench run `test=fabric`, commit 75fe9d7 and the CI run of 53ab0a7 |
-| Coverage | 90% of lines and branches | 100% and 100% (573 lines, 230 branches at the top) | CI run of commit 53ab0a7 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | CI run of commit 53ab0a7 |
+| Coverage | 90% of lines and branches | 100% and 100% (573 lines, 230 branches at the top) | CI run of commit 53ab0a7; 100% and 100% again in the partition's full sign-off run (run r11) |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (top); 93.3% and 85% (partition's draw) | CI run of commit 53ab0a7; partition's full sign-off run (run r11) |
 | No control output unknown after reset | four-state simulation | pass, 131 outputs | `make xcheck`, runs/xcheck.rst, commit a500775 |
-| Scan chains flush | every chain | 7 of 7 on the placed partition | `make nmb_port-scan-flush`, runs/scan_flush.rst, commit 69b09df |
-| Clock-domain crossings | every crossing listed and of its scheme | pass, both levels, on placed netlists | `signoff --only crossings`, commit 22f0840 |
+| Scan chains flush | every chain | 7 of 7 on the routed partition's final netlist; the top's final netlist does not exist yet | `make nmb_port-scan-flush`, run r11 |
+| Clock-domain crossings | every crossing listed and of its scheme | pass on the routed partition; top passed on its placed netlist | partition's full sign-off run (run r11); `signoff --only crossings`, commit 22f0840 |
 | Placed WNS, partition | no worse than -50 ps at placement | -4.2 ps, TNS -68.4 ps | runs/r03_port_place_response_register.rst, RTL 150d242 |
 | Partition after global route | setup and hold met | setup +5.0 ps, hold +3.9 ps (5 ps margins) | runs/r06_port_clock_tree.rst, commit 162dfac |
+| Partition routed, sign-off timing | setup and hold met in every mode and corner | setup -20.7 ps (func, SS, 116 crossbar outputs), hold -4.9 ps (func) and -120.2 ps (shift, scan inputs); open | partition's full sign-off run (run r11) |
 | Placed WNS, top alone | no worse than -50 ps at placement | 0.0 ps | runs/r07_top_global_route.rst, r03 partition views |
 | Flat grant loop at placement | met | +13.3 to +69.9 ps | runs/flat_timing.rst, commit b9b6693 |
-| Partition utilization | 58% | 58.1% placed, 69.0% after the clock tree and global route (19,719 and 25,917 cells) | `scripts/cell_figures.tcl` on the partition of commit 162dfac |
+| Partition utilization | 58% | 58.1% placed; 67.7% routed (25,108 cells) | `scripts/cell_figures.tcl` on the partition of commit 162dfac and on the routed partition (run r11) |
 | Top utilization | 52% | 55.8% placed (cells, taps and SRAMs over the core less the partitions; 29,900 cells) | `scripts/cell_figures.tcl` on the top of commit c47ff3e |
-| SLVT share | at most 35% of cells | 11.4% of the block (12.8% partition after global route, 1.5% top placed), 237,236 cells in all | `scripts/cell_share.tcl` on the same two databases |
-| RX lane skew | within 40 ps of rx_fclk insertion | -30.4 to +18.9 ps at the slow corner, all 1,152 bits | runs/flat_timing.rst, and again at commit 3043395 |
-| TX lane skew | within 60 ps of tx_fclk's falling edge | 78 to 93 ps early at the slow corner, with five and with two delay buffers on tx_fclk, measured before the top had a tree; open | runs/flat_timing.rst, `make nmb-lane-skew NMB_PORT_FLAT_FROM=4_cts` at commit 3043395 |
-| rx_fclk insertion | at most 350 ps | 305.5 ps | runs/flat_timing.rst, and again at commit 3043395 |
-| core_clk skew and insertion | 100 ps, 590 ps | about 750 ps to the partitions' registers on the top's first tree, open | runs/r09_top_clock_tree.rst |
-| Static IR drop | 1% partition, 2% top | not measured | open |
-| Both levels signed off | SIGNOFF PASS | not run | open |
+| SLVT share | at most 35% of cells | 11.4% of the block (12.8% partition after global route, 1.5% top placed), 237,236 cells in all; the routed partition alone has 18.3% (4,602 of 25,108) | `scripts/cell_share.tcl` on the same two databases; `scripts/cell_figures.tcl` on the routed partition (run r11) |
+| RX lane skew | within 40 ps of rx_fclk insertion | -42.3 to +20.4 ps at the slow corner (31 bits over by up to 2.3 ps), -25.0 to +2.0 fast, -30.4 to +8.8 typical; open | `make nmb-lane-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final`, routed partition and the top's tree of run r10 (runs/flat_timing.rst) |
+| TX lane skew | within 60 ps of tx_fclk's falling edge | -5.1 to +19.1 ps at the slow corner, 0.3 to 15.4 fast, -0.9 to 17.6 typical, all 1,152 bits | same run |
+| rx_fclk insertion | at most 350 ps | 270.8 ps at the slow corner (capture flops 139.5 ps) | same run |
+| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 468 to 522 ps at the partitions' registers, 463 to 638 ps at the top's own registers and SRAMs; skew 175.4 ps; crossbar paths up to 145 ps (limit 30); open | `make nmb-clock-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final`, routed partition and the top's tree of run r10 with estimated parasitics (runs/flat_timing.rst) |
+| Static IR drop | 1% partition, 2% top | partition 0.33% (2.3 mV, fed at its pins); top not measured | partition's full sign-off run (run r11) |
+| Both levels signed off | SIGNOFF PASS | partition SIGNOFF FAIL (slack, clocks, electrical); top not run | partition's full sign-off run (run r11); open |
 
 ## Layout of the repository
 
