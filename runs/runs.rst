@@ -130,3 +130,13 @@ the column says so.
      - 0
      - 0 router violations; drc and lvs pass
      - 25,108 cells, 67.7%
+   * - :doc:`r12_top_rebuild`
+     - 75fe9d7 (RTL), 131a545 and ec8e7ce (flow)
+     - nmb
+     - clock tree; global route running
+     - -34.5 (top alone)
+     - -202.2 (top alone)
+     - -10.0
+     - not finished
+     - not routed
+     - not counted

@@ -57,19 +57,25 @@ foreach level [concat top $partitions] {
   }
 }
 
+# Earliest core_clk arrival at the cell inputs on a net, or "" if none
+proc earliest_input_latency {net_name} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    if {[$pin is_hierarchical] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set value [clock_latency $pin core_clk max]
+    if {$value ne "" && ($found eq "" || $value < $found)} {
+      set found $value
+    }
+  }
+  return $found
+}
+
 # Insertion counts from the block's core_clk pin. The SDC's driving cell on
 # that pin stands for the clock's source outside the block, and its delay,
 # read at the first cell inputs on the pin's net, is taken off every figure.
-set pin_arrival {}
-foreach pin [get_pins -of_objects [get_nets core_clk]] {
-  if {[$pin is_hierarchical] || [get_property $pin direction] ne "input"} {
-    continue
-  }
-  set value [clock_latency $pin core_clk max]
-  if {$value ne "" && ($pin_arrival eq "" || $value < $pin_arrival)} {
-    set pin_arrival $value
-  }
-}
+set pin_arrival [earliest_input_latency core_clk]
 if {$pin_arrival eq ""} {
   fail "core_clk reaches no cell on the pin's net"
 }
@@ -98,16 +104,7 @@ out ""
 # insertion inside a partition is counted from there, which is what the
 # top's tree has to match.
 proc entry_latency {partition} {
-  set found {}
-  foreach pin [get_pins -of_objects [get_nets $partition/core_clk]] {
-    if {[$pin is_hierarchical] || [get_property $pin direction] ne "input"} {
-      continue
-    }
-    set value [clock_latency $pin core_clk max]
-    if {$value ne "" && ($found eq "" || $value < $found)} {
-      set found $value
-    }
-  }
+  set found [earliest_input_latency $partition/core_clk]
   if {$found eq ""} {
     fail "core_clk does not reach the cells inside $partition/core_clk"
   }
