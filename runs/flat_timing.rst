@@ -303,6 +303,153 @@ own netlist timed alone with the SDC's driver on its clock pin gives 239.2 to
 283.8 ps at the slow corner, which is the depth the top's tree has to match
 at its own registers and SRAMs.
 
+Second measurement: routed partition and the top's rebuilt tree
+---------------------------------------------------------------
+
+The second measurement links the routed partition (``6_final.v`` and its
+extracted SPEF, run r11) with the top's tree of run r12 (``4_cts.odb``,
+parasitics estimated from placement), at commit b76b276 with the flat
+timing script of this record's commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reports
+   * - ``make -k -j3 nmb-flat NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final``
+     - ``build/orfs/flat/nmb/4_cts-6_final/flat_timing.<mode>.<corner>.rpt``
+   * - ``make -k -j4 nmb-lane-skew nmb-clock-skew`` with the same settings
+     - ``lane_skew.<corner>.rpt``, ``lane_skew_bits.<corner>.rpt``,
+       ``clock_skew.<corner>.rpt``
+
+A report that fails keeps the ending ``.new``. Clocks are propagated.
+
+The flat script now restates the partition's crossing exceptions
+(``rx_fclk`` and ``fab_clk`` against ``core_clk``: a 1.0 ns maximum delay
+and no hold check) on the flat clocks in func mode. The top's SDC times
+only what the top sees, and without them the first run showed hold misses
+of up to 268 ps at 1,944 synchronizer and FIFO endpoints inside the
+partitions, which the partition's own SDC bounds by the maximum delay.
+
+Flat timing (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup (group)
+     - Worst hold (group)
+     - Result
+   * - func
+     - slow
+     - -88.8 (core_clk, 304 endpoints), -149.4 (path delay)
+     - -30.7 (fab_clk)
+     - FAIL
+   * - func
+     - fast
+     - 240.8 (core_clk)
+     - -25.2 (fab_clk, 791 endpoints)
+     - FAIL
+   * - func
+     - typical
+     - 126.5 (core_clk)
+     - -16.7 (fab_clk)
+     - FAIL
+   * - shift
+     - slow
+     - -732.2 (path delay)
+     - -298.4 (test_clk)
+     - FAIL
+   * - shift
+     - fast
+     - -164.9 (path delay)
+     - -202.6 (test_clk)
+     - FAIL
+   * - shift
+     - typical
+     - -412.1 (path delay)
+     - -191.2 (test_clk)
+     - FAIL
+
+In func mode at the slow corner the core_clk misses are the grant loop back
+into the partitions' skid and arbiter clock gates (``u_port3`` -88.8 ps,
+``u_port7`` -80.3 ps), and the path-delay misses run from ``core_rst_n``
+through the top's unrouted fan-out to the partitions' reset synchronizers
+(1,149 ps against 1.0 ns). The fab_clk hold misses are at fabric inputs
+into the partitions and the top's AHB registers. core_clk hold is met
+(+0.7 ps at the fast corner). Shift is dominated by the partition's
+``scan_en``, which has no buffer tree (signoff's electrical check, run
+r11), so its figures say little until that is fixed.
+
+Lane skew (ps), worst of the 144 bits of each port over all eight ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - RX skew
+     - rx_fclk insertion (capture, all registers)
+     - TX skew
+     - Result
+   * - slow
+     - -42.3 to +20.4 (31 bits beyond -40.0)
+     - 139.5, 270.8
+     - -5.1 to +19.1
+     - FAIL
+   * - fast
+     - -25.0 to +2.0
+     - 75.0, 165.0
+     - 0.3 to 15.4
+     - PASS
+   * - typical
+     - -30.4 to +8.8
+     - 97.7, 201.7
+     - -0.9 to 17.6
+     - PASS
+
+The transmit side now meets its limit at every corner: the two BUFx4 ahead
+of ``tx_fclk``'s port buffer (three fewer than in the first measurement)
+centre the data. The receive misses are the edge bits ``[0]``, ``[1]``,
+``[12]``, ``[13]`` and ``[141:143]`` of ports 1 to 3 and 5 to 7, 0.0 to
+2.3 ps beyond the limit; the matched delays were set in the partition's
+tree stage against estimated parasitics.
+
+core_clk insertion from the pin, without the SDC's driver model (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top registers and SRAMs
+     - Partition registers
+     - Inside a partition
+     - Skew over both levels
+     - Worst crossbar skew
+   * - slow
+     - 469.6 to 576.8
+     - 466.0 to 520.2
+     - 170.0 to 215.6
+     - 110.9
+     - 85.4
+   * - fast
+     - 299.8 to 397.5
+     - 318.7 to 371.5
+     - 98.2 to 143.3
+     - 97.6
+     - 65.9
+   * - typical
+     - 361.0 to 461.0
+     - 370.2 to 422.2
+     - 123.9 to 167.9
+     - 100.0
+     - 63.9
+
+Insertion is within 590 ps at every corner. Skew over both levels misses
+100 ps at the slow corner, and every crossbar group misses 30 ps, mostly
+between the top's latest SRAM (``u_bank3/u_sram_upper_half1``) and the
+partitions' registers. The top's figures come from estimated parasitics.
+
 Failing inputs
 --------------
 
@@ -341,9 +488,7 @@ Each script was run once on a bad input to show that it fails.
 Not checked
 -----------
 
-The flat timing has not been run with the partition's clock tree and
-propagated clocks, because the top has no tree to propagate. Hold on the
-crossbar and at the link pins is therefore still judged with ideal clocks.
-The ``tx_link`` checks and the core_clk skew over the levels and on the
-crossbar paths (100 ps and 30 ps) can only be judged after the top's clock
-tree, and the final figures need the routed netlists of both levels.
+The top has no detailed route yet, so every figure that involves the top
+uses its tree with parasitics estimated from placement; the final figures
+need the routed netlists of both levels (``FLAT_STAGE=final``). The shift
+figures wait for the partition's ``scan_en`` buffer tree.

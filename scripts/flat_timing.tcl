@@ -72,6 +72,21 @@ if {[llength $partitions] != 8 || [llength $srams] != 16} {
 set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 read_sdc $::env(FLAT_SDC)
 
+# Crossings inside the partitions
+# The top's SDC times what the top sees. Flat, the partitions' own crossings
+# (their rx_fclk and fab_clk against core_clk) appear as well, and their
+# exceptions in constraints/nmb_port.func.sdc are stated again here on the
+# flat clocks, so that they are bounded by the same 1.0 ns maximum delay and
+# have no hold check, as at the partition's level. Without them the first
+# flat run with propagated clocks showed hold misses of up to 268 ps at
+# 1,944 synchronizer and FIFO endpoints inside the partitions.
+if {$::env(FLAT_MODE) eq "func"} {
+  foreach {from to} {rx_fclk* core_clk core_clk rx_fclk* fab_clk core_clk core_clk fab_clk} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+
 # Parasitics
 sta::redirect_string_begin
 read_spef $flat_dir/nmb.spef

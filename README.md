@@ -54,13 +54,14 @@ the difference.
 | Partition routed, sign-off timing | setup and hold met in every mode and corner | setup -20.7 ps (func, SS, 116 crossbar outputs), hold -4.9 ps (func) and -120.2 ps (shift, scan inputs); open | partition's full sign-off run (run r11) |
 | Placed WNS, top alone | no worse than -50 ps at placement | 0.0 ps | runs/r07_top_global_route.rst, r03 partition views |
 | Flat grant loop at placement | met | +13.3 to +69.9 ps | runs/flat_timing.rst, commit b9b6693 |
+| Flat timing, every mode and corner | met | func slow: setup -88.8 ps (grant loop), -149.4 ps (reset path delay); fab_clk hold -30.7 ps; shift fails at every corner behind the partition's unbuffered scan_en; open | `make nmb-flat NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final`, routed partition and the top's tree of run r12 (runs/flat_timing.rst) |
 | Partition utilization | 58% | 58.1% placed; 67.7% routed (25,108 cells) | `scripts/cell_figures.tcl` on the partition of commit 162dfac and on the routed partition (run r11) |
 | Top utilization | 52% | 55.8% placed (cells, taps and SRAMs over the core less the partitions; 29,900 cells) | `scripts/cell_figures.tcl` on the top of commit c47ff3e |
 | SLVT share | at most 35% of cells | 11.4% of the block (12.8% partition after global route, 1.5% top placed), 237,236 cells in all; the routed partition alone has 18.3% (4,602 of 25,108) | `scripts/cell_share.tcl` on the same two databases; `scripts/cell_figures.tcl` on the routed partition (run r11) |
-| RX lane skew | within 40 ps of rx_fclk insertion | -42.3 to +20.4 ps at the slow corner (31 bits over by up to 2.3 ps), -25.0 to +2.0 fast, -30.4 to +8.8 typical; open | `make nmb-lane-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final`, routed partition and the top's tree of run r10 (runs/flat_timing.rst) |
+| RX lane skew | within 40 ps of rx_fclk insertion | -42.3 to +20.4 ps at the slow corner (31 bits over by up to 2.3 ps), -25.0 to +2.0 fast, -30.4 to +8.8 typical; open | `make nmb-lane-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final`, routed partition and the top's rebuilt tree of run r12 (runs/flat_timing.rst) |
 | TX lane skew | within 60 ps of tx_fclk's falling edge | -5.1 to +19.1 ps at the slow corner, 0.3 to 15.4 fast, -0.9 to 17.6 typical, all 1,152 bits | same run |
 | rx_fclk insertion | at most 350 ps | 270.8 ps at the slow corner (capture flops 139.5 ps) | same run |
-| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 468 to 522 ps at the partitions' registers, 463 to 638 ps at the top's own registers and SRAMs; skew 175.4 ps; crossbar paths up to 145 ps (limit 30); open | `make nmb-clock-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final`, routed partition and the top's tree of run r10 with estimated parasitics (runs/flat_timing.rst) |
+| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 466 to 520 ps at the partitions' registers and 470 to 577 ps at the top's own registers and SRAMs (slow corner); skew 110.9 ps slow, 100.0 typical, 97.6 fast; crossbar paths up to 85.4 ps (limit 30); insertion met, skew open | `make nmb-clock-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final`, routed partition and the top's rebuilt tree of run r12 with estimated parasitics (runs/flat_timing.rst) |
 | Static IR drop | 1% partition, 2% top | partition 0.33% (2.3 mV, fed at its pins); top not measured | partition's full sign-off run (run r11) |
 | Both levels signed off | SIGNOFF PASS | partition SIGNOFF FAIL (slack, clocks, electrical); top not run | partition's full sign-off run (run r11); open |
 
