@@ -23,13 +23,19 @@ which is now listed as an offset. The top `nmb` has its second clock tree
 no detailed route, GDS or full `signoff` run yet. `signoff/pending` lists
 every known miss with its figure.
 
-Known weaknesses: two mutants survive, a lost reset on the first stage of a
-reset synchronizer and an inverted clock at one clock-gate cell, for which
-no test at the pins has been found in zero-delay simulation. The fabric reset crossing
-of the RTL uses counted holds, which the crossing model does not check; it
-rests on the bench's reset runs. The flow cannot time the transmit outputs
-against `tx_fclk` with two corners loaded, so it leaves them out of its
-repairs, and only sign-off and the lane-skew script judge them.
+Known weaknesses: two mutants survive in each draw (at the top, a lost
+reset on the first stage of a reset synchronizer and an inverted clock at
+one clock-gate cell; in the partition's draw, a test-mode mux condition of a
+reset synchronizer and a grant term of the local arbiter), for which no test
+at the pins has been found in zero-delay simulation. The fabric reset
+crossing of the RTL uses counted holds, which the crossing model does not
+check; it rests on the bench's reset runs. The flow cannot time the
+transmit outputs against `tx_fclk` with two corners loaded, so it leaves
+them out of its repairs, and only sign-off and the lane-skew script judge
+them. The partition's flow holds `scan_en` at 0 by case analysis, so none of
+its repairs buffered that net (sign-off found 96 ns of slew on it). The
+flat timing script restates the partition's crossing exceptions on the flat
+clocks by hand; a change to those exceptions has to be made in both places.
 
 The locked planned sizes in `signoff/*.limits.toml` (44,000 cells for
 `nmb_port`, 34,000 for `nmb`) are twice the customer's estimates of about
@@ -95,6 +101,7 @@ Verilog 13 or later, KLayout and Python 3, and `rumur` from Debian for
 | `make nmb_port-place`, `make nmb-place` | synthesis, floorplan, power grid, scan and placement of each level |
 | `make nmb_port-gds`, `make nmb-gds` | clock tree, routing, final report and GDS of each level |
 | `make nmb_port-views` | the partition's abstract and its timing views, one corner a session |
+| `make nmb_port-handoff`, `make nmb-handoff` | the hand-off views of each level (GDS, netlist, SPEF, SDC, and the partition's LEF and Liberty) gathered into `build/handoff/<level>/` with checksums |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own scripts |
 | `make nmb-flat`, `make nmb-lane-skew`, `make nmb-clock-skew` | flat timing, the lane-skew table and clock insertion across the levels (`FLAT_STAGE=final` for the routed netlists) |
 | `make xcheck` | the four-state reset simulation |
