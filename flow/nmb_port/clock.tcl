@@ -89,6 +89,19 @@ detailed_placement
 estimate_parasitics -placement
 report_capture_skew rx_link rx_fclk $::env(REPORTS_DIR)/4_capture_skew.rpt
 
+# scan_en
+# The SDC holds scan_en at 0, so the timer sees a constant and none of the
+# flow's repairs sized the net: sign-off found 96 ns of slew at its 7,499
+# scan-enable pins (run r11). With the case analysis lifted for the moment,
+# repair_design builds the net's buffer tree (338 buffers in a trial on the
+# tree database of run r11), and the case analysis is set again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+
 # Repair against the tree
 # The SDC was read again above with the tree built, so the port budgets now
 # count from the clock's mean arrival at the registers. Hold repair of the
