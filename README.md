@@ -18,10 +18,14 @@ routing, power, ir, drc and lvs, and failed slack (-20.7 ps setup on the
 crossbar write-data outputs, hold misses on a crossbar input and on the
 scan inputs in shift), electrical (the scan enable has no buffer tree) and
 the receive clock's port skew, which the capture branch has by design and
-which is now listed as an offset. The top `nmb` has its second clock tree
-(run r10) and is being rebuilt against the routed partition's views; it has
-no detailed route, GDS or full `signoff` run yet. `signoff/pending` lists
-every known miss with its figure.
+which is now listed as an offset. The top `nmb` was rebuilt against the
+routed partition's views and has its clock tree (run r12, setup -34.5 ps
+and hold -10.0 ps before routing); it has no detailed route, GDS or full
+`signoff` run yet. With it, core_clk reaches every register and SRAM of
+both levels within 590 ps of the pin, and the transmit lanes meet their
+limit, while the skew over both levels (110.9 ps) and one receive corner
+(2.3 ps over on 31 bits) do not. `signoff/pending` lists every known miss
+with its figure.
 
 Known weaknesses: two mutants survive in each draw (at the top, a lost
 reset on the first stage of a reset synchronizer and an inverted clock at
@@ -32,8 +36,10 @@ crossing of the RTL uses counted holds, which the crossing model does not
 check; it rests on the bench's reset runs. The flow cannot time the
 transmit outputs against `tx_fclk` with two corners loaded, so it leaves
 them out of its repairs, and only sign-off and the lane-skew script judge
-them. The partition's flow holds `scan_en` at 0 by case analysis, so none of
-its repairs buffered that net (sign-off found 96 ns of slew on it). The
+them. The partition's flow held `scan_en` at 0 by case analysis, so none of
+its repairs buffered that net (sign-off found 96 ns of slew on it); the tree
+stage now builds its buffer tree, which has not yet been through a full
+run. The
 flat timing script restates the partition's crossing exceptions on the flat
 clocks by hand; a change to those exceptions has to be made in both places.
 
