@@ -28,3 +28,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "global route: non-default rules taken off $ndr_nets nets"
+
+# The stage routes again after each repair with global_route -end_incremental
+# and no other options, which resets the router to 50 congestion iterations
+# and no allowed congestion. After the top's repair of run r12 that pass was
+# still running 40 minutes later. Every incremental route in this session
+# gets the stage's own iterations and allowance instead.
+if {[llength [info commands global_route_stock]] == 0} {
+  rename global_route global_route_stock
+  proc global_route {args} {
+    if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -congestion_iterations] < 0} {
+      lappend args -congestion_iterations 10 -allow_congestion
+    }
+    global_route_stock {*}$args
+  }
+}
