@@ -10,8 +10,7 @@ nmb-gds`` rebuilt the top from synthesis: synthesis and placement with the
 flow of commit 131a545 (the displacement limits in the tree and
 global-route hooks), the tree with that of commit ec8e7ce (each SRAM on a
 clock buffer of its own, one level above the register tree's leaves). The
-run was started at 06:08 and was in its global route when this record was
-written; its detailed route does not fit in this session.
+run was started at 06:08; its detailed route does not fit in this session.
 
 Tree
 ----
@@ -43,3 +42,16 @@ Tree
 
 The latencies count from the clock edge at the driver model's input, about
 55 ps ahead of the pin at the slow corner, with estimated parasitics.
+
+Global route
+------------
+
+The first pass (ten congestion iterations, 15 min 25 s) left 2,059 gcells
+of overflow: M6 1,539, M4 458, M2 29, M7 18, M5 14, M3 1, in the band as
+in run r10 (4,125 there). The repair that follows (7 min 19 s) split and
+buffered nets, and the stage then routed the changed nets again with
+``global_route -end_incremental``. Without options that call resets the
+router to 50 congestion iterations and no allowed congestion, and it was
+still running 40 minutes later when this session had to end. Commit
+89fba0c gives every incremental route of the stage the first pass's ten
+iterations with congestion allowed; it has not been run yet.

@@ -133,10 +133,10 @@ the column says so.
    * - :doc:`r12_top_rebuild`
      - 75fe9d7 (RTL), 131a545 and ec8e7ce (flow)
      - nmb
-     - clock tree; global route running
+     - clock tree; first global route pass
      - -34.5 (top alone)
      - -202.2 (top alone)
      - -10.0
-     - not finished
+     - 2,059 (first pass; the stage did not finish)
      - not routed
      - not counted
