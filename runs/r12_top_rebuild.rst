@@ -52,6 +52,6 @@ in run r10 (4,125 there). The repair that follows (7 min 19 s) split and
 buffered nets, and the stage then routed the changed nets again with
 ``global_route -end_incremental``. Without options that call resets the
 router to 50 congestion iterations and no allowed congestion, and it was
-still running 40 minutes later when this session had to end. Commit
+still running 40 minutes later; the stage was stopped there. Commit
 89fba0c gives every incremental route of the stage the first pass's ten
 iterations with congestion allowed; it has not been run yet.
