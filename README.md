@@ -38,8 +38,8 @@ transmit outputs against `tx_fclk` with two corners loaded, so it leaves
 them out of its repairs, and only sign-off and the lane-skew script judge
 them. The partition's flow held `scan_en` at 0 by case analysis, so none of
 its repairs buffered that net (sign-off found 96 ns of slew on it); the tree
-stage now builds its buffer tree, which has not yet been through a full
-run. The
+stage now builds its buffer tree (338 buffers when the stage was run on
+its own), which has not yet been routed. The
 flat timing script restates the partition's crossing exceptions on the flat
 clocks by hand; a change to those exceptions has to be made in both places.
 
