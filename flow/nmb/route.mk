@@ -27,4 +27,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # nothing on the routed partition, while the repair step took 10 minutes
 # there.
 export SKIP_ANTENNA_REPAIR = 1
+# The step after detailed routing checks again and repairs with diodes that
+# the kit does not have; on the partition it found nothing and took about 35
+# minutes (run r11).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

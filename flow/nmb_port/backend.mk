@@ -27,3 +27,6 @@ export SETUP_SLACK_MARGIN = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/connect_supplies.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# The step after detailed routing found no violation and no diode cell in
+# the kit, and took about 35 minutes (run r11).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -82,9 +82,11 @@ set_false_path -to [get_ports tx_link*]
 
 # Matched delays
 # Each receive bit gets buffers in front of its capture flop until its delay
-# from the pin is within 15 ps of the clock's insertion at that flop. Buffers
-# of the clock branch's own kind keep the two in step across corners.
-match_capture_delays rx_link rx_fclk BUFx2_ASAP7_75t_R 15
+# from the pin is within 8 ps of the clock's insertion at that flop. Buffers
+# of the clock branch's own kind keep the two in step across corners. With
+# 15 ps, 31 bits came out up to 2.3 ps beyond the 40 ps limit at the slow
+# corner in the flat lane-skew run on the routed partition (run r11).
+match_capture_delays rx_link rx_fclk BUFx2_ASAP7_75t_R 8
 detailed_placement
 estimate_parasitics -placement
 report_capture_skew rx_link rx_fclk $::env(REPORTS_DIR)/4_capture_skew.rpt
@@ -101,6 +103,186 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
+
+# Scan ports
+# The chains are stitched after the flow has buffered the ports, so ten scan
+# ports met a flop with no buffer between (sign-off's electrical check, run
+# r11). Each scan port that meets anything but a buffer gets a BUFx2 at its
+# pin here.
+#
+# In shift, test_clk reaches the receive FIFO's flops through the receive
+# clock mux and their own branch, 112 ps after the mean of the core_clk
+# registers at the slow corner and 65 ps at the fast one (sign-off, run r11),
+# while the scan inputs are budgeted from that mean with a minimum of 0. A
+# chain that starts at such a flop missed shift hold by 120 ps (scan_in[5]
+# and scan_in[6]). The flow times func only, where those paths cross from
+# core_clk to rx_fclk and are not timed, so its hold repair never sees them.
+# The flow's own session cannot show the shift lateness, since test_clk is
+# no clock in func. Each scan input whose first flop is clocked by rx_fclk in
+# func therefore gets two HB4xp67 behind its buffer: about 226 ps at the
+# slow corner and 110 ps at the fast one (one takes 113 ps at the slow
+# corner in the routed partition), against the 120 and 65 ps missing.
+# Those inputs' func paths cross into rx_fclk and are not timed, and their
+# shift setup has 4 ns to spare.
+proc scan_port_cell {name master_name location} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc scan_port_location {bterm} {
+  set box [$bterm getBBox]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+  return [list $x $y]
+}
+
+proc is_buffer {inst} {
+  set master_name [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master_name] || [string match HB* $master_name]}]
+}
+
+set receive_registers {}
+foreach register [all_registers -clock rx_fclk -cells] {
+  dict set receive_registers [get_full_name $register] 1
+}
+set receive_delays 2
+set scan_buffers 0
+set scan_delays 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match scan_in* $port] && ![string match scan_out* $port]} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9]+} $port _ label
+  set net [$bterm getNet]
+  set location [scan_port_location $bterm]
+  if {[string match scan_in* $port]} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+      continue
+    }
+    # Delay cells where the chain starts on a receive-clock flop
+    set delays 0
+    foreach pin [sta::get_fanout -from [get_ports $port] -flat -endpoints_only] {
+      if {[dict exists $receive_registers [get_full_name [$pin instance]]]} {
+        set delays $receive_delays
+      }
+    }
+    # Port, buffer, delay cells, loads
+    set chain [list BUFx2_ASAP7_75t_R]
+    for {set index 0} {$index < $delays} {incr index} {
+      lappend chain HB4xp67_ASAP7_75t_R
+    }
+    set out_net [odb::dbNet_create $block "scan_port_${label}_net"]
+    foreach load $loads {
+      $load disconnect
+      $load connect $out_net
+    }
+    set previous $net
+    set index 0
+    foreach master_name $chain {
+      set inst [scan_port_cell "scan_port_${label}_$index" $master_name $location]
+      [$inst findITerm A] connect $previous
+      if {$index == [llength $chain] - 1} {
+        set next $out_net
+      } else {
+        set next [odb::dbNet_create $block "scan_port_${label}_net$index"]
+      }
+      [$inst findITerm Y] connect $next
+      set previous $next
+      incr index
+    }
+    incr scan_buffers
+    incr scan_delays $delays
+    puts "clock: $port gets a buffer and $delays delay cells"
+  } else {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [is_buffer $driver] && [llength [$net getITerms]] == 1} {
+      continue
+    }
+    set inst [scan_port_cell "scan_port_${label}_0" BUFx2_ASAP7_75t_R $location]
+    set port_net [odb::dbNet_create $block "scan_port_${label}_net"]
+    [$inst findITerm A] connect $net
+    $bterm disconnect
+    $bterm connect $port_net
+    [$inst findITerm Y] connect $port_net
+    incr scan_buffers
+  }
+}
+puts "clock: $scan_buffers scan port buffers, $scan_delays scan input delay cells"
+detailed_placement
+estimate_parasitics -placement
+
+# Crossbar write-data outputs
+# xbar_req_wdata left the partition 20.7 ps late at the slow corner after
+# routing (sign-off, run r11): an LVT SDFHx1 (82 ps to QN), the inverter
+# for the true output and the port buffer, against the 0.85 ns output
+# budget. The flow keeps scan flops out of its own sizing, so each flop that
+# drives a crossbar request output through at most two cells is swapped
+# here for the SLVT flop of the same size and layout.
+set slvt_flops 0
+foreach bterm [$block getBTerms] {
+  if {![string match xbar_req_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[regexp {^(SDFH[A-Za-z0-9]*)_ASAP7_75t_[LR]$} $master_name -> base]} {
+      $driver swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      incr slvt_flops
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+puts "clock: $slvt_flops crossbar request output flops swapped to SLVT"
+estimate_parasitics -placement
+
+# Crossbar response inputs
+# Their func budget has a 30 ps minimum, but in shift they get 0 like every
+# other input, and sign-off found 21 ps of shift hold missing on them (run
+# r11), a mode that the flow does not time. The flow therefore repairs
+# their hold against a minimum of 0, as shift has it; the written SDC of the
+# tree stage carries this into the global route's repairs.
+set arrival_proc ""
+foreach candidate {::at_mean_arrival ::sta::at_mean_arrival} {
+  if {[llength [info procs $candidate]]} {
+    set arrival_proc $candidate
+    break
+  }
+}
+if {$arrival_proc eq ""} {
+  error "at_mean_arrival is not defined after reading the SDC"
+}
+set_input_delay {*}[$arrival_proc core_clk] -min 0 [get_ports {xbar_rsp_valid xbar_rsp_tag* xbar_rsp_rdata*}]
 
 # Repair against the tree
 # The SDC was read again above with the tree built, so the port budgets now

@@ -21,6 +21,12 @@ nmb_port-final: $(NMB_PORT_RESULTS)/6_final.odb
 nmb_port-gds: $(NMB_PORT_RESULTS)/6_final.gds
 nmb_port-views: $(NMB_PORT_RESULTS)/nmb_port.lef
 
+# The partition's stages from the tree on run beside the top's at eight
+# threads, so they take seven and the machine's fifteen cores stay one
+# thread to each. The count is pinned and part of the tree stamp.
+NMB_PORT_THREADS := 7
+orfs_port_backend = $(call orfs_backend,nmb_port,$(1) NUM_CORES=$(NMB_PORT_THREADS))
+
 # Stamps
 $(NMB_PORT_STAMPS)/synth.sum: flow-always
 	$(call content_stamp,$(NMB_PORT_RTL) $(NMB_PORT_SDC) $(NMB_PORT_CONFIG),$(NMB_PORT_RTL) $(ORFS_DONT_USE) $(FLOW_THREADS) $(FLOW_HOME))
@@ -39,7 +45,7 @@ $(NMB_PORT_STAMPS)/report.sum: $(NMB_PORT_STAMPS)/place.sum flow-always
 
 $(NMB_PORT_STAMPS)/cts.sum: $(NMB_PORT_STAMPS)/place.sum flow-always
 	$(call content_stamp,$< flow/nmb_port/backend.mk flow/lib/backend.mk flow/lib/clock_wires.tcl flow/lib/clock.tcl \
-		flow/nmb_port/clock.tcl flow/lib/floorplan.tcl,$(BACKEND_THREADS) $(ORFS_BACKEND_DONT_USE))
+		flow/nmb_port/clock.tcl flow/lib/floorplan.tcl,$(NMB_PORT_THREADS) $(ORFS_BACKEND_DONT_USE))
 
 $(NMB_PORT_STAMPS)/views.sum: $(NMB_PORT_STAMPS)/cts.sum flow-always
 	$(call content_stamp,$< flow/lib/views.tcl)
@@ -63,25 +69,25 @@ $(NMB_PORT_REPORTS)/placed_timing.rpt: $(NMB_PORT_RESULTS)/3_place.odb $(NMB_POR
 
 # Clock tree, routing and GDS
 $(NMB_PORT_RESULTS)/4_cts.odb: $(NMB_PORT_RESULTS)/3_place.odb $(NMB_PORT_STAMPS)/cts.sum
-	$(call orfs_backend,nmb_port,do-4_1_cts do-4_cts)
+	$(call orfs_port_backend,do-4_1_cts do-4_cts)
 
 $(NMB_PORT_RESULTS)/5_1_grt.odb: $(NMB_PORT_RESULTS)/4_cts.odb
-	$(call orfs_backend,nmb_port,do-5_1_grt)
+	$(call orfs_port_backend,do-5_1_grt)
 
 $(NMB_PORT_RESULTS)/5_route.odb: $(NMB_PORT_RESULTS)/5_1_grt.odb
-	$(call orfs_backend,nmb_port,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call orfs_port_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(NMB_PORT_RESULTS)/6_final.odb: $(NMB_PORT_RESULTS)/5_route.odb
-	$(call orfs_backend,nmb_port,do-finish)
+	$(call orfs_port_backend,do-finish)
 
 $(NMB_PORT_RESULTS)/6_final.gds: $(NMB_PORT_RESULTS)/6_final.odb
-	$(call orfs_backend,nmb_port,do-gds)
+	$(call orfs_port_backend,do-gds)
 
 # Views for the top from the routed block, each corner in its own session
 $(NMB_PORT_RESULTS)/nmb_port.lef: $(NMB_PORT_RESULTS)/6_final.odb $(NMB_PORT_STAMPS)/views.sum
-	$(call orfs_backend,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow FLOW_ODB=6_final.odb VIEW_CORNER=slow)
-	$(call orfs_backend,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ FLOW_ODB=6_final.odb VIEW_CORNER=typ)
-	$(call orfs_backend,nmb_port,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast FLOW_ODB=6_final.odb VIEW_CORNER=fast)
+	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow FLOW_ODB=6_final.odb VIEW_CORNER=slow)
+	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ FLOW_ODB=6_final.odb VIEW_CORNER=typ)
+	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast FLOW_ODB=6_final.odb VIEW_CORNER=fast)
 
 # CI: through global placement, then the flow checks and the early sign-off
 nmb_port-ci: $(NMB_PORT_RESULTS)/3_3_place_gp.odb
