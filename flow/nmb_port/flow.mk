@@ -25,7 +25,9 @@ nmb_port-views: $(NMB_PORT_RESULTS)/nmb_port.lef
 # threads, so they take seven and the machine's fifteen cores stay one
 # thread to each. The count is pinned and part of the tree stamp.
 NMB_PORT_THREADS := 7
-orfs_port_backend = $(call orfs_backend,nmb_port,$(1) NUM_CORES=$(NMB_PORT_THREADS))
+orfs_port_backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/nmb_port/backend.mk WORK_HOME=$(ORFS_WORK) \
+	NUM_CORES=$(NMB_PORT_THREADS) DONT_USE_CELLS='$(ORFS_BACKEND_DONT_USE)' $(1)
 
 # Stamps
 $(NMB_PORT_STAMPS)/synth.sum: flow-always
