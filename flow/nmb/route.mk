@@ -19,6 +19,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Global route
+# The stage's own repairs after the first pass are left out. With the views
+# of the routed partition, its hold repair met 1,871 endpoints (the worst
+# -90.6 ps at SRAM write-data pins, against -10.0 ps after the tree with
+# placement parasitics) and fixed about one an iteration, 152 buffers in 18
+# minutes; its setup repair had taken WNS from the tree's -34.5 ps to
+# -40.5 ps at xbar_req_grant. The top is routed from the tree's repairs,
+# and what sign-off finds is left to an ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Thirty congestion iterations took 1 h 37 min on this top and still left
 # 5 gcells over capacity, against 14 min and 421 gcells with ten, so the
 # top routes with ten and leaves the rest to the detailed router.
