@@ -2,6 +2,9 @@ include = "signoff/nmb.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+port = "build/orfs/results/asap7/nmb_port/base"
+
 [files]
 synth = "build/orfs/results/asap7/nmb/base/1_2_yosys.v"
 odb = "build/orfs/results/asap7/nmb/base/6_final.odb"
@@ -11,11 +14,14 @@ gds = "build/orfs/results/asap7/nmb/base/6_final.gds"
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+# The partition's views are those that the top was built with: by default
+# the partition's own run in the same work area (PORT_VIEWS of the top's
+# flow). A top built with other views is judged with -D port=FOLDER.
 [[macro]]
 name = "nmb_port"
-lef = "build/orfs/results/asap7/nmb_port/base/nmb_port.lef"
-gds = "build/orfs/results/asap7/nmb_port/base/6_final.gds"
-lib = { slow = "build/orfs/results/asap7/nmb_port/base/nmb_port_slow.lib", typical = "build/orfs/results/asap7/nmb_port/base/nmb_port_typ.lib", fast = "build/orfs/results/asap7/nmb_port/base/nmb_port_fast.lib" }
+lef = "$port/nmb_port.lef"
+gds = "$port/6_final.gds"
+lib = { slow = "$port/nmb_port_slow.lib", typical = "$port/nmb_port_typ.lib", fast = "$port/nmb_port_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -71,14 +71,25 @@ $(NMB_RESULTS)/5_1_grt.odb: $(NMB_RESULTS)/4_cts.odb $(NMB_STAMPS)/route.sum
 $(NMB_STAMPS)/route.sum: $(NMB_STAMPS)/cts.sum flow-always
 	$(call content_stamp,$< flow/nmb/route.mk flow/nmb/global_route_pre.tcl flow/nmb/fastroute.tcl flow/lib/connect_supplies.tcl)
 
-$(NMB_RESULTS)/5_route.odb: $(NMB_RESULTS)/5_1_grt.odb
-	$(call orfs_backend,nmb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+# Detailed routing of the top takes most of its run (the partition's took an
+# hour on 196 mm of wire at seven threads; the top has 1.28 m after global
+# routing), so it runs at twelve threads, its own count, pinned and stamped
+# apart from the global route.
+NMB_ROUTE_THREADS := 12
+
+$(NMB_STAMPS)/drt.sum: $(NMB_STAMPS)/route.sum flow-always
+	$(call content_stamp,$<,$(NMB_ROUTE_THREADS))
+
+$(NMB_RESULTS)/5_route.odb: $(NMB_RESULTS)/5_1_grt.odb $(NMB_STAMPS)/drt.sum
+	$(call orfs_backend,nmb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(NMB_ROUTE_THREADS))
 
 $(NMB_RESULTS)/6_final.odb: $(NMB_RESULTS)/5_route.odb
 	$(call orfs_backend,nmb,do-finish)
 
+# The partition's GDS goes into the top's merge; the SRAMs are left empty,
+# as the platform allows for fakeram cells.
 $(NMB_RESULTS)/6_final.gds: $(NMB_RESULTS)/6_final.odb
-	$(call orfs_backend,nmb,do-gds)
+	$(call orfs_backend,nmb,do-gds ADDITIONAL_GDS=$(NMB_PORT_VIEW_DIR)/6_final.gds)
 
 # Reports and checks
 $(NMB_REPORTS)/floorplan_check.rpt: $(NMB_RESULTS)/2_floorplan.odb scripts/top_floorplan_check.tcl
