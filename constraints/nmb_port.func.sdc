@@ -64,8 +64,13 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # Crossbar
 # The arbitration and transfer registers and the response registers sit at
-# the inner edge, so the partition keeps 150 ps of each crossbar path for
-# clock to output or for the wire to the register. The grant fans out to the
+# the inner edge, so the partition keeps 150 ps of each crossbar input path
+# for the wire to the register. The request outputs get 180 ps: their scan
+# flops have only an inverted output, so each takes the flop, an inverter and
+# the port buffer, 134 ps at the slow corner after routing with an LVT flop
+# (20.7 ps late against 150 ps in the first full run) and still 14.6 ps late
+# with an SLVT one; the top's request bus had 241 ps or more to spare in flat
+# timing at the slow corner (runs/flat_timing.rst). The grant fans out to the
 # enables of both registers and to the pop of the request FIFOs, which takes
 # 350 ps, so the top has 500 ps from xbar_req_valid to xbar_req_grant for its
 # wires and the bank arbiter. Hold at the top allows 30 ps of clock skew
@@ -73,7 +78,7 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 set core [at_mean_arrival core_clk]
 set crossbar_outputs [get_ports {xbar_req_valid xbar_req_bank* xbar_req_write xbar_req_row* xbar_req_hen* xbar_req_wdata* xbar_req_tag*}]
 set crossbar_inputs [get_ports {xbar_rsp_valid xbar_rsp_tag* xbar_rsp_rdata*}]
-set_output_delay {*}$core -max 850 $crossbar_outputs
+set_output_delay {*}$core -max 820 $crossbar_outputs
 set_output_delay {*}$core -min -30 $crossbar_outputs
 set_input_delay {*}$core -max 650 [get_ports xbar_req_grant]
 set_input_delay {*}$core -min 0 [get_ports xbar_req_grant]

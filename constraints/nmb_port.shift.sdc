@@ -43,6 +43,10 @@ set_input_delay {*}$test -min 0 $inputs
 set outputs [get_ports {scan_out* tx_link* fabric_req_ready fabric_rsp_valid fabric_rsp_write fabric_rsp_err fabric_rsp_rdata* xbar_req_valid xbar_req_bank* xbar_req_write xbar_req_row* xbar_req_hen* xbar_req_wdata* xbar_req_tag* stat_*}]
 set_output_delay {*}$test -max 4000 $outputs
 set_output_delay {*}$test -min 0 $outputs
+# The crossbar responses come from the top's SRAMs and response registers in
+# shift as in func, clocked by test_clk through the same tree, so they change
+# no sooner than 30 ps after the mean clock edge here too (func SDC).
+set_input_delay {*}$test -min 30 [get_ports {xbar_rsp_valid xbar_rsp_tag* xbar_rsp_rdata*}]
 
 # Resets
 set_input_delay {*}$test 0 [get_ports {core_rst_n fab_rst_n}]

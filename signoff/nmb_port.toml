@@ -55,7 +55,7 @@ input_ns = [0.03, 0.85]
 name = "xbar_*"
 modes = ["func"]
 input_ns = [0.0, 0.85]
-output_ns = [-0.03, 0.85]
+output_ns = [-0.03, 0.82]
 
 [[timing.port]]
 name = "cfg_*"
@@ -74,6 +74,13 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# The crossbar responses change no sooner than 30 ps after the mean clock
+# edge in shift as in func (constraints/nmb_port.shift.sdc).
+[[timing.port]]
+name = "xbar_rsp*"
+modes = ["shift"]
+input_ns = [0.03, 4.0]
 
 [[timing.port]]
 name = "*"

@@ -73,9 +73,10 @@ $(NMB_STAMPS)/route.sum: $(NMB_STAMPS)/cts.sum flow-always
 
 # Detailed routing of the top takes most of its run (the partition's took an
 # hour on 196 mm of wire at seven threads; the top has 1.28 m after global
-# routing), so it runs at twelve threads, its own count, pinned and stamped
-# apart from the global route.
-NMB_ROUTE_THREADS := 12
+# routing). Its thread count is pinned and stamped apart from the global
+# route, so that it can follow what else the machine runs: eight beside the
+# partition's seven.
+NMB_ROUTE_THREADS := 8
 
 $(NMB_STAMPS)/drt.sum: $(NMB_STAMPS)/route.sum flow-always
 	$(call content_stamp,$<,$(NMB_ROUTE_THREADS))

@@ -17,8 +17,10 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 
 # Repair margins
 # The block is timed alone here, and flat timing was 4 to 6 ps worse on hold
-# inside a block, so hold is repaired with 5 ps to spare.
-export HOLD_SLACK_MARGIN = 5
+# inside a block. With 5 ps to spare in the flow, sign-off still found hold
+# misses of 4.0 to 6.8 ps after routing (commit 27b08b2), so hold is
+# repaired with 10 ps to spare.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
 # Routing

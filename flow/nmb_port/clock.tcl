@@ -266,24 +266,6 @@ foreach bterm [$block getBTerms] {
 puts "clock: $slvt_flops crossbar request output flops swapped to SLVT"
 estimate_parasitics -placement
 
-# Crossbar response inputs
-# Their func budget has a 30 ps minimum, but in shift they get 0 like every
-# other input, and sign-off found 21 ps of shift hold missing on them (run
-# r11), a mode that the flow does not time. The flow therefore repairs
-# their hold against a minimum of 0, as shift has it; the written SDC of the
-# tree stage carries this into the global route's repairs.
-set arrival_proc ""
-foreach candidate {::at_mean_arrival ::sta::at_mean_arrival} {
-  if {[llength [info procs $candidate]]} {
-    set arrival_proc $candidate
-    break
-  }
-}
-if {$arrival_proc eq ""} {
-  error "at_mean_arrival is not defined after reading the SDC"
-}
-set_input_delay {*}[$arrival_proc core_clk] -min 0 [get_ports {xbar_rsp_valid xbar_rsp_tag* xbar_rsp_rdata*}]
-
 # Repair against the tree
 # The SDC was read again above with the tree built, so the port budgets now
 # count from the clock's mean arrival at the registers. Hold repair of the
@@ -292,7 +274,7 @@ set_input_delay {*}[$arrival_proc core_clk] -min 0 [get_ports {xbar_rsp_valid xb
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 estimate_parasitics -placement
-repair_input_hold 5 HB2xp67_ASAP7_75t_L
+repair_input_hold 10 HB2xp67_ASAP7_75t_L
 report_tns
 report_wns
 report_worst_slack -min
