@@ -140,3 +140,23 @@ the column says so.
      - 2,059 (first pass; the stage did not finish)
      - not routed
      - not counted
+   * - :doc:`r13_port_rebuild`
+     - 75fe9d7 (RTL), 27b08b2 and fa88bb9 (flow and sign-off run)
+     - nmb_port
+     - rebuilt from the tree: routed, GDS, views, full sign-off run (SIGNOFF FAIL)
+     - -14.6 (sign-off, func SS)
+     - -172 on outputs (sign-off)
+     - -4.0 (func SS), -6.8 (func FF), -20.2 (shift)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 25,520 cells, 69.2%
+   * - :doc:`r14_top_route`
+     - 75fe9d7 (RTL), f4349c9 and ca48241 (flow)
+     - nmb
+     - global route without its repairs; detailed route started
+     - -34.5 (top alone, after the tree)
+     - -202.2 (top alone, after the tree)
+     - -10.0 (after the tree)
+     - 2,059
+     - in progress
+     - not counted
