@@ -79,8 +79,14 @@ $(NMB_PORT_RESULTS)/5_1_grt.odb: $(NMB_PORT_RESULTS)/4_cts.odb
 $(NMB_PORT_RESULTS)/5_route.odb: $(NMB_PORT_RESULTS)/5_1_grt.odb
 	$(call orfs_port_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(NMB_PORT_RESULTS)/6_final.odb: $(NMB_PORT_RESULTS)/5_route.odb
-	$(call orfs_port_backend,do-finish)
+# The final report takes the threshold-voltage ECO first (flow/nmb_port/eco.tcl),
+# which swaps cells between flavours of one layout and so leaves the routing
+# as it is. It has a stamp of its own, apart from the tree's.
+$(NMB_PORT_STAMPS)/eco.sum: $(NMB_PORT_STAMPS)/cts.sum flow-always
+	$(call content_stamp,$< flow/nmb_port/eco.tcl)
+
+$(NMB_PORT_RESULTS)/6_final.odb: $(NMB_PORT_RESULTS)/5_route.odb $(NMB_PORT_STAMPS)/eco.sum
+	$(call orfs_port_backend,do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/nmb_port/eco.tcl)
 
 $(NMB_PORT_RESULTS)/6_final.gds: $(NMB_PORT_RESULTS)/6_final.odb
 	$(call orfs_port_backend,do-gds)
