@@ -9,6 +9,15 @@
 # margin of a miss, the data path's cells go to SLVT where setup is short and
 # to a slower flavour where hold is short and setup has room. The flow then
 # writes the final database, netlist and parasitics as usual.
+#
+# The extraction changes the database's wires (sign-off's routing and LVS
+# checks then failed on the final database when this ran inside the final
+# report), so this script runs in a session of its own on the routed
+# database and writes the swaps to ECO_SWAPS; eco_apply.tcl makes them in
+# the final report.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(FLOW_ODB) [file rootname $::env(FLOW_ODB)].sdc
 
 set eco_margin 4.0
 set eco_setup_room 15.0
@@ -68,7 +77,29 @@ proc eco_swap {name from_flavours to_flavour} {
     return 0
   }
   $inst swapMaster $target
+  lappend ::eco_swaps [list $name [$target getName]]
   return 1
+}
+set ::eco_swaps {}
+
+# The endpoint register of a hold path, one step slower (RVT needs less hold
+# than LVT here), where setup has room at its input and its output
+proc eco_slow_register {pin room} {
+  set inst [$pin instance]
+  set name [get_full_name $inst]
+  set cell [get_property $inst ref_name]
+  if {![string match SDF* $cell]} {
+    return 0
+  }
+  set output [$inst find_pin QN]
+  if {$output eq "NULL" || $output eq ""} {
+    return 0
+  }
+  set setup [get_property $output slack_max]
+  if {![string is double -strict $setup] || $setup < $room} {
+    return 0
+  }
+  return [expr {[eco_swap $name {L SL} R]}]
 }
 
 set eco_setup_swaps 0
@@ -90,7 +121,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     lassign $end pin cells
     set setup [get_property $pin slack_max]
     if {[string is double -strict $setup] && $setup >= $eco_setup_room} {
-      lappend hold_paths $cells
+      lappend hold_paths [list $pin $cells]
     }
   }
   # Setup: the data path to SLVT
@@ -100,15 +131,22 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
       incr eco_setup_swaps
     }
   }
-  # Hold: one step slower on one cell of the data path, where setup has room
-  foreach cells $hold_paths {
+  # Hold: one step slower on one cell of the data path, where setup has
+  # room, or else on the endpoint register
+  foreach hold_path $hold_paths {
+    lassign $hold_path pin cells
+    set swapped 0
     foreach name $cells {
       if {[eco_swap $name {L} R] || [eco_swap $name {SL} L]} {
-        incr changed
-        incr eco_hold_swaps
+        set swapped 1
         break
       }
     }
+    if {!$swapped} {
+      set swapped [eco_slow_register $pin $eco_setup_room]
+    }
+    incr changed $swapped
+    incr eco_hold_swaps $swapped
   }
   puts "eco: round $round swapped $changed cells"
   if {$changed == 0} {
@@ -119,3 +157,10 @@ puts "eco: $eco_setup_swaps swaps for setup, $eco_hold_swaps for hold"
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 file delete $eco_spef
+
+set out [open $::env(ECO_SWAPS) w]
+puts $out "# Threshold-voltage swaps, written by flow/nmb_port/eco.tcl: instance and new master"
+foreach swap $::eco_swaps {
+  puts $out [list {*}$swap]
+}
+close $out

@@ -79,14 +79,21 @@ $(NMB_PORT_RESULTS)/5_1_grt.odb: $(NMB_PORT_RESULTS)/4_cts.odb
 $(NMB_PORT_RESULTS)/5_route.odb: $(NMB_PORT_RESULTS)/5_1_grt.odb
 	$(call orfs_port_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# The final report takes the threshold-voltage ECO first (flow/nmb_port/eco.tcl),
-# which swaps cells between flavours of one layout and so leaves the routing
-# as it is. It has a stamp of its own, apart from the tree's.
+# Threshold-voltage ECO: flow/nmb_port/eco.tcl times the routed database with
+# extracted parasitics in a session of its own and lists swaps between
+# flavours of one layout, which the final report makes first
+# (flow/nmb_port/eco_apply.tcl), so the routing stays as it is. It has a
+# stamp of its own, apart from the tree's.
 $(NMB_PORT_STAMPS)/eco.sum: $(NMB_PORT_STAMPS)/cts.sum flow-always
-	$(call content_stamp,$< flow/nmb_port/eco.tcl)
+	$(call content_stamp,$< flow/nmb_port/eco.tcl flow/nmb_port/eco_apply.tcl)
 
-$(NMB_PORT_RESULTS)/6_final.odb: $(NMB_PORT_RESULTS)/5_route.odb $(NMB_PORT_STAMPS)/eco.sum
-	$(call orfs_port_backend,do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/nmb_port/eco.tcl)
+$(NMB_PORT_RESULTS)/eco_swaps.tcl: $(NMB_PORT_RESULTS)/5_route.odb $(NMB_PORT_STAMPS)/eco.sum
+	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/eco.tcl RUN_LOG_NAME_STEM=eco \
+		FLOW_ODB=5_route.odb ECO_SWAPS=$@.new)
+	mv $@.new $@
+
+$(NMB_PORT_RESULTS)/6_final.odb: $(NMB_PORT_RESULTS)/5_route.odb $(NMB_PORT_RESULTS)/eco_swaps.tcl
+	$(call orfs_port_backend,do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/nmb_port/eco_apply.tcl ECO_SWAPS=$(NMB_PORT_RESULTS)/eco_swaps.tcl)
 
 $(NMB_PORT_RESULTS)/6_final.gds: $(NMB_PORT_RESULTS)/6_final.odb
 	$(call orfs_port_backend,do-gds)
