@@ -61,7 +61,12 @@ proc eco_data_cells {path_end} {
 
 # Swap an instance to another flavour; returns 1 when it did
 proc eco_swap {name from_flavours to_flavour} {
-  set inst [[ord::get_db_block] findInst $name]
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    # The database keeps the brackets of bus registers escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
@@ -77,7 +82,7 @@ proc eco_swap {name from_flavours to_flavour} {
     return 0
   }
   $inst swapMaster $target
-  lappend ::eco_swaps [list $name [$target getName]]
+  lappend ::eco_swaps [list [$inst getName] [$target getName]]
   return 1
 }
 set ::eco_swaps {}
