@@ -87,26 +87,6 @@ proc eco_swap {name from_flavours to_flavour} {
 }
 set ::eco_swaps {}
 
-# The endpoint register of a hold path, one step slower (RVT needs less hold
-# than LVT here), where setup has room at its input and its output
-proc eco_slow_register {pin room} {
-  set inst [$pin instance]
-  set name [get_full_name $inst]
-  set cell [get_property $inst ref_name]
-  if {![string match SDF* $cell]} {
-    return 0
-  }
-  set output [$inst find_pin QN]
-  if {$output eq "NULL" || $output eq ""} {
-    return 0
-  }
-  set setup [get_property $output slack_max]
-  if {![string is double -strict $setup] || $setup < $room} {
-    return 0
-  }
-  return [expr {[eco_swap $name {L SL} R]}]
-}
-
 set eco_setup_swaps 0
 set eco_hold_swaps 0
 for {set round 0} {$round < $eco_rounds} {incr round} {
@@ -137,7 +117,8 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
   }
   # Hold: one step slower on one cell of the data path, where setup has
-  # room, or else on the endpoint register
+  # room. Registers stay as they are: with 26 of them swapped to RVT the
+  # flow's worst setup fell to -1,112 ps, cause not found.
   foreach hold_path $hold_paths {
     lassign $hold_path pin cells
     set swapped 0
@@ -146,9 +127,6 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
         set swapped 1
         break
       }
-    }
-    if {!$swapped} {
-      set swapped [eco_slow_register $pin $eco_setup_room]
     }
     incr changed $swapped
     incr eco_hold_swaps $swapped
