@@ -68,14 +68,27 @@ Figures: 27,847 placed cells, 72.7% utilization, 147.9 mm of wire, power
 ECO
 ---
 
-The final report's first step (``flow/nmb_port/eco.tcl``) extracts the
-routed wires' parasitics, as the report does, and swaps flavours of one
-layout on the paths within 4 ps of a miss: the data path to SLVT where
-setup is short, and one cell one step slower where hold is short and setup
-has 15 ps of room. In the flow's own extraction the worst setup went from
--0.19 to +6.66 ps and the worst hold from -6.88 to -4.94 ps (2 swaps for
-setup, 89 for hold in four rounds); the flow's extraction reads hold about
-4.5 ps worse than sign-off on these paths.
+``flow/nmb_port/eco.tcl`` runs on the routed database in a session of its
+own: it extracts the wires' parasitics, as the final report does, and on the
+paths within 4 ps of a miss swaps cells between flavours of one layout: the
+data path to SLVT where setup is short, and one cell one step slower where
+hold is short and setup has 15 ps of room. It writes the swaps to a list,
+and the final report makes them first (``flow/nmb_port/eco_apply.tcl``), so
+placement and routing stay as they are. In the flow's own extraction the
+worst setup went from -0.19 to +6.66 ps and the worst hold from -6.88 to
+-4.94 ps (2 swaps for setup, 89 for hold in four rounds); the flow's
+extraction reads these hold paths about 4.5 ps worse than sign-off.
+
+Two first versions failed and are kept out:
+
+- Run inside the final report, the extraction changed the database's
+  wires: sign-off's routing check then found thousands of minimum-area and
+  corner-spacing violations and its LVS check seven wires missing from the
+  GDS, on a database whose routing had passed before. Its timing was as
+  above (hold -0.44 ps at the fast corner on 3 endpoints, setup met).
+- Swapping a hold endpoint's register to RVT where its path had no slower
+  cell left (26 registers) took the flow's worst setup to -1,112 ps; the
+  cause was not found, and registers are no longer swapped.
 
 Sign-off after the ECO
 ----------------------

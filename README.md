@@ -11,21 +11,20 @@ ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 ![The routed partition nmb_port (run r11), the flow's own image of its final report](runs/nmb_port_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 75fe9d7. The
-partition `nmb_port` is routed with no router violation and has its GDS
-and timing views (run r11). Its first full `signoff run` passed 23 checks,
-among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid,
-routing, power, ir, drc and lvs, and failed slack (-20.7 ps setup on the
-crossbar write-data outputs, hold misses on a crossbar input and on the
-scan inputs in shift), electrical (the scan enable has no buffer tree) and
-the receive clock's port skew, which the capture branch has by design and
-which is now listed as an offset. The top `nmb` was rebuilt against the
-routed partition's views and has its clock tree (run r12, setup -34.5 ps
-and hold -10.0 ps before routing); it has no detailed route, GDS or full
-`signoff` run yet. With it, core_clk reaches every register and SRAM of
-both levels within 590 ps of the pin, and the transmit lanes meet their
-limit, while the skew over both levels (110.9 ps) and one receive corner
-(2.3 ps over on 31 bits) do not. `signoff/pending` lists every known miss
-with its figure.
+partition `nmb_port` was rebuilt with new port budgets, scan port buffers, a
+scan-enable buffer tree and SLVT request-output flops (run r15): routed
+with no router violation, GDS and timing views, and a threshold-voltage
+ECO before its final report. Its full `signoff run` before the ECO passed
+every check but slack (`SIGNOFF OPEN`, 25 passed: electrical, clocks,
+crossings, routing, drc, lvs, gatesim, equiv, rtl, bench, coverage,
+mutants, power, ir among them), which missed by 1.6 ps of setup on one
+output and 0.7 to 2.4 ps of hold on a few crossbar inputs; the run after
+the ECO is in runs/r15_port_budgets.rst. The top `nmb` was globally routed
+(2,059 gcells of overflow, in the middle of the band) and its detailed
+route was still running at the end of the last session (run r14), built
+against the partition of run r11; it has no GDS or full `signoff` run yet,
+and it has to be rebuilt from synthesis against the new partition, whose
+abstract moved. `signoff/pending` lists every known miss with its figure.
 
 Known weaknesses: two mutants survive in each draw (at the top, a lost
 reset on the first stage of a reset synchronizer and an inverted clock at
@@ -36,10 +35,13 @@ crossing of the RTL uses counted holds, which the crossing model does not
 check; it rests on the bench's reset runs. The flow cannot time the
 transmit outputs against `tx_fclk` with two corners loaded, so it leaves
 them out of its repairs, and only sign-off and the lane-skew script judge
-them. The partition's flow held `scan_en` at 0 by case analysis, so none of
-its repairs buffered that net (sign-off found 96 ns of slew on it); the tree
-stage now builds its buffer tree (338 buffers when the stage was run on
-its own), which has not yet been routed. The
+them. The partition's flow times func only, so shift-mode hold at the scan
+inputs is met by a fixed rule (two delay cells behind each scan input whose
+chain starts on a receive-clock flop), which only sign-off checks. The
+flow's extraction reads the crossbar response inputs' hold about 4.5 ps
+worse than sign-off. The partition's abstract blocks its layers from the
+westmost cell's edge, which moves between runs (0.535 um in run r11,
+1.075 um in run r15), and each move re-runs the top from synthesis. The
 flat timing script restates the partition's crossing exceptions on the flat
 clocks by hand; a change to those exceptions has to be made in both places.
 
