@@ -30,5 +30,35 @@ clock_latency_summary {core_clk rx_fclk fab_clk} $::env(RESULTS_DIR)/$::env(DESI
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Each obstruction spans the whole block. The bloated shapes end at the
+  # outermost cell or wire, which moved between runs (0.535 um from the west
+  # edge in run r11, 1.075 um in run r15) and so changed the abstract, and
+  # with it the top from synthesis on, although pins and size were the same.
+  # With whole-block obstructions the abstract follows the floorplan only.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set micron [$block getDbUnitsPerMicron]
+  set box [format "RECT 0 0 %g %g ;" [expr {double([$die xMax]) / $micron}] [expr {double([$die yMax]) / $micron}]]
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "views: no obstruction section in $lef"
+  }
+  set layers [regexp -all -inline {LAYER \S+ ;} [string range $text $start $end]]
+  if {[llength $layers] == 0} {
+    error "views: no obstructed layer in $lef"
+  }
+  set section "\n  OBS"
+  foreach layer $layers {
+    append section "\n    $layer\n     $box"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [string replace $text $start [expr {$end - 1}] $section]
+  close $file
 }
