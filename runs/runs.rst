@@ -160,3 +160,23 @@ the column says so.
      - 2,059
      - in progress
      - not counted
+   * - :doc:`r15_port_budgets`
+     - 75fe9d7 (RTL), ca48241 (flow and sign-off run), 3af65b2 (ECO)
+     - nmb_port
+     - rebuilt from synthesis: routed, GDS, views, full sign-off run before the ECO (SIGNOFF OPEN)
+     - -1.6 (sign-off, output setup, func SS)
+     - not recorded
+     - -0.7 (SS), -2.4 (FF)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 27,847 cells, 72.7%
+   * - :doc:`r16_port_rebuild`
+     - 75fe9d7 (RTL), the commit of the record (flow with the ECO of 3af65b2 and whole-block obstructions)
+     - nmb_port
+     - rebuilt from synthesis on a new machine: routed, ECO, GDS, views, full sign-off run (SIGNOFF OPEN)
+     - +5.3 (sign-off, output setup, func SS)
+     - 0
+     - +5.9 (SS), +1.9 (TT), -0.44 (FF, 3 endpoints)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 27,847 cells, 72.7%
