@@ -62,6 +62,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # straps on M5 there.
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = $(SRAM_BAND_GAP)
+# The flow clears its own variables outside their stages, so the band
+# channels' script after global placement reads the halo under this name.
+export NMB_CHANNEL_HALO = $(MACRO_ROWS_HALO_X)
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
@@ -73,16 +76,23 @@ export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_insert.tcl
 export SCAN_CHAINS = 3
 export SCAN_CHAIN_LIMIT = 1200
 export SCAN_FIRST_PORT = 56
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/place_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_post.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
 # Timing-driven global placement diverged (GPL-0305) with the partition's
 # new timing views: the overflow stayed near 1.0 while the density penalty
 # grew to 1e32, where run r05 had converged with the same settings. The
-# cause was not found, so placement is wirelength and routability driven,
-# and timing is repaired after it.
+# cause was not found, so placement is not timing driven, and timing is
+# repaired after it.
 export GPL_TIMING_DRIVEN = 0
+# The routability mode cannot help the band, whose congestion comes from
+# the bank and crossbar buses (run r14), and it diverged (GPL-0305) in both
+# runs of this version of the top that used it: inflation grew with the
+# overflow, which stayed near 2,000. Placement is wirelength driven, and
+# the band channels' script (band_channels.tcl) gives the band its
+# structure after it.
+export GPL_ROUTABILITY_DRIVEN = 0
 # The pass-through wires cross the partition rows, and global placement
 # leaves their repeaters over the partitions, up to 48 um across and 75 um
 # along a partition from the nearest row. The limit is in microns. The flow
@@ -94,6 +104,7 @@ export DETAIL_PLACEMENT_ARGS = $(NMB_DISPLACEMENT_LIMITS)
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 # The M6 regions of fastroute.tcl last only for the session that sets them,
-# so global placement (routability mode) and the global route read it again.
+# so the global route reads it again (global placement too, for its
+# routability mode, which is off).
 export PRE_GLOBAL_PLACE_TCL = $(FASTROUTE_TCL)
 export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)

@@ -176,13 +176,44 @@ set west_x1 [snap [expr {$margin - $::env(MACRO_ROWS_HALO_X)}] $site_width]
 set east_x0 [snap [expr {$die_width - $margin + $::env(MACRO_ROWS_HALO_X)}] $site_width]
 set east_x1 [snap [expr {$die_width - $strip}] $site_width]
 
-# The AHB-Lite registers and shadows, the reset synchronizers and the clock
-# muxes take the middle of the west margin, at least beside the band and
-# tall enough to fill half of it.
+# Cell area after scan insertion, which follows the floorplan: each plain
+# flop counts at the size of its scan twin (flow/lib/scan.tcl)
+proc scan_area {names} {
+  set db [ord::get_db]
+  set area 0
+  foreach name $names {
+    set master [[[flow_block] findInst $name] getMaster]
+    if {[regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> edge drive vt]} {
+      set master [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_$vt"]
+    }
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+# The west margin holds, from south to north, the westbound stage 2 by its
+# pins, the AHB-Lite registers and shadows, the reset synchronizers and the
+# clock muxes beside the band, and the eastbound stage 1 by its pins. Each
+# region's height follows its cells' area after scan insertion, so that all
+# three fill their rows alike. Sized by the configuration alone at half of
+# its area before scan, the configuration region held 57% after scan and
+# the westbound stage 55%, against a placement density of 55%, and global
+# placement diverged on the configuration region (GPL-0324).
 set configuration [members_of {^(u_ahb_regs|u_\w+_clock_mux|u_\w+_reset_sync)/}]
-set height [expr {max([cell_area $configuration] / (($west_x1 - $west_x0) * 0.5), $north_bottom - $south_top)}]
-set configuration_bottom [snap [expr {($die_height - $height) / 2}] $row_height]
-set configuration_top [snap [expr {($die_height + $height) / 2}] $row_height]
+set east_stage1 [with_data_gates [capture_registers pt_east_in*]]
+set west_stage2 [with_data_gates [launch_registers pt_west_out*]]
+set west_areas [list [scan_area $west_stage2] [scan_area $configuration] [scan_area $east_stage1]]
+set west_total [expr {[tcl::mathop::+ {*}$west_areas]}]
+set configuration_bottom [snap [expr {$die_height * [lindex $west_areas 0] / $west_total}] $row_height]
+set configuration_top [snap [expr {$die_height * ([lindex $west_areas 0] + [lindex $west_areas 1]) / $west_total}] $row_height]
+if {$configuration_bottom > $south_top || $configuration_top < $north_bottom} {
+  error "the configuration region ($configuration_bottom to $configuration_top um) does not span the band"
+}
+set west_heights [list $configuration_bottom [expr {$configuration_top - $configuration_bottom}] [expr {$die_height - $configuration_top}]]
+foreach name {west_stage2 configuration east_stage1} area $west_areas height $west_heights {
+  puts [format "west margin: %s %.1f um2 after scan in %.2f um, %.0f%% of its region" $name $area $height \
+    [expr {100.0 * $area / ($height * ($west_x1 - $west_x0))}]]
+}
 create_region configuration INCLUSIVE [list $west_x0 $configuration_bottom $west_x1 $configuration_top] $configuration
 
 # The pass-through stages take the rest of the margins, each by its own pins.

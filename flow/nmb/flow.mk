@@ -38,7 +38,7 @@ $(NMB_STAMPS)/floorplan.sum: $(NMB_STAMPS)/synth.sum flow-always
 	$(call content_stamp,$< flow/nmb/floorplan.tcl flow/nmb/pdn.tcl flow/nmb/fastroute.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/scan_insert.tcl)
 
 $(NMB_STAMPS)/gp.sum: $(NMB_STAMPS)/floorplan.sum flow-always
-	$(call content_stamp,$< flow/lib/place_stitch.tcl flow/lib/scan_stitch.tcl)
+	$(call content_stamp,$< flow/nmb/global_place_post.tcl flow/nmb/band_channels.tcl flow/lib/place_stitch.tcl flow/lib/scan_stitch.tcl)
 
 $(NMB_STAMPS)/place.sum: $(NMB_STAMPS)/gp.sum flow-always
 	$(call content_stamp,$< flow/lib/place_repair.tcl)
