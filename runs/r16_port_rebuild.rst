@@ -4,7 +4,7 @@ Partition rebuilt on a new machine, with its ECO and whole-block obstructions
 The build area of run r15 was lost with its machine, so the partition was
 built again from committed files: ``make nmb_port-views`` and
 ``make nmb_port-gds``, the flow of commit ca48241 with the ECO of commit
-3af65b2, at seven threads from the tree on (four before it), then
+3af65b2 and the views script of commit 73af0d4, at seven threads from the tree on (four before it), then
 ``signoff run signoff/nmb_port.toml --record -j 7``. The views are written
 by the ``flow/lib/views.tcl`` of this run's commit, whose abstract spans
 the whole block on every obstructed layer.
@@ -79,5 +79,9 @@ faults, record. The check lines are in ``r16_port_signoff.txt``.
        chains pass
 
 Against run r15 before its ECO, setup went from -1.6 ps to +5.3 ps and
-hold from -2.4 ps (FF, 12 endpoints) to -0.44 ps (FF, 3 endpoints). The ECO
-did not touch the three remaining paths; why was not looked into.
+hold from -2.4 ps (FF, 12 endpoints) to -0.44 ps (FF, 3 endpoints). The
+three remaining paths (``xbar_rsp_rdata[14]``, ``[10]`` and ``[6]``) each
+have one cell, an RVT input buffer (BUFx2), and RVT is already the slowest
+flavour, so the ECO's swaps (LVT to RVT, SLVT to LVT) cannot
+slow it; a delay cell there needs an ECO that places and routes, which is
+not written yet.
