@@ -9,9 +9,12 @@
 # the word: the bank's bus cells that feed the pair's input pins, the bank's
 # read-data multiplexers behind its outputs, and the response crossbar's
 # cone of the same half for the two ports of the column. The crossbar's
-# valid and tag cones go with half 0, and the column's arbiter copies and
-# the bank cells that no cone reached with half 1, which the shared address
-# and control cones leave the lighter. Only the words then cross the die.
+# valid and tag cones go with half 0, and the bank cells that no cone
+# reached with half 1, which the shared address and control cones leave the
+# lighter. Only the words then cross the die. The column's arbiter copies
+# stay where global placement puts them: with them in half 1's channel, the
+# partitions' grant inputs missed setup by 179 ps after the placement
+# repair (run r17).
 #
 # Regions did not serve: global placement let cells of a column-wide region
 # land on the SRAMs (12,887 of them), and it counted the macros beside a
@@ -99,7 +102,7 @@ for {set column 0} {$column < 4} {incr column} {
 # What the cones left of each column goes with half 1
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_bank(\d)/} $name -> column] || [regexp {^u_column(\d)_arbiter\d/} $name -> column]} {
+  if {[regexp {^u_bank(\d)/} $name -> column]} {
     if {![[$inst getMaster] isBlock]} {
       band_assign "$column 1" [list $name]
     }

@@ -102,6 +102,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export NMB_DISPLACEMENT_LIMITS = -max_displacement {1000 250}
 export DETAIL_PLACEMENT_ARGS = $(NMB_DISPLACEMENT_LIMITS)
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place_pre.tcl
 export SKIP_REPORT_METRICS = 1
 # The M6 regions of fastroute.tcl last only for the session that sets them,
 # so the global route reads it again (global placement too, for its

@@ -41,7 +41,7 @@ $(NMB_STAMPS)/gp.sum: $(NMB_STAMPS)/floorplan.sum flow-always
 	$(call content_stamp,$< flow/nmb/global_place_post.tcl flow/nmb/band_channels.tcl flow/lib/place_stitch.tcl flow/lib/scan_stitch.tcl)
 
 $(NMB_STAMPS)/place.sum: $(NMB_STAMPS)/gp.sum flow-always
-	$(call content_stamp,$< flow/lib/place_repair.tcl)
+	$(call content_stamp,$< flow/lib/place_repair.tcl flow/nmb/detail_place_pre.tcl)
 
 # Stages
 $(NMB_RESULTS)/1_synth.odb: $(NMB_STAMPS)/synth.sum
