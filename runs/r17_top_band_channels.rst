@@ -1,0 +1,84 @@
+Top placement with band channels
+================================
+
+The top's global route of run r14 overflowed by 2,059 gcells in the middle
+of the band, where the placer had drawn every bank's bus and the whole
+response crossbar (r14's record). This run places the top again with the
+bank and crossbar logic held to the channels between the SRAM pairs, built
+from committed files on the new machine against the partition of run r16.
+Its synthesis and placement first read the partition's abstract and timing
+views written from the partition's placed database (the abstract is byte
+for byte the routed one's, see r16), and then those of the routed
+partition. Every figure below is from this session's logs.
+
+Trials and what they showed
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+     - Cause and what followed
+   * - regions one column wide (bank c, its arbiter copies, and the
+       response crossbar's cones of ports c and c + 4), placement with the
+       routability mode
+     - global placement diverged (GPL-0305) after the routability mode
+       had inflated the cells by 186%
+     - the column's rows could not hold the inflated cells; routability
+       mode off
+   * - the same without the routability mode
+     - global placement ended; after the placement repair's buffering
+       12,887 cells lay on the SRAMs (4,741 in the later trial without
+       regions), and the legalization had not ended after 14 minutes
+     - global placement does not keep a region's cells off the fixed
+       macros inside it
+   * - regions of one channel each (12 um between the pair's macros, the
+       band's full height, then a row short of the partitions and inside
+       the macros' halos)
+     - global placement counted 1,412 um2 of fixed blocks in a region of
+       504 to 621 um2 (negative free area, GPL-0302); the first of the two
+       diverged (GPL-0307), the second was stopped
+     - regions dropped: global placement runs free, and a script after it
+       (``flow/nmb/band_channels.tcl``) moves each channel's cells onto the
+       channel
+   * - the stock flow of run r14 with the new whole-block abstract
+     - global placement with the routability mode diverged (GPL-0305): the
+       routing overflow it estimated stayed near 2,000 through four
+       routability iterations while the inflation grew
+     - the routability mode cannot move the congestion, which comes from
+       the buses; it is off from here on (commit 1542b66)
+   * - without the routability mode
+     - global placement returns to its best earlier state at an overflow of
+       0.25 (GPL-0998) once its last region has converged; the
+       configuration region held 57% of its area after scan insertion
+       against a density of 55%
+     - the west margin's three regions are sized by their cells' area
+       after scan insertion (46% each); the return to an earlier state
+       remained
+   * - band channels, cells mapped linearly onto the channel
+     - the legalization had not ended after 20 minutes
+     - piles of cells; the script now deals them onto the channel's rows in
+       order of y and spreads each row in order of x
+   * - band channels dealt onto rows (commit 1542b66)
+     - 13,823 cells in eight channels (134 to 235 um2 each on 413 um2 of
+       rows); the placement repair then added 11,811 repeaters on 2,824
+       nets (2,938 slew and 548 capacitance violations), 4,741 of them
+       first placed over SRAMs and 3,870 over partitions; legalization took
+       28 minutes (largest move 54.8 um, wirelength +14%); the timing
+       repair after it left setup at -178.7 ps (TNS -16,178.7 ps) into
+       ``u_port7/xbar_req_grant``, and its legalization, without the top's
+       displacement limits, failed on 4 repeaters (DPL-0036)
+     - the arbiter copies leave the channels, and every legalization of
+       the place stage gets the top's limits (``detail_place_pre.tcl``)
+   * - for comparison, no band channels and no routability mode, in a
+       scratch area
+     - 8,223 repeaters on 1,975 nets; legalization and repair in 15
+       minutes; setup +0.4 ps after the placement repair
+     - the band channels cost repeaters and time in legalization; whether
+       they relieve the global route is the open question of this run
+
+Next trial
+----------
+
+Recorded below when it has run.

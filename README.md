@@ -11,20 +11,19 @@ ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 ![The routed partition nmb_port (run r11), the flow's own image of its final report](runs/nmb_port_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit 75fe9d7. The
-partition `nmb_port` was rebuilt with new port budgets, scan port buffers, a
-scan-enable buffer tree and SLVT request-output flops (run r15): routed
-with no router violation, GDS and timing views, and a threshold-voltage
-ECO before its final report. Its full `signoff run` before the ECO passed
-every check but slack (`SIGNOFF OPEN`, 25 passed: electrical, clocks,
-crossings, routing, drc, lvs, gatesim, equiv, rtl, bench, coverage,
-mutants, power, ir among them), which missed by 1.6 ps of setup on one
-output and 0.7 to 2.4 ps of hold on a few crossbar inputs; the run after
-the ECO is in runs/r15_port_budgets.rst. The top `nmb` was globally routed
-(2,059 gcells of overflow, in the middle of the band) and its detailed
-route was still running at the end of the last session (run r14), built
-against the partition of run r11; it has no GDS or full `signoff` run yet,
-and it has to be rebuilt from synthesis against the new partition, whose
-abstract moved. `signoff/pending` lists every known miss with its figure.
+partition `nmb_port` is routed with no router violation and has its GDS,
+abstract and timing views (run r16, rebuilt from committed files on a new
+machine). Its full `signoff run` is `SIGNOFF OPEN`: 25 checks pass (drc,
+lvs, routing, electrical, clocks, crossings, gatesim, equiv, rtl, bench,
+coverage, mutants, power and ir among them), and slack misses by 0.44 ps of
+hold at the fast corner on three crossbar response inputs, whose only cell
+is an RVT input buffer that the flavour ECO cannot slow. The top `nmb` has
+no detailed route, GDS or full `signoff` run. Its global route of run r14
+overflowed by 2,059 gcells where every bank's bus and the whole response
+crossbar met in the middle of the band; the band channels of run r17 now
+keep each bank's logic between its own macros and each port's response
+logic in its own column, and run r17 records how far that top got.
+`signoff/pending` lists every known miss with its figure.
 
 Known weaknesses: two mutants survive in each draw (at the top, a lost
 reset on the first stage of a reset synchronizer and an inverted clock at
@@ -39,10 +38,12 @@ them. The partition's flow times func only, so shift-mode hold at the scan
 inputs is met by a fixed rule (two delay cells behind each scan input whose
 chain starts on a receive-clock flop), which only sign-off checks. The
 flow's extraction reads the crossbar response inputs' hold about 4.5 ps
-worse than sign-off. The partition's abstract blocks its layers from the
-westmost cell's edge, which moves between runs (0.535 um in run r11,
-1.075 um in run r15), and each move re-runs the top from synthesis. The
-flat timing script restates the partition's crossing exceptions on the flat
+worse than sign-off. The partition's abstract blocks its layers over the
+whole block, 1.08 um wider on the west and east sides than its cells and
+wires, so the top cannot route in that strip. The top's global placement
+does not converge (it returns to its best earlier state at an overflow of
+0.25), and the band channels add about 11,800 repeaters on the buses that
+cross the die, most of them first placed over macros. The flat timing script restates the partition's crossing exceptions on the flat
 clocks by hand; a change to those exceptions has to be made in both places.
 
 The locked planned sizes in `signoff/*.limits.toml` (44,000 cells for
@@ -58,26 +59,26 @@ the difference.
 | Read latency, uncontended, pin to pin | at most 13 cycles | 12 | bench run `test=latency`, commit 75fe9d7 and the CI run of 53ab0a7 |
 | Random addresses (recorded, not held) | none | 466 beats per 1,000 cycles | bench run `test=random`, commit 75fe9d7 and the CI run of 53ab0a7 |
 | Fabric read stream | none | 499 beats per 1,000 cycles | bench run `test=fabric`, commit 75fe9d7 and the CI run of 53ab0a7 |
-| Coverage | 90% of lines and branches | 100% and 100% (573 lines, 230 branches at the top) | CI run of commit 53ab0a7; 100% and 100% again in the partition's full sign-off run (run r11) |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (top); 93.3% and 85% (partition's draw) | CI run of commit 53ab0a7; partition's full sign-off run (run r11) |
+| Coverage | 90% of lines and branches | 100% and 100% (573 lines, 230 branches at the top; 417 lines, 178 branches in the partition) | CI run of commit 53ab0a7; the partition's full sign-off run of run r16 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (top); 28 of 30 (93.3%) and 17 of 20 (85%) in the partition's draw | CI run of commit 53ab0a7; the partition's full sign-off run of run r16 |
 | No control output unknown after reset | four-state simulation | pass, 131 outputs | `make xcheck`, runs/xcheck.rst, commit a500775 |
-| Scan chains flush | every chain | 7 of 7 on the routed partition's final netlist; the top's final netlist does not exist yet | `make nmb_port-scan-flush`, run r11 |
-| Clock-domain crossings | every crossing listed and of its scheme | pass on the routed partition; top passed on its placed netlist | partition's full sign-off run (run r11); `signoff --only crossings`, commit 22f0840 |
+| Scan chains flush | every chain | 7 of 7 on the routed partition's final netlist; the top's final netlist does not exist yet | `make nmb_port-scan-flush`, run r16 |
+| Clock-domain crossings | every crossing listed and of its scheme | pass on the routed partition (20,497 crossings); top passed on its placed netlist | the partition's full sign-off run of run r16; `signoff --only crossings`, commit 22f0840 |
 | Placed WNS, partition | no worse than -50 ps at placement | -4.2 ps, TNS -68.4 ps | runs/r03_port_place_response_register.rst, RTL 150d242 |
 | Partition after global route | setup and hold met | setup +5.0 ps, hold +3.9 ps (5 ps margins) | runs/r06_port_clock_tree.rst, commit 162dfac |
-| Partition routed, sign-off timing | setup and hold met in every mode and corner | setup -20.7 ps (func, SS, 116 crossbar outputs), hold -4.9 ps (func) and -120.2 ps (shift, scan inputs); open | partition's full sign-off run (run r11) |
+| Partition routed, sign-off timing | setup and hold met in every mode and corner | func: setup +15.7 ps and output setup +5.3 ps at SS, hold +5.9 ps SS, +1.9 ps TT, -0.44 ps FF (3 crossbar response inputs); shift met at every corner; open by 0.44 ps | the partition's full sign-off run of run r16 |
 | Placed WNS, top alone | no worse than -50 ps at placement | 0.0 ps | runs/r07_top_global_route.rst, r03 partition views |
 | Flat grant loop at placement | met | +13.3 to +69.9 ps | runs/flat_timing.rst, commit b9b6693 |
 | Flat timing, every mode and corner | met | func slow: setup -88.8 ps (grant loop), -149.4 ps (reset path delay); fab_clk hold -30.7 ps; shift fails at every corner behind the partition's unbuffered scan_en; open | `make nmb-flat NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final`, routed partition and the top's tree of run r12 (runs/flat_timing.rst) |
-| Partition utilization | 58% | 58.1% placed; 67.7% routed (25,108 cells) | `scripts/cell_figures.tcl` on the partition of commit 162dfac and on the routed partition (run r11) |
+| Partition utilization | 58% | 58.1% placed; 72.7% routed (27,847 cells, after the tree, hold repair and matched delays) | `scripts/cell_figures.tcl` on the partition of commit 162dfac and on the routed partition of run r16 |
 | Top utilization | 52% | 55.8% placed (cells, taps and SRAMs over the core less the partitions; 29,900 cells) | `scripts/cell_figures.tcl` on the top of commit c47ff3e |
-| SLVT share | at most 35% of cells | 11.4% of the block (12.8% partition after global route, 1.5% top placed), 237,236 cells in all; the routed partition alone has 18.3% (4,602 of 25,108) | `scripts/cell_share.tcl` on the same two databases; `scripts/cell_figures.tcl` on the routed partition (run r11) |
+| SLVT share | at most 35% of cells | routed partition 16.0% (4,452 of 27,847); the top and the block as a whole not measured on routed data | `scripts/cell_figures.tcl` on the routed partition of run r16 |
 | RX lane skew | within 40 ps of rx_fclk insertion | -42.3 to +20.4 ps at the slow corner (31 bits over by up to 2.3 ps), -25.0 to +2.0 fast, -30.4 to +8.8 typical; open | `make nmb-lane-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final`, routed partition and the top's rebuilt tree of run r12 (runs/flat_timing.rst) |
 | TX lane skew | within 60 ps of tx_fclk's falling edge | -5.1 to +19.1 ps at the slow corner, 0.3 to 15.4 fast, -0.9 to 17.6 typical, all 1,152 bits | same run |
 | rx_fclk insertion | at most 350 ps | 270.8 ps at the slow corner (capture flops 139.5 ps) | same run |
 | core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 466 to 520 ps at the partitions' registers and 470 to 577 ps at the top's own registers and SRAMs (slow corner); skew 110.9 ps slow, 100.0 typical, 97.6 fast; crossbar paths up to 85.4 ps (limit 30); insertion met, skew open | `make nmb-clock-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final`, routed partition and the top's rebuilt tree of run r12 with estimated parasitics (runs/flat_timing.rst) |
-| Static IR drop | 1% partition, 2% top | partition 0.33% (2.3 mV, fed at its pins); top not measured | partition's full sign-off run (run r11) |
-| Both levels signed off | SIGNOFF PASS | partition SIGNOFF FAIL (slack, clocks, electrical); top not run | partition's full sign-off run (run r11); open |
+| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | partition 0.33% (2.3 mV, fed at its pins); top not measured | the partition's full sign-off run of run r16 |
+| Both levels signed off | SIGNOFF PASS | partition SIGNOFF OPEN (slack: hold -0.44 ps at FF); top not run | the partition's full sign-off run of run r16; open |
 
 ## Layout of the repository
 
