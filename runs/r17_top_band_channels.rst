@@ -78,7 +78,38 @@ Trials and what they showed
      - the band channels cost repeaters and time in legalization; whether
        they relieve the global route is the open question of this run
 
-Next trial
-----------
+Placement of record (commit dfe5bdf)
+------------------------------------
 
-Recorded below when it has run.
+``make nmb-place`` against the routed partition's views: the band channels
+took 10,534 cells (118 to 169 um2 a channel on 413 um2 of rows), and the
+placement repair added 11,679 repeaters on 2,799 nets. The first
+legalization and the repair together took 31 minutes (the repair 2), and
+the repair's own legalization passed with the top's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup after the placement repair (flow's report, estimated
+       parasitics, ideal clocks)
+     - WNS -170.2 ps, TNS -11,358.4 ps, worst into
+       ``u_port6/xbar_req_grant``: the request leaves ``u_port0`` at
+       141 ps, crosses the die through four repeaters (140 ps), passes the
+       column arbiter copy (``u_column2_arbiter2``, 465 ps with slews of
+       120 to 140 ps) and reaches the grant pin through a top-level OR4
+       with a 221 ps slew
+   * - hold (ideal clocks)
+     - +12.3 ps
+   * - top's floorplan and placement check
+     - fails on utilization alone: 57.8% (cells 5,255 um2 and SRAMs
+       11,236 um2 on the 28,555 um2 of core outside the partitions),
+       against the 52% target; every other item passes
+   * - SLVT share of the top's 31,979 cells
+     - 2.2%
+
+The repeaters on the buses that cross the die cost about 2,000 um2 of
+cells against the placement without channels, and the grant path is 170 ps
+short where the placement without channels met setup. Both were seen only
+after the placement repair, with ideal clocks.

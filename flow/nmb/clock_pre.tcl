@@ -4,6 +4,9 @@
 # the registers, so the partitions get the H-trees of flow/nmb/clock.tcl and
 # the SRAMs go onto the register tree once it is built.
 set_wire_rc -clock -layer M5
+# The stage's own legalization after the tree gets the top's limits too: with
+# the default ones it failed on a repeater of the response crossbar (run r17).
+source [file join [file dirname [info script]] detail_place_pre.tcl]
 
 set block [ord::get_db_block]
 set detached [open $::env(RESULTS_DIR)/4_detached_clock_pins.txt w]

@@ -58,7 +58,7 @@ $(NMB_RESULTS)/3_place.odb: $(NMB_RESULTS)/3_3_place_gp.odb $(NMB_STAMPS)/place.
 
 # Clock tree, routing and GDS
 $(NMB_STAMPS)/cts.sum: $(NMB_STAMPS)/place.sum flow-always
-	$(call content_stamp,$< flow/nmb/backend.mk flow/lib/backend.mk flow/nmb/clock_pre.tcl flow/nmb/clock.tcl \
+	$(call content_stamp,$< flow/nmb/backend.mk flow/lib/backend.mk flow/nmb/clock_pre.tcl flow/nmb/detail_place_pre.tcl flow/nmb/clock.tcl \
 		flow/lib/clock.tcl flow/lib/floorplan.tcl flow/nmb/final_rc.tcl \
 		$(NMB_PORT_VIEWS) $(NMB_PORT_VIEW_DIR)/nmb_port_clock_slow.txt $(NMB_PORT_VIEW_DIR)/nmb_port_clock_fast.txt,$(BACKEND_THREADS) $(ORFS_BACKEND_DONT_USE))
 
