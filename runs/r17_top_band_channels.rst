@@ -113,3 +113,49 @@ The repeaters on the buses that cross the die cost about 2,000 um2 of
 cells against the placement without channels, and the grant path is 170 ps
 short where the placement without channels met setup. Both were seen only
 after the placement repair, with ideal clocks.
+
+Clock tree (commit cbaf9ad)
+---------------------------
+
+``make`` of the global-route database: the tree stage against the routed
+partition's timing views, with the stage's own legalization held to the
+top's limits (with the default ones it had failed on one crossbar
+repeater, DPL-0036).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core_clk mean latency at the slow corner, estimated parasitics
+     - top registers 601.0 ps, partitions' registers 597.6 ps after three
+       balance buffers (run r12: 466 to 520 ps at the partitions'
+       registers); over the 590 ps limit, not yet judged by the clock
+       script
+   * - fab_clk mean early latency
+     - top registers 300.2 ps, partitions' 299.0 ps (17 balance buffers)
+   * - after the stage's repair (setup and hold margins 5 ps)
+     - setup WNS -217.4 ps, TNS -18,477.9 ps; hold -20.7 ps
+
+Global route: far worse, stopped
+--------------------------------
+
+The global route (ten congestion iterations, no repairs, as in run r14)
+was stopped in its sixth extra iteration at the end of the session. Its
+report after five iterations (``congestion-5.rpt``) lists 20,000 gcells
+over capacity with 68,275 track units of overflow (36,229 horizontal,
+32,046 vertical), against 2,059 gcells and 2,034 units in run r14. The
+overflow lies between x = 80 and 280 um and y = 25 and 150 um, the band and
+the partition rows beside it. The nets named in it are the response
+crossbar's (77,198 times), the banks' (9,691 to 19,681 each), then
+``bank_rsp_rdata``, ``xbar_rsp_rdata`` and ``xbar_req_wdata``.
+
+Each channel is 12 um wide between macros that block M1 to M4, and it now
+holds its half of four banks' read data for two ports: 256 read-data wires
+enter each of the eight channels and 128 response wires leave it, besides
+the request bus of its own bank. The band channels therefore moved the
+congestion into the channels' mouths instead of relieving it. The crossbar
+cones should leave the channels (the banks' own logic may stay, as it
+serves only its macros' pins), or the response needs another structure;
+neither is tried yet. The committed flow is the one of this run, so that
+``make`` repeats it; it is not a better top than run r14's.

@@ -180,3 +180,13 @@ the column says so.
      - 0
      - 0 router violations; drc and lvs pass
      - 27,847 cells, 72.7%
+   * - :doc:`r17_top_band_channels`
+     - 75fe9d7 (RTL), 1542b66 to cbaf9ad (flow)
+     - nmb
+     - band channels: placed, clock tree, global route
+     - -170.2 (placed), -217.4 (after the tree)
+     - -11,358.4 (placed), -18,477.9 (after the tree)
+     - -20.7 (after the tree)
+     - see the record
+     - not routed
+     - 57.8% (top's own cells and SRAMs)

@@ -20,9 +20,12 @@ hold at the fast corner on three crossbar response inputs, whose only cell
 is an RVT input buffer that the flavour ECO cannot slow. The top `nmb` has
 no detailed route, GDS or full `signoff` run. Its global route of run r14
 overflowed by 2,059 gcells where every bank's bus and the whole response
-crossbar met in the middle of the band; the band channels of run r17 now
-keep each bank's logic between its own macros and each port's response
-logic in its own column, and run r17 records how far that top got.
+crossbar met in the middle of the band. Run r17 held each bank's logic and
+the crossbar's cones to the 12 um channels between the SRAM pairs: setup
+fell to -170 ps at placement, utilization rose to 57.8%, and its global
+route was far worse (68,275 units of overflow after five iterations, in the
+channels' mouths), so the committed top flow is not yet better than run
+r14's.
 `signoff/pending` lists every known miss with its figure.
 
 Known weaknesses: two mutants survive in each draw (at the top, a lost
@@ -42,7 +45,7 @@ worse than sign-off. The partition's abstract blocks its layers over the
 whole block, 1.08 um wider on the west and east sides than its cells and
 wires, so the top cannot route in that strip. The top's global placement
 does not converge (it returns to its best earlier state at an overflow of
-0.25), and the band channels add about 11,800 repeaters on the buses that
+0.25), and the band channels add about 11,700 repeaters on the buses that
 cross the die, most of them first placed over macros. The flat timing script restates the partition's crossing exceptions on the flat
 clocks by hand; a change to those exceptions has to be made in both places.
 
