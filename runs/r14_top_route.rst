@@ -95,5 +95,10 @@ would take those wires off the middle; neither is tried yet.
 Detailed route
 --------------
 
-Started at 09:42 at twelve threads on the global route above. Not finished
-at the time of this record.
+Started at 09:42 on the global route above, at eight threads beside the
+partition's run r15 (commit ca48241 set the count back from twelve). Its
+violations after each pass, read from the stage's log while it ran: 19,679,
+7,944, 6,987, 3,097, 2,579, 2,297, 2,132, 1,910, 1,800, 1,719, 1,604 and
+1,360 after the twelfth of its twenty passes, at about 12:06. The session
+ended there, the run with it, and its machine and build area were not
+kept, so the log is lost and the route has no result.

@@ -158,7 +158,7 @@ the column says so.
      - -202.2 (top alone, after the tree)
      - -10.0 (after the tree)
      - 2,059
-     - in progress
+     - 1,360 router violations after 12 of 20 passes; stopped with the session
      - not counted
    * - :doc:`r15_port_budgets`
      - 75fe9d7 (RTL), ca48241 (flow and sign-off run), 3af65b2 (ECO)
