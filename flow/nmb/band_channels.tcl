@@ -84,6 +84,9 @@ for {set column 0} {$column < 4} {incr column} {
       band_assign "$column $half" [band_cells [sta::get_fanin -to $inputs -flat -only_cells] $bank_patterns]
       band_assign "$column $half" [band_cells [sta::get_fanout -from [get_pins $macro/rd_out*] -flat -only_cells] [list u_bank$column/*]]
     }
+    if {"crossbar" ni $::env(NMB_BAND_CHANNELS)} {
+      continue
+    }
     foreach port [list $column [expr {$column + 4}]] {
       set pins {}
       for {set bit [expr {64 * $half}]} {$bit < 64 * ($half + 1)} {incr bit} {

@@ -77,6 +77,11 @@ export SCAN_CHAINS = 3
 export SCAN_CHAIN_LIMIT = 1200
 export SCAN_FIRST_PORT = 56
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_post.tcl
+# Which cells band_channels.tcl deals onto the band channels after global
+# placement: none, banks (each bank's bus and read-data cells onto the
+# channels of its own macros), or 'banks crossbar' (also each port's
+# response cone, run r17, whose channel mouths overflowed at global route).
+export NMB_BAND_CHANNELS ?= none
 
 # Placement
 export PLACE_DENSITY = 0.55

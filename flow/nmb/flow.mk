@@ -71,18 +71,22 @@ $(NMB_RESULTS)/5_1_grt.odb: $(NMB_RESULTS)/4_cts.odb $(NMB_STAMPS)/route.sum
 $(NMB_STAMPS)/route.sum: $(NMB_STAMPS)/cts.sum flow-always
 	$(call content_stamp,$< flow/nmb/route.mk flow/nmb/global_route_pre.tcl flow/nmb/fastroute.tcl flow/lib/connect_supplies.tcl)
 
-# Detailed routing of the top takes most of its run (the partition's took an
-# hour on 196 mm of wire at seven threads; the top has 1.28 m after global
-# routing). Its thread count is pinned and stamped apart from the global
-# route, so that it can follow what else the machine runs: eight beside the
-# partition's seven.
-NMB_ROUTE_THREADS := 8
+# Detailed routing of the top takes most of its run (run r14: twelve passes
+# in 2 h 24 min at eight threads, from 19,679 violations to 1,360; run r19:
+# 54,872 violations at 60% of the first pass, after 18 minutes at fourteen
+# threads). Its thread count and number of passes are stamped apart from
+# the global route, so that they can follow what else the machine runs and
+# the time left. Any violation left is reported by the stage and by
+# sign-off's routing check.
+NMB_ROUTE_THREADS := 14
+NMB_ROUTE_PASSES := 3
 
 $(NMB_STAMPS)/drt.sum: $(NMB_STAMPS)/route.sum flow-always
-	$(call content_stamp,$<,$(NMB_ROUTE_THREADS))
+	$(call content_stamp,$<,$(NMB_ROUTE_THREADS) $(NMB_ROUTE_PASSES))
 
 $(NMB_RESULTS)/5_route.odb: $(NMB_RESULTS)/5_1_grt.odb $(NMB_STAMPS)/drt.sum
-	$(call orfs_backend,nmb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(NMB_ROUTE_THREADS))
+	$(call orfs_backend,nmb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(NMB_ROUTE_THREADS) \
+		DETAILED_ROUTE_END_ITERATION=$(NMB_ROUTE_PASSES))
 
 $(NMB_RESULTS)/6_final.odb: $(NMB_RESULTS)/5_route.odb
 	$(call orfs_backend,nmb,do-finish)

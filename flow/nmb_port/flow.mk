@@ -7,7 +7,7 @@ NMB_PORT_RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/common/*.sv)) $(sort 
 NMB_PORT_SDC := constraints/nmb_port.func.sdc constraints/nmb_port.shift.sdc
 NMB_PORT_CONFIG := flow/lib/orfs.mk flow/nmb_port/config.mk
 
-.PHONY: nmb_port-synth nmb_port-floorplan nmb_port-gp nmb_port-place nmb_port-cts nmb_port-grt nmb_port-route \
+.PHONY: nmb_port-synth nmb_port-floorplan nmb_port-gp nmb_port-place nmb_port-cts nmb_port-grt nmb_port-route nmb_port-eco-hold \
 	nmb_port-final nmb_port-gds nmb_port-views nmb_port-ci nmb_port-clean
 
 nmb_port-synth: $(NMB_PORT_RESULTS)/1_synth.odb
@@ -76,8 +76,29 @@ $(NMB_PORT_RESULTS)/4_cts.odb: $(NMB_PORT_RESULTS)/3_place.odb $(NMB_PORT_STAMPS
 $(NMB_PORT_RESULTS)/5_1_grt.odb: $(NMB_PORT_RESULTS)/4_cts.odb
 	$(call orfs_port_backend,do-5_1_grt)
 
+# Hold delay cells: eco_hold.tcl picks the endpoints that a flavour swap
+# cannot mend from the detailed route, in a session of its own, and
+# eco_hold_apply.tcl places and routes their cells into the same database
+# before the fill.
+$(NMB_PORT_STAMPS)/eco_hold.sum: $(NMB_PORT_STAMPS)/cts.sum flow-always
+	$(call content_stamp,$< flow/nmb_port/eco_hold.tcl flow/nmb_port/eco_hold_apply.tcl)
+
 $(NMB_PORT_RESULTS)/5_route.odb: $(NMB_PORT_RESULTS)/5_1_grt.odb
 	$(call orfs_port_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The hold cells on the present detailed route, then the fill. This stage
+# is not part of the partition's build yet: its first run (r18) stopped in
+# the detailed route with DRT-1231.
+nmb_port-eco-hold: $(NMB_PORT_STAMPS)/eco_hold.sum
+	$(call nmb_port_eco_hold)
+	$(call orfs_port_backend,do-5_3_fillcell do-5_route do-5_route.sdc)
+
+define nmb_port_eco_hold
+	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
+		FLOW_ODB=5_2_route.odb ECO_SDC=5_1_grt.sdc ECO_HOLD=$(NMB_PORT_RESULTS)/eco_hold.txt)
+	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/eco_hold_apply.tcl RUN_LOG_NAME_STEM=eco_hold_apply \
+		FLOW_ODB=5_2_route.odb ECO_SDC=5_1_grt.sdc ECO_HOLD=$(NMB_PORT_RESULTS)/eco_hold.txt)
+endef
 
 # Threshold-voltage ECO: flow/nmb_port/eco.tcl times the routed database with
 # extracted parasitics in a session of its own and lists swaps between
