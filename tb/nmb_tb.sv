@@ -1729,6 +1729,49 @@ module nmb_tb;
     check_registers();
   endtask
 
+  // An acknowledgement leaves only after the bank has granted the write.
+  // Ports 0 to 5 keep bank 2 busy at weight 3, so port 7's second write
+  // waits a whole round of 24 grants behind its first. Port 6 reads that
+  // beat as soon as port 7 has both acknowledgements, and comes before
+  // port 7 in the round, so an early acknowledgement shows as old data.
+  task automatic acknowledged_write(int rounds);
+    /*verilator no_inline_task*/
+    bit busy = 1;
+    for (int port = 0; port < PORTS; port++)
+      set_control(port, 1, (port < 6) ? 3 : 0);
+    fork
+      begin
+        int next = 0;
+        while (busy) begin
+          @(negedge core_clk);
+          for (int port = 0; port < 6; port++)
+            if (tx_queue[2 * port].size() < 4)
+              noc_read(port, 256 * port + 4 * (next % 64) + 2, 0, 0);
+          next++;
+        end
+      end
+      begin
+        cycles(60);
+        for (int round = 0; round < rounds; round++) begin
+          int address = 256 * 7 + 4 * (10 + 2 * round) + 2;
+          int waited = 0;
+          noc_write(7, address - 4, 0, 8'h03, 0);
+          noc_write(7, address, 0, 8'h03, 0);
+          while (!port_idle(7) && waited < 400) begin
+            @(negedge core_clk);
+            waited++;
+          end
+          noc_read(6, address, 0, 0);
+          wait_port_idle(6, 400);
+        end
+        busy = 0;
+      end
+    join
+    wait_idle(3000);
+    for (int port = 0; port < PORTS; port++)
+      set_control(port, 1, 0);
+  endtask
+
   task automatic test_ordering();
     /*verilator no_inline_task*/
     preload(0, PORTS - 1);
@@ -1791,6 +1834,7 @@ module nmb_tb;
       cycles($urandom % 6);
     end
     wait_idle(5000);
+    acknowledged_write(4);
     check_registers();
   endtask
 
