@@ -994,6 +994,31 @@ module nmb_tb;
     end
   endtask
 
+  // One port alone, with NoC reads and fabric reads both waiting. The slot
+  // takes a beat every cycle and the fabric offers one every fab_clk cycle,
+  // so turn-taking gives the fabric all it offers, close to half the beats.
+  task automatic lone_slot(int port, int length);
+    /*verilator no_inline_task*/
+    int base = 256 * port;
+    int noc;
+    int fabric;
+    real start = $realtime;
+    measure_start(start + 100.0 * core_period, start + length * core_period);
+    repeat (length) begin
+      @(negedge core_clk);
+      if (tx_queue[2 * port].size() < 4)
+        noc_read(port, base + 4 * ($urandom % 30), 3, 0);
+      while (fabric_queue[port].size() < 3)
+        fabric_access(port, 0, base + 128 + $urandom % 128, $urandom % 2, 2'b11, 0);
+    end
+    wait_idle(3000);
+    noc = source_beats[port][0];
+    fabric = source_beats[port][1];
+    $display("port %0d alone: %0d NoC and %0d fabric beats in %0d cycles", port, noc, fabric, length - 100);
+    if (noc + fabric == 0 || 100 * noc < 45 * (noc + fabric) || 100 * fabric < 45 * (noc + fabric))
+      fail($sformatf("port %0d alone: NoC and fabric get %0d and %0d beats of its slot", port, noc, fabric));
+  endtask
+
   task automatic test_fabric();
     /*verilator no_inline_task*/
     int lowest = 1 << 30;
@@ -1029,6 +1054,14 @@ module nmb_tb;
     end
     $display("FIGURE fabric_beats_per_kcycle %0d", lowest);
 
+    // The response register in front of the pins passes one response per
+    // fab_clk cycle, so a read stream must come within 5% of that rate.
+    if (lowest < $rtoi(950.0 * core_period / fab_period))
+      fail($sformatf("fabric read stream moves %0d beats per 1,000 cycles, below 95%% of one per fab_clk cycle",
+                     lowest));
+
+    for (int port = 0; port < PORTS; port++)
+      lone_slot(port, 400);
     shared_slot(1000);
     check_registers();
   endtask
