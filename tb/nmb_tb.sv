@@ -1296,6 +1296,37 @@ module nmb_tb;
       if (ahb_hreadyout != ready)
         fail("ahb_hreadyout moves in test mode with test_clk held");
     end
+
+    // Test mode bypasses the reset synchronizers, so each reset pin closes
+    // the fabric request ports at once and opens them again as it rises.
+    // No register has had a clock edge in between.
+    for (int pin = 0; pin < 2; pin++) begin
+      #(0.3 * core_period);
+      if (pin == 0) begin
+        note("core_rst_n pulsed with test_clk held");
+        core_rst_n = 0;
+      end else begin
+        note("fab_rst_n pulsed with test_clk held");
+        fab_rst_n = 0;
+        fab_in_reset = 1;
+        fab_reset_time = $realtime;
+      end
+      #(2.0 * core_period);
+      for (int port = 0; port < PORTS; port++)
+        if (fabric_req_ready[port] || fabric_rsp_valid[port])
+          fail($sformatf("fabric %0d: open in test mode with its reset pin low", port));
+      if (pin == 0) begin
+        core_rst_n = 1;
+      end else begin
+        fab_rst_n = 1;
+        fab_in_reset = 0;
+        fab_release_time = $realtime;
+      end
+      #(2.0 * core_period);
+      for (int port = 0; port < PORTS; port++)
+        if (fabric_req_ready[port] != request_ready[port] || fabric_rsp_valid[port] != response_valid[port])
+          fail($sformatf("fabric %0d: not back as it was after a reset pin pulse in test mode", port));
+    end
   endtask
 
   task automatic test_reset_noc();
