@@ -1248,12 +1248,43 @@ module nmb_tb;
     wait_idle(1000, 2);
   endtask
 
+  // With every port idle and fab_clk at exactly twice the core_clk period,
+  // each fabric request port opens again on the 14th fab_clk edge after
+  // fab_rst_n rises: two edges to release the synchronizer, eight of hold,
+  // and four for the busy flags to cross to core_clk and back.
+  task automatic reopen_edges(real phase);
+    /*verilator no_inline_task*/
+    int opened [PORTS];
+    wait_idle(2000);
+    @(posedge fab_clk);
+    #(phase);
+    fab_reset(3.0 * fab_period);
+    foreach (opened[port])
+      opened[port] = 0;
+    for (int edges = 1; edges <= 30; edges++) begin
+      @(posedge fab_clk);
+      #0.05;
+      for (int port = 0; port < PORTS; port++)
+        if (fabric_req_ready[port] && opened[port] == 0)
+          opened[port] = edges;
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (opened[port] != 14)
+        fail($sformatf("fabric %0d opens %0d fab_clk edges after fab_rst_n rises, expected 14", port,
+                       opened[port]));
+    wait_loaded();
+    for (int port = 0; port < PORTS; port++)
+      window_settle(port, $realtime);
+  endtask
+
   task automatic test_reset_fab();
     preload(0, PORTS - 1);
     fab_reset_round(10.0 * fab_period, 8'b0000_1111);
     fab_reset_round(0.3 * fab_period, 8'b1111_0000);
     for (int step = 0; step < 8; step++)
       replay_round(step * fab_period / 8.0);
+    for (int step = 0; step < 4; step++)
+      reopen_edges((step + 0.5) * fab_period / 4.0);
     read_back();
     check_registers();
   endtask
