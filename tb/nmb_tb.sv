@@ -1146,6 +1146,34 @@ module nmb_tb;
     wait_idle(2000);
   endtask
 
+  // Each node leaves reset four cycles ahead of the block and sends bad
+  // idle words across the block's release. RX_ERRORS counts only those
+  // that the receive side captures once out of reset. The receive clocks
+  // are kept clear of the core_clk edge at which core_rst_n rises.
+  task automatic errors_across_release();
+    /*verilator no_inline_task*/
+    int offsets [PORTS];
+    wait_idle(2000);
+    assert_core_reset();
+    for (int port = 0; port < PORTS; port++) begin
+      rx_phase[port] = core_period * (port + 0.5) / 8.0;
+      offsets[port] = -4;
+    end
+    cycles(6);
+    fork
+      release_core(offsets);
+      begin
+        wait (node_rst_n == '1);
+        for (int port = 0; port < PORTS; port++)
+          repeat (10)
+            idle_flip[port].push_back(bit_flip(140 + port % 4));
+      end
+    join
+    wait_loaded();
+    wait_idle(2000);
+    check_registers();
+  endtask
+
   task automatic test_reset_core();
     int offsets [PORTS];
     preload(0, PORTS - 1);
@@ -1176,6 +1204,7 @@ module nmb_tb;
       double_reset(spacing);
     read_back();
     check_registers();
+    errors_across_release();
   endtask
 
   task automatic first_access_after_fab();

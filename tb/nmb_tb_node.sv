@@ -101,6 +101,14 @@ module nmb_tb_node
   always @(posedge node_rst_n)
     release_time = $realtime;
 
+  // Our rising edges since the block's core reset was released. The block's
+  // receive side leaves reset on the second of them, so it judges words
+  // from the one captured on that edge.
+  int block_edges = 0;
+
+  always @(posedge fclk)
+    block_edges = core_in_reset ? 0 : block_edges + 1;
+
   // Expected responses
   function automatic void expect_response(bit vc, logic [127:0] header, int status, bit window_check,
                                           int read, int group, real send);
@@ -282,7 +290,8 @@ module nmb_tb_node
       if (idle_flip[PORT].size() != 0)
         flip = idle_flip[PORT].pop_front();
       if (!word_sound(word ^ flip, 4'(stored[0]), 4'(stored[1]))) begin
-        rx_errors_expected[PORT]++;
+        if (!core_in_reset && block_edges >= 1)
+          rx_errors_expected[PORT]++;
       end else if (flip != '0) begin
         fail($sformatf("port %0d: corrupted idle word %h passes the link checks", PORT, word ^ flip));
       end else begin
