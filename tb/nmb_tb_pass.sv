@@ -38,18 +38,39 @@ module nmb_tb_pass
   end
 
   // Reset at each rising edge. Assertion acts at once, even for a pulse
-  // between edges, and release takes up to four edges.
-  always @(negedge noc_rst_n)
+  // between edges. The synchronizer releases on the second edge after
+  // noc_rst_n rises, so the stages are still cleared on the first two. A
+  // release in the same time step as an edge leaves the count in doubt by
+  // one edge.
+  real release_time = -1.0;
+  real edge_time = -1.0;
+  bit release_on_edge = 0;
+
+  always @(negedge noc_rst_n) begin
     edges_since_release = 0;
+    release_on_edge = 0;
+  end
+
+  always @(posedge noc_rst_n) begin
+    release_time = $realtime;
+    if (edge_time == release_time)
+      release_on_edge = 1;
+  end
 
   always @(posedge noc_clk) begin
     reset_state_t state;
+    edge_time = $realtime;
     if (!noc_rst_n) begin
       state = RESET_ON;
       edges_since_release = 0;
     end else begin
+      if (release_time == edge_time)
+        release_on_edge = 1;
       edges_since_release++;
-      state = (edges_since_release > 4) ? RESET_OFF : RESET_UNSURE;
+      if (release_on_edge)
+        state = (edges_since_release > 3) ? RESET_OFF : RESET_UNSURE;
+      else
+        state = (edges_since_release > 2) ? RESET_OFF : RESET_ON;
     end
     edge_state[1] = edge_state[0];
     edge_state[0] = state;
