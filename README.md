@@ -30,14 +30,15 @@ r14's.
 
 Known weaknesses: in the runs of `signoff run signoff/nmb.toml --only
 bench,mutants` and `signoff run signoff/nmb_port.toml --only bench,mutants`
-on commit 6a615a9, one mutant survives at the top and none in the
+on commit fb25849, one mutant survives at the top and none in the
 partition's draw. The survivor inverts the clock at the clock gate of entry
 1 of port 7's VC0 receive FIFO. That entry then loads the same word half a
 cycle early, and the read side looks at an entry only behind the
 synchronized write count, so zero-delay simulation shows no difference at
-the pins. The bench holds only the partition's receive and fabric reset
-synchronizers to their exact release edge, so a lost first-stage reset in
-any other synchronizer could survive another draw. The fabric reset
+the pins. The bench holds three reset synchronizers to their exact release
+edge (the partition's receive one and its one on `fab_rst_n`, and the
+top's `noc_clk` one). A lost first-stage reset in any of the others could
+survive another draw. The fabric reset
 crossing of the RTL uses counted holds, which the crossing model does not
 check; it rests on the bench's reset runs. The flow cannot time the
 transmit outputs against `tx_fclk` with two corners loaded, so it leaves
@@ -68,7 +69,7 @@ the difference.
 | Random addresses (recorded, not held) | none | 466 beats per 1,000 cycles | bench run `test=random`, commit 75fe9d7 and the CI run of 53ab0a7 |
 | Fabric read stream | none | 499 beats per 1,000 cycles | bench run `test=fabric`, commit 75fe9d7 and the CI run of 53ab0a7 |
 | Coverage | 90% of lines and branches | 100% and 100% (573 lines, 230 branches at the top; 417 lines, 178 branches in the partition) | CI run of commit 53ab0a7; the partition's full sign-off run of run r16 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 20 of 20 (top); 30 of 30 and 20 of 20 in the partition's draw | `signoff run signoff/nmb.toml --only bench,mutants` and `signoff run signoff/nmb_port.toml --only bench,mutants`, commit 6a615a9 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 20 of 20 (top); 30 of 30 and 20 of 20 in the partition's draw | `signoff run signoff/nmb.toml --only bench,mutants` and `signoff run signoff/nmb_port.toml --only bench,mutants`, commit fb25849 |
 | No control output unknown after reset | four-state simulation | pass, 131 outputs | `make xcheck`, runs/xcheck.rst, commit a500775 |
 | Scan chains flush | every chain | 7 of 7 on the routed partition's final netlist; the top's final netlist does not exist yet | `make nmb_port-scan-flush`, run r16 |
 | Clock-domain crossings | every crossing listed and of its scheme | pass on the routed partition (20,497 crossings); top passed on its placed netlist | the partition's full sign-off run of run r16; `signoff --only crossings`, commit 22f0840 |
