@@ -994,6 +994,31 @@ module nmb_tb;
     end
   endtask
 
+  // One port alone, with NoC reads and fabric reads both waiting. The slot
+  // takes a beat every cycle and the fabric offers one every fab_clk cycle,
+  // so turn-taking gives the fabric all it offers, close to half the beats.
+  task automatic lone_slot(int port, int length);
+    /*verilator no_inline_task*/
+    int base = 256 * port;
+    int noc;
+    int fabric;
+    real start = $realtime;
+    measure_start(start + 100.0 * core_period, start + length * core_period);
+    repeat (length) begin
+      @(negedge core_clk);
+      if (tx_queue[2 * port].size() < 4)
+        noc_read(port, base + 4 * ($urandom % 30), 3, 0);
+      while (fabric_queue[port].size() < 3)
+        fabric_access(port, 0, base + 128 + $urandom % 128, $urandom % 2, 2'b11, 0);
+    end
+    wait_idle(3000);
+    noc = source_beats[port][0];
+    fabric = source_beats[port][1];
+    $display("port %0d alone: %0d NoC and %0d fabric beats in %0d cycles", port, noc, fabric, length - 100);
+    if (noc + fabric == 0 || 100 * noc < 45 * (noc + fabric) || 100 * fabric < 45 * (noc + fabric))
+      fail($sformatf("port %0d alone: NoC and fabric get %0d and %0d beats of its slot", port, noc, fabric));
+  endtask
+
   task automatic test_fabric();
     /*verilator no_inline_task*/
     int lowest = 1 << 30;
@@ -1029,6 +1054,14 @@ module nmb_tb;
     end
     $display("FIGURE fabric_beats_per_kcycle %0d", lowest);
 
+    // The response register in front of the pins passes one response per
+    // fab_clk cycle, so a read stream must come within 5% of that rate.
+    if (lowest < $rtoi(950.0 * core_period / fab_period))
+      fail($sformatf("fabric read stream moves %0d beats per 1,000 cycles, below 95%% of one per fab_clk cycle",
+                     lowest));
+
+    for (int port = 0; port < PORTS; port++)
+      lone_slot(port, 400);
     shared_slot(1000);
     check_registers();
   endtask
@@ -1113,6 +1146,34 @@ module nmb_tb;
     wait_idle(2000);
   endtask
 
+  // Each node leaves reset four cycles ahead of the block and sends bad
+  // idle words across the block's release. RX_ERRORS counts only those
+  // that the receive side captures once out of reset. The receive clocks
+  // are kept clear of the core_clk edge at which core_rst_n rises.
+  task automatic errors_across_release();
+    /*verilator no_inline_task*/
+    int offsets [PORTS];
+    wait_idle(2000);
+    assert_core_reset();
+    for (int port = 0; port < PORTS; port++) begin
+      rx_phase[port] = core_period * (port + 0.5) / 8.0;
+      offsets[port] = -4;
+    end
+    cycles(6);
+    fork
+      release_core(offsets);
+      begin
+        wait (node_rst_n == '1);
+        for (int port = 0; port < PORTS; port++)
+          repeat (10)
+            idle_flip[port].push_back(bit_flip(140 + port % 4));
+      end
+    join
+    wait_loaded();
+    wait_idle(2000);
+    check_registers();
+  endtask
+
   task automatic test_reset_core();
     int offsets [PORTS];
     preload(0, PORTS - 1);
@@ -1143,6 +1204,7 @@ module nmb_tb;
       double_reset(spacing);
     read_back();
     check_registers();
+    errors_across_release();
   endtask
 
   task automatic first_access_after_fab();
@@ -1215,12 +1277,43 @@ module nmb_tb;
     wait_idle(1000, 2);
   endtask
 
+  // With every port idle and fab_clk at exactly twice the core_clk period,
+  // each fabric request port opens again on the 14th fab_clk edge after
+  // fab_rst_n rises: two edges to release the synchronizer, eight of hold,
+  // and four for the busy flags to cross to core_clk and back.
+  task automatic reopen_edges(real phase);
+    /*verilator no_inline_task*/
+    int opened [PORTS];
+    wait_idle(2000);
+    @(posedge fab_clk);
+    #(phase);
+    fab_reset(3.0 * fab_period);
+    foreach (opened[port])
+      opened[port] = 0;
+    for (int edges = 1; edges <= 30; edges++) begin
+      @(posedge fab_clk);
+      #0.05;
+      for (int port = 0; port < PORTS; port++)
+        if (fabric_req_ready[port] && opened[port] == 0)
+          opened[port] = edges;
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (opened[port] != 14)
+        fail($sformatf("fabric %0d opens %0d fab_clk edges after fab_rst_n rises, expected 14", port,
+                       opened[port]));
+    wait_loaded();
+    for (int port = 0; port < PORTS; port++)
+      window_settle(port, $realtime);
+  endtask
+
   task automatic test_reset_fab();
     preload(0, PORTS - 1);
     fab_reset_round(10.0 * fab_period, 8'b0000_1111);
     fab_reset_round(0.3 * fab_period, 8'b1111_0000);
     for (int step = 0; step < 8; step++)
       replay_round(step * fab_period / 8.0);
+    for (int step = 0; step < 4; step++)
+      reopen_edges((step + 0.5) * fab_period / 4.0);
     read_back();
     check_registers();
   endtask
@@ -1262,6 +1355,37 @@ module nmb_tb;
           fail($sformatf("port %0d: outputs move in test mode with test_clk held", port));
       if (ahb_hreadyout != ready)
         fail("ahb_hreadyout moves in test mode with test_clk held");
+    end
+
+    // Test mode bypasses the reset synchronizers, so each reset pin closes
+    // the fabric request ports at once and opens them again as it rises.
+    // No register has had a clock edge in between.
+    for (int pin = 0; pin < 2; pin++) begin
+      #(0.3 * core_period);
+      if (pin == 0) begin
+        note("core_rst_n pulsed with test_clk held");
+        core_rst_n = 0;
+      end else begin
+        note("fab_rst_n pulsed with test_clk held");
+        fab_rst_n = 0;
+        fab_in_reset = 1;
+        fab_reset_time = $realtime;
+      end
+      #(2.0 * core_period);
+      for (int port = 0; port < PORTS; port++)
+        if (fabric_req_ready[port] || fabric_rsp_valid[port])
+          fail($sformatf("fabric %0d: open in test mode with its reset pin low", port));
+      if (pin == 0) begin
+        core_rst_n = 1;
+      end else begin
+        fab_rst_n = 1;
+        fab_in_reset = 0;
+        fab_release_time = $realtime;
+      end
+      #(2.0 * core_period);
+      for (int port = 0; port < PORTS; port++)
+        if (fabric_req_ready[port] != request_ready[port] || fabric_rsp_valid[port] != response_valid[port])
+          fail($sformatf("fabric %0d: not back as it was after a reset pin pulse in test mode", port));
     end
   endtask
 
@@ -1729,6 +1853,49 @@ module nmb_tb;
     check_registers();
   endtask
 
+  // An acknowledgement leaves only after the bank has granted the write.
+  // Ports 0 to 5 keep bank 2 busy at weight 3, so port 7's second write
+  // waits a whole round of 24 grants behind its first. Port 6 reads that
+  // beat as soon as port 7 has both acknowledgements, and comes before
+  // port 7 in the round, so an early acknowledgement shows as old data.
+  task automatic acknowledged_write(int rounds);
+    /*verilator no_inline_task*/
+    bit busy = 1;
+    for (int port = 0; port < PORTS; port++)
+      set_control(port, 1, (port < 6) ? 3 : 0);
+    fork
+      begin
+        int next = 0;
+        while (busy) begin
+          @(negedge core_clk);
+          for (int port = 0; port < 6; port++)
+            if (tx_queue[2 * port].size() < 4)
+              noc_read(port, 256 * port + 4 * (next % 64) + 2, 0, 0);
+          next++;
+        end
+      end
+      begin
+        cycles(60);
+        for (int round = 0; round < rounds; round++) begin
+          int address = 256 * 7 + 4 * (10 + 2 * round) + 2;
+          int waited = 0;
+          noc_write(7, address - 4, 0, 8'h03, 0);
+          noc_write(7, address, 0, 8'h03, 0);
+          while (!port_idle(7) && waited < 400) begin
+            @(negedge core_clk);
+            waited++;
+          end
+          noc_read(6, address, 0, 0);
+          wait_port_idle(6, 400);
+        end
+        busy = 0;
+      end
+    join
+    wait_idle(3000);
+    for (int port = 0; port < PORTS; port++)
+      set_control(port, 1, 0);
+  endtask
+
   task automatic test_ordering();
     /*verilator no_inline_task*/
     preload(0, PORTS - 1);
@@ -1791,6 +1958,7 @@ module nmb_tb;
       cycles($urandom % 6);
     end
     wait_idle(5000);
+    acknowledged_write(4);
     check_registers();
   endtask
 
