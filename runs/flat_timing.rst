@@ -485,10 +485,79 @@ Each script was run once on a bad input to show that it fails.
        193.4 ps at the fast corner, FAIL, exit 1 (the unchanged netlist fails
        as well, on the top's missing tree)
 
+With the top's tree of run r19
+------------------------------
+
+``make -k -j4 NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final
+PORT_VIEWS=<copy of r16> nmb-flat nmb-lane-skew nmb-clock-skew`` at commit
+5d95c3f: the top's tree database of run r19 with parasitics estimated from
+placement, and the routed partition of run r16 (netlist and SPEF). Every
+report failed its check, and each stays as ``.rpt.new`` beside the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - func core_clk setup / hold (ps)
+     - -171.9 on 692 endpoints / +25.8
+     - +124.9 / +13.8
+     - +264.6 / -11.7 on 5
+   * - func fab_clk hold (ps)
+     - -50.7 on 73
+     - -21.5 on 40
+     - -15.8 on 1,210
+   * - func path delays (set_max_delay) setup (ps)
+     - -113.9 on 24
+     - +85.2
+     - +278.5
+   * - grant loop setup, worst partition (ps)
+     - -100.4 (``u_port3``)
+     - +144.0
+     - +278.8
+   * - shift setup of the path delays / test_clk hold (ps)
+     - -813.6 on 3,844 / -195.0 on 2,157
+     - -366.4 on 2,433 / -265.8 on 1,397
+     - -163.9 on 852 / -251.9 on 1,400
+   * - RX lane skew (ps, limit 40)
+     - -36.8 to +60.4, bit 81 the worst in every port
+     - -26.7 to +34.7
+     - -22.1 to +20.3
+   * - TX lane skew (ps, limit 60)
+     - -4.6 to +19.3
+     - -0.3 to +18.8
+     - +1.2 to +18.1
+   * - rx_fclk insertion to the capture flops / all registers (ps)
+     - 134.7 to 139.5 / 271.3 to 274.0
+     - 94.4 to 97.6 / 202.1 to 204.0
+     - 72.8 to 74.6 / 165.5 to 166.7
+   * - core_clk insertion from the pin (ps, limit 590)
+     - 455.9 to 618.1
+     - 343.2 to 488.7
+     - 279.8 to 417.1
+   * - core_clk skew over both levels (ps, limit 100)
+     - 162.3
+     - 145.5
+     - 137.4
+   * - crossbar skew, worst (ps, limit 30)
+     - 113.0
+     - 81.6
+     - 68.6
+
+The latest core_clk sink at every corner is the SRAM
+``u_bank3/u_sram_lower_half1``, 176.8 um from the register tree's nearest
+leaf (the tree stage's log), and the earliest is a configuration register in
+the west margin. Inside the partitions core_clk spreads by 40 ps (175.8 to
+215.7 ps from the partition's pin at the slow corner), so the skew is the
+top's. The RX lane skew of 60.4 ps at the slow corner is the same in every
+port, so it lies inside the partition of r16, whose matched delays were set
+against estimated parasitics; r11's partition read -42.3 to +20.4 ps here.
+
 Not checked
 -----------
 
-The top has no detailed route yet, so every figure that involves the top
-uses its tree with parasitics estimated from placement; the final figures
-need the routed netlists of both levels (``FLAT_STAGE=final``). The shift
-figures wait for the partition's ``scan_en`` buffer tree.
+The top has no clean detailed route yet, so every figure that involves the
+top uses its tree with parasitics estimated from placement; the final
+figures need the routed netlists of both levels (``FLAT_STAGE=final``).

@@ -190,3 +190,23 @@ the column says so.
      - see the record
      - not routed
      - 57.8% (top's own cells and SRAMs)
+   * - :doc:`r18_port_hold_eco`
+     - 75fe9d7 (RTL), 73860f8 (ECO scripts)
+     - nmb_port
+     - delay-cell hold ECO on the routed database of r16: 13 cells placed, detailed route stopped (DRT-1231)
+     - not changed (r16)
+     - not changed
+     - -0.44 (FF, sign-off of r16, 3 endpoints)
+     - 0
+     - not written
+     - 27,847 cells and 13 delay cells, not written
+   * - :doc:`r19_top_route`
+     - 75fe9d7 (RTL), 73860f8 (flow)
+     - nmb
+     - no band channels: placed, clock tree, global route, detailed route (three passes, then the fourth)
+     - -20.1 (placed), -66.6 (after the tree)
+     - -8,507.6 (placed), -225.2 (after the tree)
+     - -20.5 (after the tree)
+     - 18,916 units
+     - 92,545 router violations after three passes
+     - 53.2% (top's own cells and SRAMs)

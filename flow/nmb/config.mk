@@ -80,7 +80,8 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_post.tcl
 # Which cells band_channels.tcl deals onto the band channels after global
 # placement: none, banks (each bank's bus and read-data cells onto the
 # channels of its own macros), or 'banks crossbar' (also each port's
-# response cone, run r17, whose channel mouths overflowed at global route).
+# response cone). Both made the global route worse than none, since every
+# port's words then have to enter the channels' mouths (runs r17 and r19).
 export NMB_BAND_CHANNELS ?= none
 
 # Placement

@@ -83,10 +83,27 @@ foreach net [lsort -unique $touched] {
     odb::dbWire_destroy $wire
   }
 }
+# Nets that the router is to route again as well, by a pin of each: in run
+# r18 it stopped with DRT-1231 on a pin whose net the ECO had not touched.
+# Reconnecting a pin marks its net for the incremental global route.
+if {[info exists ::env(ECO_REROUTE_PINS)]} {
+  foreach pin_name $::env(ECO_REROUTE_PINS) {
+    set term [$block findITerm $pin_name]
+    if {$term eq "NULL"} {
+      error "eco hold: no pin $pin_name"
+    }
+    set net [$term getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $term disconnect
+    $term connect $net
+    puts "eco hold: [$net getName] routed again"
+  }
+}
 global_route -end_incremental
 
-# Run r18: the router stopped with DRT-1231 after 25 minutes, on a pin of
-# a net that the ECO had not touched
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_hold_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco hold: nets left unrouted"

@@ -93,11 +93,14 @@ nmb_port-eco-hold: $(NMB_PORT_STAMPS)/eco_hold.sum
 	$(call nmb_port_eco_hold)
 	$(call orfs_port_backend,do-5_3_fillcell do-5_route do-5_route.sdc)
 
+NMB_PORT_ECO_REROUTE_PINS := u_rx_fifo_vc1/g_entry\\[3\\].entry\\[100\\]$$_DFF_P_/D
+
 define nmb_port_eco_hold
 	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
 		FLOW_ODB=5_2_route.odb ECO_SDC=5_1_grt.sdc ECO_HOLD=$(NMB_PORT_RESULTS)/eco_hold.txt)
 	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/eco_hold_apply.tcl RUN_LOG_NAME_STEM=eco_hold_apply \
-		FLOW_ODB=5_2_route.odb ECO_SDC=5_1_grt.sdc ECO_HOLD=$(NMB_PORT_RESULTS)/eco_hold.txt)
+		FLOW_ODB=5_2_route.odb ECO_SDC=5_1_grt.sdc ECO_HOLD=$(NMB_PORT_RESULTS)/eco_hold.txt \
+		ECO_REROUTE_PINS='$(NMB_PORT_ECO_REROUTE_PINS)')
 endef
 
 # Threshold-voltage ECO: flow/nmb_port/eco.tcl times the routed database with

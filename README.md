@@ -12,20 +12,20 @@ ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 
 **Status: not signed off.** The RTL is frozen at commit 75fe9d7. The
 partition `nmb_port` is routed with no router violation and has its GDS,
-abstract and timing views (run r16, rebuilt from committed files on a new
-machine). Its full `signoff run` is `SIGNOFF OPEN`: 25 checks pass (drc,
-lvs, routing, electrical, clocks, crossings, gatesim, equiv, rtl, bench,
-coverage, mutants, power and ir among them), and slack misses by 0.44 ps of
-hold at the fast corner on three crossbar response inputs, whose only cell
-is an RVT input buffer that the flavour ECO cannot slow. The top `nmb` has
-no detailed route, GDS or full `signoff` run. Its global route of run r14
-overflowed by 2,059 gcells where every bank's bus and the whole response
-crossbar met in the middle of the band. Run r17 held each bank's logic and
-the crossbar's cones to the 12 um channels between the SRAM pairs: setup
-fell to -170 ps at placement, utilization rose to 57.8%, and its global
-route was far worse (68,275 units of overflow after five iterations, in the
-channels' mouths), so the committed top flow is not yet better than run
-r14's.
+abstract and timing views (run r16). Its full `signoff run` is `SIGNOFF
+OPEN`, again at commit 5d95c3f with the bench that kills every mutant of its
+draw: 25 checks pass (drc, lvs, routing, electrical, clocks, crossings,
+gatesim, equiv, rtl, bench, coverage, mutants, power and ir among them),
+and slack misses by 0.44 ps of hold at the fast corner on three crossbar
+response inputs, whose only cell is an RVT input buffer. A delay-cell ECO
+for them (run r18) stopped in its detailed route. The top `nmb` cannot yet
+be routed clean. Without band channels (run r19) its global route left
+18,916 units of overflow in the middle of the band, where the response
+crossbar, the request write data and the four banks' buses meet, and its
+detailed route had 92,545 violations after three passes. Holding the bank
+logic (r19's variant) or the crossbar cones too (r17) to the channels
+between the SRAM pairs made the global route worse. The band's logic needs
+another structure before the top can close.
 `signoff/pending` lists every known miss with its figure.
 
 Known weaknesses: in the runs of `signoff run signoff/nmb.toml --only
@@ -50,9 +50,10 @@ flow's extraction reads the crossbar response inputs' hold about 4.5 ps
 worse than sign-off. The partition's abstract blocks its layers over the
 whole block, 1.08 um wider on the west and east sides than its cells and
 wires, so the top cannot route in that strip. The top's global placement
-does not converge (it returns to its best earlier state at an overflow of
-0.25), and the band channels add about 11,700 repeaters on the buses that
-cross the die, most of them first placed over macros. The flat timing script restates the partition's crossing exceptions on the flat
+does not converge while it has regions (it returns to its best earlier
+state at an overflow of 0.25 once its last region converges), and without
+them it puts the inverters behind the pass-through flops far from their
+margins (run r19). The flat timing script restates the partition's crossing exceptions on the flat
 clocks by hand; a change to those exceptions has to be made in both places.
 
 The locked planned sizes in `signoff/*.limits.toml` (44,000 cells for
@@ -78,16 +79,16 @@ the difference.
 | Partition routed, sign-off timing | setup and hold met in every mode and corner | func: setup +15.7 ps and output setup +5.3 ps at SS, hold +5.9 ps SS, +1.9 ps TT, -0.44 ps FF (3 crossbar response inputs); shift met at every corner; open by 0.44 ps | the partition's full sign-off run of run r16 |
 | Placed WNS, top alone | no worse than -50 ps at placement | 0.0 ps | runs/r07_top_global_route.rst, r03 partition views |
 | Flat grant loop at placement | met | +13.3 to +69.9 ps | runs/flat_timing.rst, commit b9b6693 |
-| Flat timing, every mode and corner | met | func slow: setup -88.8 ps (grant loop), -149.4 ps (reset path delay); fab_clk hold -30.7 ps; shift fails at every corner behind the partition's unbuffered scan_en; open | `make nmb-flat NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final`, routed partition and the top's tree of run r12 (runs/flat_timing.rst) |
+| Flat timing, every mode and corner | met | func slow: core_clk setup -171.9 ps (grant loop -100.4 ps, core reset fan-out), path delays -113.9 ps; fab_clk hold -50.7 ps slow, -15.8 ps fast; shift fails at every corner (path delays to -813.6 ps, test_clk hold to -265.8 ps); open | `make nmb-flat nmb-lane-skew nmb-clock-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final` at commit 5d95c3f, the top's tree of run r19 with estimated parasitics and the routed partition of run r16 (runs/flat_timing.rst) |
 | Partition utilization | 58% | 58.1% placed; 72.7% routed (27,847 cells, after the tree, hold repair and matched delays) | `scripts/cell_figures.tcl` on the partition of commit 162dfac and on the routed partition of run r16 |
-| Top utilization | 52% | 55.8% placed (cells, taps and SRAMs over the core less the partitions; 29,900 cells) | `scripts/cell_figures.tcl` on the top of commit c47ff3e |
+| Top utilization | 52% | 53.2% after the placement repair of run r19 (cells 3,949 um2 and SRAMs 11,236 um2 on 28,555 um2 of core less the partitions); open | the top's placement check, run r19 |
 | SLVT share | at most 35% of cells | routed partition 16.0% (4,452 of 27,847); the top and the block as a whole not measured on routed data | `scripts/cell_figures.tcl` on the routed partition of run r16 |
-| RX lane skew | within 40 ps of rx_fclk insertion | -42.3 to +20.4 ps at the slow corner (31 bits over by up to 2.3 ps), -25.0 to +2.0 fast, -30.4 to +8.8 typical; open | `make nmb-lane-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final`, routed partition and the top's rebuilt tree of run r12 (runs/flat_timing.rst) |
-| TX lane skew | within 60 ps of tx_fclk's falling edge | -5.1 to +19.1 ps at the slow corner, 0.3 to 15.4 fast, -0.9 to 17.6 typical, all 1,152 bits | same run |
-| rx_fclk insertion | at most 350 ps | 270.8 ps at the slow corner (capture flops 139.5 ps) | same run |
-| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 466 to 520 ps at the partitions' registers and 470 to 577 ps at the top's own registers and SRAMs (slow corner); skew 110.9 ps slow, 100.0 typical, 97.6 fast; crossbar paths up to 85.4 ps (limit 30); insertion met, skew open | `make nmb-clock-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final`, routed partition and the top's rebuilt tree of run r12 with estimated parasitics (runs/flat_timing.rst) |
+| RX lane skew | within 40 ps of rx_fclk insertion | -36.8 to +60.4 ps at the slow corner (bit 81 of every port), -22.1 to +20.3 fast, -26.7 to +34.7 typical; open | `make nmb-flat nmb-lane-skew nmb-clock-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final` at commit 5d95c3f, the top's tree of run r19 with estimated parasitics and the routed partition of run r16 (runs/flat_timing.rst) |
+| TX lane skew | within 60 ps of tx_fclk's falling edge | -4.6 to +19.3 ps at the slow corner, +1.2 to +18.1 fast, -0.3 to +18.8 typical, all 1,152 bits | same run |
+| rx_fclk insertion | at most 350 ps | 274.0 ps at the slow corner (capture flops 139.5 ps) | same run |
+| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 455.9 to 618.1 ps at the slow corner (the latest an SRAM of bank 3), 343.2 to 488.7 typical, 279.8 to 417.1 fast; skew 162.3 ps slow, 145.5 typical, 137.4 fast; crossbar paths up to 113.0 ps (limit 30); open | same run |
 | Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | partition 0.33% (2.3 mV, fed at its pins); top not measured | the partition's full sign-off run of run r16 |
-| Both levels signed off | SIGNOFF PASS | partition SIGNOFF OPEN (slack: hold -0.44 ps at FF); top not run | the partition's full sign-off run of run r16; open |
+| Both levels signed off | SIGNOFF PASS | partition SIGNOFF OPEN (slack: hold -0.44 ps at FF); top not run (no GDS) | the partition's full sign-off runs of run r16 and of commit 5d95c3f; open |
 
 ## Layout of the repository
 
