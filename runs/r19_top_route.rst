@@ -15,6 +15,13 @@ is from this session's logs.
 Two variants to the global route
 --------------------------------
 
+.. image:: nmb_r19_cts.png
+
+The top after its tree (``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py`` on ``4_cts.odb``): partitions and SRAMs in
+blue, logic in green, flops in red. The logic crowds the channels of the
+two middle columns and the column channels between them.
+
 .. list-table::
    :header-rows: 1
 
