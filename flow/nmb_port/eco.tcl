@@ -16,20 +16,13 @@
 # database and writes the swaps to ECO_SWAPS; eco_apply.tcl makes them in
 # the final report.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(FLOW_ODB) [file rootname $::env(FLOW_ODB)].sdc
+source [file join [file dirname [info script]] eco_timing.tcl]
+eco_load_extracted $::env(FLOW_ODB) [file rootname $::env(FLOW_ODB)].sdc eco.spef
 
 set eco_margin 4.0
 set eco_setup_room 15.0
 set eco_rounds 4
 
-# Parasitics of the routed wires, as the final report extracts them
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef [file join $::env(RESULTS_DIR) eco.spef]
-write_spef $eco_spef
-read_spef $eco_spef
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 
@@ -139,7 +132,6 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 puts "eco: $eco_setup_swaps swaps for setup, $eco_hold_swaps for hold"
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
-file delete $eco_spef
 
 set out [open $::env(ECO_SWAPS) w]
 puts $out "# Threshold-voltage swaps, written by flow/nmb_port/eco.tcl: instance and new master"

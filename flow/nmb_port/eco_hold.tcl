@@ -9,20 +9,14 @@
 # session of its own, with extracted parasitics, and eco_hold_apply.tcl
 # places and routes the cells.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(FLOW_ODB) $::env(ECO_SDC)
+source [file join [file dirname [info script]] eco_timing.tcl]
+eco_load_extracted $::env(FLOW_ODB) $::env(ECO_SDC) eco_hold.spef
 
 # A delay cell costs about 20 ps of setup at the slow corner
 set hold_short -4.0
 set setup_room 40.0
 set hold_limit 100
 
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef [file join $::env(RESULTS_DIR) eco_hold.spef]
-write_spef $eco_spef
-read_spef $eco_spef
 report_worst_slack -min -digits 2
 
 set candidates {}
@@ -46,7 +40,6 @@ foreach pin $candidates {
 if {[llength $ends] > $hold_limit} {
   error "eco hold: [llength $ends] endpoints, more than $hold_limit"
 }
-file delete $eco_spef
 
 set out [open $::env(ECO_HOLD) w]
 puts $out "# Hold delay cells, written by flow/nmb_port/eco_hold.tcl: register pin, hold and setup slack (ps)"

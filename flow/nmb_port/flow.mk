@@ -81,7 +81,7 @@ $(NMB_PORT_RESULTS)/5_1_grt.odb: $(NMB_PORT_RESULTS)/4_cts.odb
 # eco_hold_apply.tcl places and routes their cells into the same database
 # before the fill.
 $(NMB_PORT_STAMPS)/eco_hold.sum: $(NMB_PORT_STAMPS)/cts.sum flow-always
-	$(call content_stamp,$< flow/nmb_port/eco_hold.tcl flow/nmb_port/eco_hold_apply.tcl)
+	$(call content_stamp,$< flow/nmb_port/eco_hold.tcl flow/nmb_port/eco_hold_apply.tcl flow/nmb_port/eco_timing.tcl)
 
 $(NMB_PORT_RESULTS)/5_route.odb: $(NMB_PORT_RESULTS)/5_1_grt.odb
 	$(call orfs_port_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -93,7 +93,9 @@ nmb_port-eco-hold: $(NMB_PORT_STAMPS)/eco_hold.sum
 	$(call nmb_port_eco_hold)
 	$(call orfs_port_backend,do-5_3_fillcell do-5_route do-5_route.sdc)
 
-NMB_PORT_ECO_REROUTE_PINS := u_rx_fifo_vc1/g_entry\\[3\\].entry\\[100\\]$$_DFF_P_/D
+# The pin where the router of run r18 stopped; the dollar sign passes
+# through this make and the flow's.
+NMB_PORT_ECO_REROUTE_PINS := u_rx_fifo_vc1/g_entry\\[3\\].entry\\[100\\]$$$$_DFF_P_/D
 
 define nmb_port_eco_hold
 	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
@@ -109,7 +111,7 @@ endef
 # (flow/nmb_port/eco_apply.tcl), so the routing stays as it is. It has a
 # stamp of its own, apart from the tree's.
 $(NMB_PORT_STAMPS)/eco.sum: $(NMB_PORT_STAMPS)/cts.sum flow-always
-	$(call content_stamp,$< flow/nmb_port/eco.tcl flow/nmb_port/eco_apply.tcl)
+	$(call content_stamp,$< flow/nmb_port/eco.tcl flow/nmb_port/eco_apply.tcl flow/nmb_port/eco_timing.tcl)
 
 $(NMB_PORT_RESULTS)/eco_swaps.tcl: $(NMB_PORT_RESULTS)/5_route.odb $(NMB_PORT_STAMPS)/eco.sum
 	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/eco.tcl RUN_LOG_NAME_STEM=eco \
