@@ -58,11 +58,23 @@ partition's own detailed route took 2 h 24 min at seven threads (r16), and
 a route of every net again did not fit beside the top's detailed route in
 this session.
 
+Second try
+----------
+
+The apply script can name nets to route again, by a pin of each
+(``ECO_REROUTE_PINS``): it destroys the net's wires and reconnects the pin,
+which marks the net for the incremental global route. With the pin above
+named (commit 193f144), the router went through its first pass without
+DRT-1231, but it did not converge: 442 violations after the first pass and
+439 after the second, while the partition's own route had needed 64 passes
+and 2 h 24 min. The route was still running when the session ended, so the
+partition's databases, GDS and views stay those of r16.
+
 What is left
 ------------
 
 The ECO is kept as a stage of its own (``make nmb_port-eco-hold``) outside
 the partition's build, and ``nmb_port:slack`` in ``signoff/pending`` stays
-open. The next try destroys the wires of the nets whose pins lose their
-access and runs the router again, or puts the hold margin for these inputs
-into the tree stage's repair, where a delay cell costs no routing ECO.
+open. The router re-examines the whole block on an ECO of 13 cells, so the
+cheaper fix is to give these inputs their hold margin in the tree stage's
+repair, where a delay cell costs no routing ECO.

@@ -83,7 +83,7 @@ Detailed route
 --------------
 
 The detailed route started at 19:56 at fourteen threads with four passes
-(``NMB_ROUTE_PASSES = 3``, the router's last pass index). A first start
+(``NMB_ROUTE_PASSES = 3``, which the router takes as its last pass index). A first start
 with eight passes was stopped 20 minutes in, at 54,872 violations with 60%
 of its first pass done, since eight passes of that size would not have
 left time for the final report, the GDS and the sign-off run in this
@@ -105,8 +105,8 @@ session.
      - 92,545
      - 21 min 4 s
    * - 3
-     - still running at 22:00 with two of the fourteen threads busy, after
-       10% of its work
+     - 88,359 at 80% of the pass, after 1 h 32 min with two to four of the
+       fourteen threads busy; still running when the session ended
      -
 
 After the third pass the violations were shorts (30,871, most on M6 with
@@ -114,7 +114,8 @@ After the third pass the violations were shorts (30,871, most on M6 with
 (7,760), end-of-line spacing (7,786) and metal spacing (7,724), over
 1,204,153 um of wire, 587,770 um of it on M6. The router cannot clear
 a global route that is 18,916 units over capacity: the band's logic has
-to change before the top routes.
+to change before the top routes. The route did not end in the session, so
+the top has no routed database, GDS or sign-off run from this run.
 
 Global placement
 ----------------

@@ -191,9 +191,9 @@ the column says so.
      - not routed
      - 57.8% (top's own cells and SRAMs)
    * - :doc:`r18_port_hold_eco`
-     - 75fe9d7 (RTL), 73860f8 (ECO scripts)
+     - 75fe9d7 (RTL), 73860f8 and 193f144 (ECO scripts)
      - nmb_port
-     - delay-cell hold ECO on the routed database of r16: 13 cells placed, detailed route stopped (DRT-1231)
+     - delay-cell hold ECO on the routed database of r16: 13 cells placed; the first detailed route stopped (DRT-1231), the second had 439 violations after two passes and did not end
      - not changed (r16)
      - not changed
      - -0.44 (FF, sign-off of r16, 3 endpoints)
@@ -203,7 +203,7 @@ the column says so.
    * - :doc:`r19_top_route`
      - 75fe9d7 (RTL), 73860f8 (flow)
      - nmb
-     - no band channels: placed, clock tree, global route, detailed route (three passes, then the fourth)
+     - no band channels: placed, clock tree, global route, detailed route (three passes; the fourth did not end)
      - -20.1 (placed), -66.6 (after the tree)
      - -8,507.6 (placed), -225.2 (after the tree)
      - -20.5 (after the tree)

@@ -15,15 +15,16 @@ partition `nmb_port` is routed with no router violation and has its GDS,
 abstract and timing views (run r16). Its full `signoff run` is `SIGNOFF
 OPEN`, again at commit 5d95c3f with the bench that kills every mutant of its
 draw: 25 checks pass (drc, lvs, routing, electrical, clocks, crossings,
-gatesim, equiv, rtl, bench, coverage, mutants, power and ir among them),
-and slack misses by 0.44 ps of hold at the fast corner on three crossbar
+gatesim, equiv, rtl, bench, coverage, mutants, power and ir among them), and
+slack misses by 0.44 ps of hold at the fast corner on three crossbar
 response inputs, whose only cell is an RVT input buffer. A delay-cell ECO
-for them (run r18) stopped in its detailed route. The top `nmb` cannot yet
-be routed clean. Without band channels (run r19) its global route left
-18,916 units of overflow in the middle of the band, where the response
+for them (run r18) did not get through its detailed route. The top `nmb`
+cannot yet be routed clean. Without band channels (run r19) its global route
+left 18,916 units of overflow in the middle of the band, where the response
 crossbar, the request write data and the four banks' buses meet, and its
-detailed route had 92,545 violations after three passes. Holding the bank
-logic (r19's variant) or the crossbar cones too (r17) to the channels
+detailed route had 92,545 violations after three passes and was stopped in
+its fourth, so the top has no GDS or full `signoff` run yet. Holding the
+bank logic (r19's variant) or the crossbar cones too (r17) to the channels
 between the SRAM pairs made the global route worse. The band's logic needs
 another structure before the top can close.
 `signoff/pending` lists every known miss with its figure.
