@@ -19,6 +19,7 @@
     "rtl/top/nmb_ahb_regs.sv",
     "rtl/top/nmb_bank.sv",
     "rtl/top/nmb_bank_arbiter.sv",
+    "rtl/top/nmb_bank_tap.sv",
     "rtl/top/nmb_pass_through.sv",
     "rtl/top/nmb_reset_bridge.sv",
     "rtl/top/nmb_response_crossbar.sv",

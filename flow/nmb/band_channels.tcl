@@ -1,20 +1,25 @@
 # Band channels, after global placement (POST_GLOBAL_PLACE_TCL)
-# Each bank's request bus is an AND-OR of all eight ports' words, and each
-# port's response is an OR of all four banks' read data. Left free, the
-# placer drew every bank's bus and the whole response crossbar to the middle
-# of the die (run r14: bank 0's logic centred 110 um east of its macros),
-# where all four banks' buses met in the band and the global route
-# overflowed by 2,059 gcells between x = 220 and 240 um. Each pair of macros
-# faces a 12 um channel, which is to hold the logic of that pair's half of
-# the word: the bank's bus cells that feed the pair's input pins, the bank's
-# read-data multiplexers behind its outputs, and the response crossbar's
-# cone of the same half for the two ports of the column. The crossbar's
-# valid and tag cones go with half 0, and the bank cells that no cone
-# reached with half 1, which the shared address and control cones leave the
-# lighter. Only the words then cross the die. The column's arbiter copies
-# stay where global placement puts them: with them in half 1's channel, the
-# partitions' grant inputs missed setup by 179 ps after the placement
-# repair (run r17).
+# Each bank's request bus is a chain of taps, one in each partition column
+# (nmb_bank_tap), and each port's response is an OR of all four banks' read
+# data. Left free, the placer drew every bank's bus and the whole response
+# crossbar to the middle of the die (run r14: bank 0's logic centred 110 um
+# east of its macros), where all four banks' buses met in the band and the
+# global route overflowed by 2,059 gcells between x = 220 and 240 um. Each
+# pair of macros faces a 12 um channel, which is to hold the logic of that
+# pair's half of the word: the bank's cells that feed the pair's input pins,
+# the bank's read-data multiplexers behind its outputs, the same half of the
+# column's taps on all four banks' buses, and the response crossbar's cone
+# of the same half for the two ports of the column. The crossbar's valid and
+# tag cones go with half 0, and the bank and tap cells that no cone reached
+# with half 1, which the shared address and control cones leave the
+# lighter. Only the buses and the read data then cross between columns,
+# and each port's words stay in its column. Runs r17 and r19 dealt each
+# bank's whole eight-port AND-OR into the bank's own channels, which drew
+# every port's words into every bank's channels, and both global routes
+# were worse than a free placement; the taps are the answer to that. The
+# column's arbiter copies stay where global placement puts them: with them
+# in half 1's channel, the partitions' grant inputs missed setup by 179 ps
+# after the placement repair (run r17).
 #
 # Regions did not serve: global placement let cells of a column-wide region
 # land on the SRAMs (12,887 of them), and it counted the macros beside a
@@ -73,7 +78,6 @@ proc band_assign {key names} {
 }
 
 for {set column 0} {$column < 4} {incr column} {
-  set bank_patterns [list u_bank$column/* "bank_grant_q\\\[$column\\\]*"]
   for {set half 0} {$half < 2} {incr half} {
     foreach row {lower upper} {
       set macro [[dict get $pair_macros "$column $half $row"] getName]
@@ -81,7 +85,13 @@ for {set column 0} {$column < 4} {incr column} {
       if {[llength $inputs] != 74} {
         error "band channels: expected 74 input pins on $macro, found [llength $inputs]"
       }
-      band_assign "$column $half" [band_cells [sta::get_fanin -to $inputs -flat -only_cells] $bank_patterns]
+      set cone [sta::get_fanin -to $inputs -flat -only_cells]
+      band_assign "$column $half" [band_cells $cone [list u_bank$column/*]]
+      # Each column's tap on this bank's bus goes to the same half's channel
+      # of its own column
+      for {set tap_column 0} {$tap_column < 4} {incr tap_column} {
+        band_assign "$tap_column $half" [band_cells $cone [list u_column${tap_column}_tap$column/*]]
+      }
       band_assign "$column $half" [band_cells [sta::get_fanout -from [get_pins $macro/rd_out*] -flat -only_cells] [list u_bank$column/*]]
     }
     if {"crossbar" ni $::env(NMB_BAND_CHANNELS)} {
@@ -105,7 +115,7 @@ for {set column 0} {$column < 4} {incr column} {
 # What the cones left of each column goes with half 1
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_bank(\d)/} $name -> column]} {
+  if {[regexp {^u_bank(\d)/} $name -> column] || [regexp {^u_column(\d)_tap\d/} $name -> column]} {
     if {![[$inst getMaster] isBlock]} {
       band_assign "$column 1" [list $name]
     }

@@ -78,11 +78,14 @@ export SCAN_CHAIN_LIMIT = 1200
 export SCAN_FIRST_PORT = 56
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_post.tcl
 # Which cells band_channels.tcl deals onto the band channels after global
-# placement: none, banks (each bank's bus and read-data cells onto the
-# channels of its own macros), or 'banks crossbar' (also each port's
-# response cone). Both made the global route worse than none, since every
-# port's words then have to enter the channels' mouths (runs r17 and r19).
-export NMB_BAND_CHANNELS ?= none
+# placement: none, banks (each bank's own cells onto the channels of its
+# macros, and each column's taps on the banks' buses onto the channels of
+# its own column), or 'banks crossbar' (also each port's response cone onto
+# its column's channels), as the plan's floorplan has it. Before the taps,
+# each bank's bus was one eight-port AND-OR, and dealing it onto the bank's
+# channels drew every port's words into them (runs r17 and r19, both worse
+# than none); run r20 judges the taps at the global route.
+export NMB_BAND_CHANNELS ?= banks crossbar
 
 # Placement
 export PLACE_DENSITY = 0.55

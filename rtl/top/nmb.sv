@@ -191,7 +191,7 @@ module nmb (
   logic [7:0]   stat_req_errors [8];
 
   logic [7:0]   column_grant [4][4];
-  logic [7:0]   bank_grant_q [4];
+  logic [148:0] tap_bus [4][4];
   logic [3:0]   bank_rsp_valid;
   logic [2:0]   bank_rsp_port [4];
   logic [4:0]   bank_rsp_tag [4];
@@ -760,23 +760,228 @@ module nmb (
     end
   end
 
-  // Tap grants from the copy under each bank
-  // The request decode holds the grant low in reset, which clears the taps too.
-  always_ff @(posedge core_clk_root) begin
-    for (int b = 0; b < 4; b++) begin
-      bank_grant_q[b] <= column_grant[b][b];
-    end
-  end
+  // Request bus taps
+  // Each bank's request bus is a chain of taps, one in each column: from column 0 east
+  // to the bank's column and from column 3 west to it. tap_bus[c][b] is the bus that
+  // leaves column c's tap on bank b's chain; the tap in the bank's own column ends both
+  // chains. Each tap registers the bank's grant from its own column's arbiter copy, and
+  // the copies agree in every cycle.
+  // Column 0, ports 0 and 4
+  nmb_bank_tap #(.COLUMN(0)) u_column0_tap0 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[0][0]),
+    .req_write ({xbar_req_write[4], xbar_req_write[0]}),
+    .req_row   ('{xbar_req_row[0], xbar_req_row[4]}),
+    .req_hen   ('{xbar_req_hen[0], xbar_req_hen[4]}),
+    .req_wdata ('{xbar_req_wdata[0], xbar_req_wdata[4]}),
+    .req_tag   ('{xbar_req_tag[0], xbar_req_tag[4]}),
+    .bus_west  (149'd0),
+    .bus_east  (tap_bus[1][0]),
+    .bus_out   (tap_bus[0][0])
+  );
+
+  nmb_bank_tap #(.COLUMN(0)) u_column0_tap1 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[0][1]),
+    .req_write ({xbar_req_write[4], xbar_req_write[0]}),
+    .req_row   ('{xbar_req_row[0], xbar_req_row[4]}),
+    .req_hen   ('{xbar_req_hen[0], xbar_req_hen[4]}),
+    .req_wdata ('{xbar_req_wdata[0], xbar_req_wdata[4]}),
+    .req_tag   ('{xbar_req_tag[0], xbar_req_tag[4]}),
+    .bus_west  (149'd0),
+    .bus_east  (149'd0),
+    .bus_out   (tap_bus[0][1])
+  );
+
+  nmb_bank_tap #(.COLUMN(0)) u_column0_tap2 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[0][2]),
+    .req_write ({xbar_req_write[4], xbar_req_write[0]}),
+    .req_row   ('{xbar_req_row[0], xbar_req_row[4]}),
+    .req_hen   ('{xbar_req_hen[0], xbar_req_hen[4]}),
+    .req_wdata ('{xbar_req_wdata[0], xbar_req_wdata[4]}),
+    .req_tag   ('{xbar_req_tag[0], xbar_req_tag[4]}),
+    .bus_west  (149'd0),
+    .bus_east  (149'd0),
+    .bus_out   (tap_bus[0][2])
+  );
+
+  nmb_bank_tap #(.COLUMN(0)) u_column0_tap3 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[0][3]),
+    .req_write ({xbar_req_write[4], xbar_req_write[0]}),
+    .req_row   ('{xbar_req_row[0], xbar_req_row[4]}),
+    .req_hen   ('{xbar_req_hen[0], xbar_req_hen[4]}),
+    .req_wdata ('{xbar_req_wdata[0], xbar_req_wdata[4]}),
+    .req_tag   ('{xbar_req_tag[0], xbar_req_tag[4]}),
+    .bus_west  (149'd0),
+    .bus_east  (149'd0),
+    .bus_out   (tap_bus[0][3])
+  );
+
+  // Column 1, ports 1 and 5
+  nmb_bank_tap #(.COLUMN(1)) u_column1_tap0 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[1][0]),
+    .req_write ({xbar_req_write[5], xbar_req_write[1]}),
+    .req_row   ('{xbar_req_row[1], xbar_req_row[5]}),
+    .req_hen   ('{xbar_req_hen[1], xbar_req_hen[5]}),
+    .req_wdata ('{xbar_req_wdata[1], xbar_req_wdata[5]}),
+    .req_tag   ('{xbar_req_tag[1], xbar_req_tag[5]}),
+    .bus_west  (149'd0),
+    .bus_east  (tap_bus[2][0]),
+    .bus_out   (tap_bus[1][0])
+  );
+
+  nmb_bank_tap #(.COLUMN(1)) u_column1_tap1 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[1][1]),
+    .req_write ({xbar_req_write[5], xbar_req_write[1]}),
+    .req_row   ('{xbar_req_row[1], xbar_req_row[5]}),
+    .req_hen   ('{xbar_req_hen[1], xbar_req_hen[5]}),
+    .req_wdata ('{xbar_req_wdata[1], xbar_req_wdata[5]}),
+    .req_tag   ('{xbar_req_tag[1], xbar_req_tag[5]}),
+    .bus_west  (tap_bus[0][1]),
+    .bus_east  (tap_bus[2][1]),
+    .bus_out   (tap_bus[1][1])
+  );
+
+  nmb_bank_tap #(.COLUMN(1)) u_column1_tap2 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[1][2]),
+    .req_write ({xbar_req_write[5], xbar_req_write[1]}),
+    .req_row   ('{xbar_req_row[1], xbar_req_row[5]}),
+    .req_hen   ('{xbar_req_hen[1], xbar_req_hen[5]}),
+    .req_wdata ('{xbar_req_wdata[1], xbar_req_wdata[5]}),
+    .req_tag   ('{xbar_req_tag[1], xbar_req_tag[5]}),
+    .bus_west  (tap_bus[0][2]),
+    .bus_east  (149'd0),
+    .bus_out   (tap_bus[1][2])
+  );
+
+  nmb_bank_tap #(.COLUMN(1)) u_column1_tap3 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[1][3]),
+    .req_write ({xbar_req_write[5], xbar_req_write[1]}),
+    .req_row   ('{xbar_req_row[1], xbar_req_row[5]}),
+    .req_hen   ('{xbar_req_hen[1], xbar_req_hen[5]}),
+    .req_wdata ('{xbar_req_wdata[1], xbar_req_wdata[5]}),
+    .req_tag   ('{xbar_req_tag[1], xbar_req_tag[5]}),
+    .bus_west  (tap_bus[0][3]),
+    .bus_east  (149'd0),
+    .bus_out   (tap_bus[1][3])
+  );
+
+  // Column 2, ports 2 and 6
+  nmb_bank_tap #(.COLUMN(2)) u_column2_tap0 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[2][0]),
+    .req_write ({xbar_req_write[6], xbar_req_write[2]}),
+    .req_row   ('{xbar_req_row[2], xbar_req_row[6]}),
+    .req_hen   ('{xbar_req_hen[2], xbar_req_hen[6]}),
+    .req_wdata ('{xbar_req_wdata[2], xbar_req_wdata[6]}),
+    .req_tag   ('{xbar_req_tag[2], xbar_req_tag[6]}),
+    .bus_west  (149'd0),
+    .bus_east  (tap_bus[3][0]),
+    .bus_out   (tap_bus[2][0])
+  );
+
+  nmb_bank_tap #(.COLUMN(2)) u_column2_tap1 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[2][1]),
+    .req_write ({xbar_req_write[6], xbar_req_write[2]}),
+    .req_row   ('{xbar_req_row[2], xbar_req_row[6]}),
+    .req_hen   ('{xbar_req_hen[2], xbar_req_hen[6]}),
+    .req_wdata ('{xbar_req_wdata[2], xbar_req_wdata[6]}),
+    .req_tag   ('{xbar_req_tag[2], xbar_req_tag[6]}),
+    .bus_west  (149'd0),
+    .bus_east  (tap_bus[3][1]),
+    .bus_out   (tap_bus[2][1])
+  );
+
+  nmb_bank_tap #(.COLUMN(2)) u_column2_tap2 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[2][2]),
+    .req_write ({xbar_req_write[6], xbar_req_write[2]}),
+    .req_row   ('{xbar_req_row[2], xbar_req_row[6]}),
+    .req_hen   ('{xbar_req_hen[2], xbar_req_hen[6]}),
+    .req_wdata ('{xbar_req_wdata[2], xbar_req_wdata[6]}),
+    .req_tag   ('{xbar_req_tag[2], xbar_req_tag[6]}),
+    .bus_west  (tap_bus[1][2]),
+    .bus_east  (tap_bus[3][2]),
+    .bus_out   (tap_bus[2][2])
+  );
+
+  nmb_bank_tap #(.COLUMN(2)) u_column2_tap3 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[2][3]),
+    .req_write ({xbar_req_write[6], xbar_req_write[2]}),
+    .req_row   ('{xbar_req_row[2], xbar_req_row[6]}),
+    .req_hen   ('{xbar_req_hen[2], xbar_req_hen[6]}),
+    .req_wdata ('{xbar_req_wdata[2], xbar_req_wdata[6]}),
+    .req_tag   ('{xbar_req_tag[2], xbar_req_tag[6]}),
+    .bus_west  (tap_bus[1][3]),
+    .bus_east  (149'd0),
+    .bus_out   (tap_bus[2][3])
+  );
+
+  // Column 3, ports 3 and 7
+  nmb_bank_tap #(.COLUMN(3)) u_column3_tap0 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[3][0]),
+    .req_write ({xbar_req_write[7], xbar_req_write[3]}),
+    .req_row   ('{xbar_req_row[3], xbar_req_row[7]}),
+    .req_hen   ('{xbar_req_hen[3], xbar_req_hen[7]}),
+    .req_wdata ('{xbar_req_wdata[3], xbar_req_wdata[7]}),
+    .req_tag   ('{xbar_req_tag[3], xbar_req_tag[7]}),
+    .bus_west  (149'd0),
+    .bus_east  (149'd0),
+    .bus_out   (tap_bus[3][0])
+  );
+
+  nmb_bank_tap #(.COLUMN(3)) u_column3_tap1 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[3][1]),
+    .req_write ({xbar_req_write[7], xbar_req_write[3]}),
+    .req_row   ('{xbar_req_row[3], xbar_req_row[7]}),
+    .req_hen   ('{xbar_req_hen[3], xbar_req_hen[7]}),
+    .req_wdata ('{xbar_req_wdata[3], xbar_req_wdata[7]}),
+    .req_tag   ('{xbar_req_tag[3], xbar_req_tag[7]}),
+    .bus_west  (149'd0),
+    .bus_east  (149'd0),
+    .bus_out   (tap_bus[3][1])
+  );
+
+  nmb_bank_tap #(.COLUMN(3)) u_column3_tap2 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[3][2]),
+    .req_write ({xbar_req_write[7], xbar_req_write[3]}),
+    .req_row   ('{xbar_req_row[3], xbar_req_row[7]}),
+    .req_hen   ('{xbar_req_hen[3], xbar_req_hen[7]}),
+    .req_wdata ('{xbar_req_wdata[3], xbar_req_wdata[7]}),
+    .req_tag   ('{xbar_req_tag[3], xbar_req_tag[7]}),
+    .bus_west  (149'd0),
+    .bus_east  (149'd0),
+    .bus_out   (tap_bus[3][2])
+  );
+
+  nmb_bank_tap #(.COLUMN(3)) u_column3_tap3 (
+    .clk       (core_clk_root),
+    .grant     (column_grant[3][3]),
+    .req_write ({xbar_req_write[7], xbar_req_write[3]}),
+    .req_row   ('{xbar_req_row[3], xbar_req_row[7]}),
+    .req_hen   ('{xbar_req_hen[3], xbar_req_hen[7]}),
+    .req_wdata ('{xbar_req_wdata[3], xbar_req_wdata[7]}),
+    .req_tag   ('{xbar_req_tag[3], xbar_req_tag[7]}),
+    .bus_west  (tap_bus[2][3]),
+    .bus_east  (149'd0),
+    .bus_out   (tap_bus[3][3])
+  );
 
   // Banks
   nmb_bank u_bank0 (
     .clk       (core_clk_root),
-    .grant_q   (bank_grant_q[0]),
-    .req_write (xbar_req_write),
-    .req_row   (xbar_req_row),
-    .req_hen   (xbar_req_hen),
-    .req_wdata (xbar_req_wdata),
-    .req_tag   (xbar_req_tag),
+    .bus       (tap_bus[0][0]),
     .rsp_valid (bank_rsp_valid[0]),
     .rsp_port  (bank_rsp_port[0]),
     .rsp_tag   (bank_rsp_tag[0]),
@@ -785,12 +990,7 @@ module nmb (
 
   nmb_bank u_bank1 (
     .clk       (core_clk_root),
-    .grant_q   (bank_grant_q[1]),
-    .req_write (xbar_req_write),
-    .req_row   (xbar_req_row),
-    .req_hen   (xbar_req_hen),
-    .req_wdata (xbar_req_wdata),
-    .req_tag   (xbar_req_tag),
+    .bus       (tap_bus[1][1]),
     .rsp_valid (bank_rsp_valid[1]),
     .rsp_port  (bank_rsp_port[1]),
     .rsp_tag   (bank_rsp_tag[1]),
@@ -799,12 +999,7 @@ module nmb (
 
   nmb_bank u_bank2 (
     .clk       (core_clk_root),
-    .grant_q   (bank_grant_q[2]),
-    .req_write (xbar_req_write),
-    .req_row   (xbar_req_row),
-    .req_hen   (xbar_req_hen),
-    .req_wdata (xbar_req_wdata),
-    .req_tag   (xbar_req_tag),
+    .bus       (tap_bus[2][2]),
     .rsp_valid (bank_rsp_valid[2]),
     .rsp_port  (bank_rsp_port[2]),
     .rsp_tag   (bank_rsp_tag[2]),
@@ -813,12 +1008,7 @@ module nmb (
 
   nmb_bank u_bank3 (
     .clk       (core_clk_root),
-    .grant_q   (bank_grant_q[3]),
-    .req_write (xbar_req_write),
-    .req_row   (xbar_req_row),
-    .req_hen   (xbar_req_hen),
-    .req_wdata (xbar_req_wdata),
-    .req_tag   (xbar_req_tag),
+    .bus       (tap_bus[3][3]),
     .rsp_valid (bank_rsp_valid[3]),
     .rsp_port  (bank_rsp_port[3]),
     .rsp_tag   (bank_rsp_tag[3]),

@@ -1,17 +1,12 @@
 // One bank of 512 x 128 bits, built from two pairs of 256 x 64 macros.
-// In the cycle after a grant, the registered one-hot grant picks the winning port's
-// transfer register onto an AND-OR bus, which drives the macro pins directly.
-// Row bit 8 enables the upper or the lower pair, and each half enable writes one macro.
-// A response-info register taken from the same bus steers the pair's read data back
-// to the port in the following cycle.
+// In the cycle after a grant, the taps of the four partition columns (nmb_bank_tap) put
+// the winning port's transfer register on the bank's request bus, which drives the macro
+// pins directly. Row bit 8 enables the upper or the lower pair, and each half enable
+// writes one macro. A response-info register taken from the same bus steers the pair's
+// read data back to the port in the following cycle.
 module nmb_bank (
   input  logic         clk,
-  input  logic [7:0]   grant_q,
-  input  logic [7:0]   req_write,
-  input  logic [8:0]   req_row [8],
-  input  logic [1:0]   req_hen [8],
-  input  logic [127:0] req_wdata [8],
-  input  logic [4:0]   req_tag [8],
+  input  logic [148:0] bus,
   output logic         rsp_valid,
   output logic [2:0]   rsp_port,
   output logic [4:0]   rsp_tag,
@@ -33,25 +28,14 @@ module nmb_bank (
   logic [127:0] upper_rdata;
   logic         rsp_upper_q;
 
-  // Request bus
-  assign bus_valid = |grant_q;
-
-  always_comb begin
-    bus_write = 1'b0;
-    bus_row = '0;
-    bus_hen = '0;
-    bus_wdata = '0;
-    bus_tag = '0;
-    bus_port = '0;
-    for (int p = 0; p < 8; p++) begin
-      bus_write = bus_write | (grant_q[p] & req_write[p]);
-      bus_row = bus_row | ({9{grant_q[p]}} & req_row[p]);
-      bus_hen = bus_hen | ({2{grant_q[p]}} & req_hen[p]);
-      bus_wdata = bus_wdata | ({128{grant_q[p]}} & req_wdata[p]);
-      bus_tag = bus_tag | ({5{grant_q[p]}} & req_tag[p]);
-      bus_port = bus_port | ({3{grant_q[p]}} & 3'(p));
-    end
-  end
+  // Request bus, as the taps pack it
+  assign bus_valid = bus[148];
+  assign bus_write = bus[147];
+  assign bus_row = bus[146:138];
+  assign bus_hen = bus[137:136];
+  assign bus_wdata = bus[135:8];
+  assign bus_tag = bus[7:3];
+  assign bus_port = bus[2:0];
 
   // Macro controls
   assign lower_enable = bus_valid & ~bus_row[8];
