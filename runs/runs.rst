@@ -210,3 +210,13 @@ the column says so.
      - 18,916 units
      - 92,545 router violations after three passes
      - 53.2% (top's own cells and SRAMs)
+   * - :doc:`r21_port_hold_buffers`
+     - 75fe9d7 (partition RTL), 995c4e7 (top RTL, read by the bench)
+     - nmb_port
+     - hold buffers of one footprint on r16's route: ECO, final, GDS, views, full sign-off (SIGNOFF PASS)
+     - +5.3 (output setup, sign-off)
+     - 0
+     - +0.85 (FF, sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 27,847 cells, 72.7%

@@ -10,10 +10,10 @@ nmb_port,core_area_um2,6791.13
 nmb_port,die_area_um2,7155.71
 nmb_port,excepted_endpoints,2014
 nmb_port,exceptions,17
-nmb_port,hold_slack_ns,-0.000439
+nmb_port,hold_slack_ns,0.000845
 nmb_port,max_delays_ns,1
 nmb_port,period_ns,1
-nmb_port,power_mw,5.77725
+nmb_port,power_mw,5.77666
 nmb_port,setup_slack_ns,0.005267
 nmb_port,synth_cells,19823
 nmb_port,timed_endpoints,30784
