@@ -250,6 +250,18 @@ taps. In the next cycle the taps AND the transfer register of the granted
 port onto the bank's bus, the bus ORs the taps of all eight ports, and the
 bank's macros sample it at the end of that cycle.
 
+Each bank's bus is a chain of four taps (``nmb_bank_tap``), one in each
+partition column. The tap of column c registers the bank's grant for ports
+c and c + 4 from the column's own arbiter copy, ANDs their transfer
+registers with it and ORs them into the bus that reaches it from the
+neighbouring column. The chains run from column 0 east and from column 3
+west to the bank's own column, whose tap ends both and drives the macros.
+Each port's words then stay in its column, and only the four buses of 149
+bits (valid, write, row, half enables, data, tag and port number) cross
+between columns. Up to commit 75fe9d7 each bank's bus was one eight-port
+AND-OR inside the bank, which the placer drew to the middle of the band
+with every port's words (runs r14, r17 and r19).
+
 Registering the grant keeps the grant loop and the data transfer in
 separate cycles. A single-cycle crossbar would have to carry a request from
 a column 0 port to the bank 3 arbiter, return the grant and drive the data
@@ -263,7 +275,7 @@ all four bank arbiters, fed by every port's request bits. A port takes its
 grant from the copies in its own column (column c serves ports c and c + 4),
 and only the request bits cross the die. The copies see the same requests,
 weights and reset, so they hold the same state and give the same grants.
-The tap register of bank b takes the grant of the copy in column b.
+The taps of column c take their grants from the copies in column c.
 
 Response crossbar
 ~~~~~~~~~~~~~~~~~
@@ -665,8 +677,12 @@ pairs, each an FN macro, a 12 um channel and an N macro, with the pins of
 both macros facing the channel. A facing pair is one 64-bit half of a bank,
 lower and upper rows, so its channel holds that half's write-data fanout
 and its 2:1 read select. Bank b lies under partition column b, and its
-channels also hold the column's four arbiter copies, the bank's AND-OR taps
-and the response selects. The pass-through flops sit in the west and east margins. The
+channels also hold the column's four arbiter copies, the column's taps on
+the four banks' buses and the column's response selects. The flow leaves
+their placement within the band to global placement: holding the taps and
+selects to their own column's channels left 7,274 gcells over capacity at
+the first global route, against 568 with the band placed freely (run r20),
+where they spread over the six middle channels and the gaps between banks. The pass-through flops sit in the west and east margins. The
 AHB-Lite registers, the shadows and the clock muxes sit in the west margin.
 
 .. list-table::
@@ -894,3 +910,21 @@ gates (fd56508), the fabric response's control bits are masked by valid
 against the steps taken (b9b6693, 75fe9d7). A later change to ``rtl/``
 needs a reason from a report, a review or a failing test, named in its
 commit.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 995c4e7
+     - each bank's request bus as a chain of column taps
+       (``nmb_bank_tap``), the grant registers moved from one per bank into
+       the taps; the bus carries the same bits; bench 25 of 25 items,
+       coverage 100% of 569 lines and 230 branches, mutants 29 of 30 and 20
+       of 20, the one survivor as before
+     - the top's global routes of runs r17 and r19 (18,916 units of overflow
+       in the band's middle after ten iterations), where the bank's one
+       eight-port AND-OR drew every port's words to the middle of the band

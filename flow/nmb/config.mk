@@ -81,11 +81,12 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_post.tcl
 # placement: none, banks (each bank's own cells onto the channels of its
 # macros, and each column's taps on the banks' buses onto the channels of
 # its own column), or 'banks crossbar' (also each port's response cone onto
-# its column's channels), as the plan's floorplan has it. Before the taps,
-# each bank's bus was one eight-port AND-OR, and dealing it onto the bank's
-# channels drew every port's words into them (runs r17 and r19, both worse
-# than none); run r20 judges the taps at the global route.
-export NMB_BAND_CHANNELS ?= banks crossbar
+# its column's channels), as the plan's floorplan has it. With each bank's
+# bus one eight-port AND-OR, dealing drew every port's words into the
+# bank's channels (runs r17 and r19). With the column taps (run r20) the
+# first global route of the placed top left 7,274 gcells over capacity with
+# 'banks crossbar' and 568 with none, so global placement places the band.
+export NMB_BAND_CHANNELS ?= none
 
 # Placement
 export PLACE_DENSITY = 0.55
