@@ -76,10 +76,11 @@ $(NMB_STAMPS)/route.sum: $(NMB_STAMPS)/cts.sum flow-always
 # 54,872 violations at 60% of the first pass, after 18 minutes at fourteen
 # threads). Its thread count and number of passes are stamped apart from
 # the global route, so that they can follow what else the machine runs and
-# the time left. Any violation left is reported by the stage and by
-# sign-off's routing check.
+# the time left. The value is the router's last pass index, so 11 gives
+# twelve passes, as many as r14 had run. Any violation left is reported by
+# the stage and by sign-off's routing check.
 NMB_ROUTE_THREADS := 14
-NMB_ROUTE_PASSES := 3
+NMB_ROUTE_PASSES := 11
 
 $(NMB_STAMPS)/drt.sum: $(NMB_STAMPS)/route.sum flow-always
 	$(call content_stamp,$<,$(NMB_ROUTE_THREADS) $(NMB_ROUTE_PASSES))
@@ -92,9 +93,13 @@ $(NMB_RESULTS)/6_final.odb: $(NMB_RESULTS)/5_route.odb
 	$(call orfs_backend,nmb,do-finish)
 
 # The partition's GDS goes into the top's merge; the SRAMs are left empty,
-# as the platform allows for fakeram cells.
+# as the platform allows for fakeram cells. By default it is the GDS of the
+# views that the top was built with; NMB_PORT_GDS names another routed
+# partition of the same abstract, such as one that an ECO of one footprint
+# changed after the top's tree (run r20).
+NMB_PORT_GDS ?= $(NMB_PORT_VIEW_DIR)/6_final.gds
 $(NMB_RESULTS)/6_final.gds: $(NMB_RESULTS)/6_final.odb
-	$(call orfs_backend,nmb,do-gds ADDITIONAL_GDS=$(NMB_PORT_VIEW_DIR)/6_final.gds)
+	$(call orfs_backend,nmb,do-gds ADDITIONAL_GDS=$(NMB_PORT_GDS))
 
 # Reports and checks
 $(NMB_REPORTS)/floorplan_check.rpt: $(NMB_RESULTS)/2_floorplan.odb scripts/top_floorplan_check.tcl
