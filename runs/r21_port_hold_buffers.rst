@@ -104,3 +104,18 @@ buffers kept their cell are the closest.
 The cell count and area are r16's (27,847 cells, 72.7%): a hold buffer
 has the width of the buffer it replaces. The views that the top reads
 changed only in the timing of these inputs.
+
+Rebuilt from the committed scripts
+----------------------------------
+
+The ECO's two instance lookups were then folded into one procedure
+(``eco_find_inst``), and ``make nmb_port-gds nmb_port-views`` ran again
+(18 min 41 s, beside the top's detailed route). Its swap list and final
+netlist are byte for byte those of the signed-off run, and its DEF differs
+only in its date line. Its slow and fast timing views did not repeat: the
+falling-edge table of the arc that ``write_timing_model`` gives the
+forwarded clock output ``tx_fclk`` against itself read -1,000.7 to -768.8
+ps in the signed-off views, and ``INF`` (fast) and 5.1e34 (slow) in the
+new ones; every other line is the same. The work area keeps the
+signed-off views, and the top is judged with a copy of them. Which value
+the writer takes for that arc is not found; it is listed as a weakness.

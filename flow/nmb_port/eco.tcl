@@ -52,8 +52,8 @@ proc eco_data_cells {path_end} {
   return $cells
 }
 
-# Swap an instance to another flavour; returns 1 when it did
-proc eco_swap {name from_flavours to_flavour} {
+# The instance of a name from the timer
+proc eco_find_inst {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -63,6 +63,12 @@ proc eco_swap {name from_flavours to_flavour} {
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
+  return $inst
+}
+
+# Swap an instance to another flavour; returns 1 when it did
+proc eco_swap {name from_flavours to_flavour} {
+  set inst [eco_find_inst $name]
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $master -> base flavour]} {
     return 0
@@ -261,14 +267,7 @@ proc eco_pins_fit {inst master} {
 # Swap a buffer to the hold buffer of its width and flavour; returns 1 when
 # it did
 proc eco_hold_buffer {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
+  set inst [eco_find_inst $name]
   set old [$inst getMaster]
   if {![regexp {^(BUFx[0-9]+)_ASAP7_75t_([A-Z]+)$} [$old getName] -> base flavour]} {
     return 0
