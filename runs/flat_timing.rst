@@ -555,6 +555,86 @@ top's. The RX lane skew of 60.4 ps at the slow corner is the same in every
 port, so it lies inside the partition of r16, whose matched delays were set
 against estimated parasitics; r11's partition read -42.3 to +20.4 ps here.
 
+With the top's tree of run r20
+------------------------------
+
+``make -k -j2 NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final
+PORT_VIEWS=<copy of r16> NMB_BAND_CHANNELS=none nmb-flat nmb-lane-skew
+nmb-clock-skew`` in the scratch area of run r20 (the tree of commit
+995c4e7, with the column taps), with parasitics estimated from placement,
+and the routed partition of run r21 (netlist and SPEF). The partition's
+netlist and SPEF are those of r16 but for eight input buffers that became
+hold buffers of the same footprint. Reports that failed their check stay
+as ``.rpt.new``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - func core_clk setup / hold (ps)
+     - -79.1 on 127 endpoints / +8.4
+     - +131.7 / +8.3
+     - +249.2 / +0.7
+   * - func fab_clk hold (ps)
+     - -58.1 on 94
+     - -26.6 on 78
+     - -15.8 on 1,243
+   * - func noc_clk setup (ps)
+     - -40.5 on 1
+     - +107.5
+     - +184.4
+   * - func path delays (set_max_delay) setup (ps)
+     - -128.7 on 26
+     - +73.6
+     - +192.7
+   * - grant loop setup, worst partition (ps)
+     - -79.1 (``u_port7``)
+     - +131.7
+     - +249.2
+   * - response setup, worst partition (ps)
+     - -52.5 (``u_port7``, from ``u_bank1``)
+     - +149.3
+     - +258.7
+   * - shift setup of the path delays / test_clk hold (ps)
+     - SHIFT_SLOW
+     - -371.5 on 2,437 / -219.6 on 1,314
+     - -175.7 on 1,002 / -210.4 on 1,300
+   * - RX lane skew (ps, limit 40)
+     - -36.8 to +60.4, bit 81 the worst in every port
+     - -26.7 to +34.7
+     - -22.1 to +20.3
+   * - TX lane skew (ps, limit 60)
+     - -4.6 to +19.3
+     - -0.3 to +18.8
+     - +1.2 to +18.1
+   * - rx_fclk insertion to the capture flops / all registers (ps)
+     - 134.7 to 139.5 / 271.3 to 274.0
+     - 94.4 to 97.6 / 202.1 to 204.0
+     - 72.8 to 74.6 / 165.5 to 166.7
+   * - core_clk insertion from the pin (ps, limit 590)
+     - 495.8 to 607.5
+     - 383.6 to 486.9
+     - 319.4 to 420.0
+   * - core_clk skew over both levels (ps, limit 100)
+     - 111.7
+     - 103.3
+     - 100.6
+   * - crossbar skew, worst (ps, limit 30)
+     - 93.1
+     - 69.4
+     - 72.7
+
+Against r19's tree, core_clk setup at the slow corner went from -171.9 to
+-79.1 ps and its skew over both levels from 162.3 to 111.7 ps; the latest
+sink is again an SRAM of bank 3 (``u_bank3/u_sram_upper_half1``), 607.5 ps
+from the pin. The grant loop of ``u_port7`` is the worst core_clk path, and
+the fab_clk hold misses are inputs with no budget below the clock, such as
+``ahb_hwdata`` into the configuration registers. The lane skew is the
+partition's, unchanged from r19's table.
+
 Not checked
 -----------
 

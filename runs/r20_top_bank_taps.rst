@@ -78,6 +78,74 @@ The tree stage (``make nmb-cts``, 7 min) and the global route of
 ``none`` (26 min 38 s at eight threads, ten congestion iterations, the
 stage's own repairs left out as before): 574 gcells over capacity and 906
 units of overflow after the iterations (``congestion.rpt``; M6 860 and M4
-34 units before them), against 18,916 units in r19 and 2,034 in r14. The
-detailed route started at 01:24 at fourteen threads with twelve passes
-(``NMB_ROUTE_PASSES = 11``).
+34 units before them), against 18,916 units in r19 and 2,034 in r14.
+
+Detailed route
+--------------
+
+Started at 01:24 at fourteen threads with twelve passes
+(``NMB_ROUTE_PASSES = 11``). Violations after each pass, from the stage's
+log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - r20
+     - 21,348
+     - 7,641
+     - 6,789
+     - 1,538
+     - 949
+     - 826
+     - 735
+     - 651
+     - 616
+     - 545
+     - 485
+     - 380
+   * - r14
+     - 19,679
+     - 7,944
+     - 6,987
+     - 3,097
+     - 2,579
+     - 2,297
+     - 2,132
+     - 1,910
+     - 1,800
+     - 1,719
+     - 1,604
+     - 1,360
+
+The route took 1 h 41 min (pass 0 about 31 min, the later passes 4 to 8
+min each) over 1,123,162 um of wire (M6 569,046 um) and 497,387 vias. The
+380 violations left after the last pass, by layer: M4 227 (shorts 67,
+end-of-line keep-out 82, metal spacing 70, end-of-line 8), M2 64, M3 46,
+V3 36, M5 6, V2 1. Then the stage stopped::
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   Error: detail_route.tcl, 79 Design has unrouted nets.
+
+The flow's script checks ``design_is_routed`` after its post-route hook and
+writes the database only after that check, so the route was lost. The stage
+now has a hook of its own (``flow/nmb/detail_route_post.tcl``, passed on the
+stage's command line and stamped with its threads and passes, so the global
+route stands) that lists every net with two or more terminals and no wire
+and writes ``5_2_route.odb`` before the check. On the global-routed database,
+where no net has a wire yet, it listed all 39,798 such nets, as it should.
+The route was started again at 03:07 with the same settings, which repeat
+exactly at a fixed thread count.

@@ -83,11 +83,11 @@ NMB_ROUTE_THREADS := 14
 NMB_ROUTE_PASSES := 11
 
 $(NMB_STAMPS)/drt.sum: $(NMB_STAMPS)/route.sum flow-always
-	$(call content_stamp,$<,$(NMB_ROUTE_THREADS) $(NMB_ROUTE_PASSES))
+	$(call content_stamp,$< flow/nmb/detail_route_post.tcl,$(NMB_ROUTE_THREADS) $(NMB_ROUTE_PASSES))
 
 $(NMB_RESULTS)/5_route.odb: $(NMB_RESULTS)/5_1_grt.odb $(NMB_STAMPS)/drt.sum
 	$(call orfs_backend,nmb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(NMB_ROUTE_THREADS) \
-		DETAILED_ROUTE_END_ITERATION=$(NMB_ROUTE_PASSES))
+		DETAILED_ROUTE_END_ITERATION=$(NMB_ROUTE_PASSES) POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/nmb/detail_route_post.tcl)
 
 $(NMB_RESULTS)/6_final.odb: $(NMB_RESULTS)/5_route.odb
 	$(call orfs_backend,nmb,do-finish)
