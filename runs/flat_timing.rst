@@ -565,7 +565,10 @@ nmb-clock-skew`` in the scratch area of run r20 (the tree of commit
 and the routed partition of run r21 (netlist and SPEF). The partition's
 netlist and SPEF are those of r16 but for eight input buffers that became
 hold buffers of the same footprint. Reports that failed their check stay
-as ``.rpt.new``.
+as ``.rpt.new``. The first shift session at the slow corner stopped on a
+syntax error in the partition's SPEF, which a rebuild of the partition was
+rewriting at that moment (run r21's last section); it was run again on
+the finished file.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +602,7 @@ as ``.rpt.new``.
      - +149.3
      - +258.7
    * - shift setup of the path delays / test_clk hold (ps)
-     - SHIFT_SLOW
+     - -650.4 on 3,469 / -275.1 on 1,409
      - -371.5 on 2,437 / -219.6 on 1,314
      - -175.7 on 1,002 / -210.4 on 1,300
    * - RX lane skew (ps, limit 40)

@@ -210,6 +210,16 @@ the column says so.
      - 18,916 units
      - 92,545 router violations after three passes
      - 53.2% (top's own cells and SRAMs)
+   * - :doc:`r20_top_bank_taps`
+     - 995c4e7 (RTL), ed92f19 and aaa8a0d (flow)
+     - nmb
+     - column taps: two variants placed and judged at the first global route (7,274 and 568 gcells over capacity); the free one through the tree, global route, detailed route (twelve passes), final and GDS
+     - -76.9 (placed), -34.5 (after the tree)
+     - -8,560.6 (placed)
+     - -18.4 (after the tree)
+     - 906 units
+     - 380 router violations after twelve passes
+     - 53.1% (top's own cells and SRAMs)
    * - :doc:`r21_port_hold_buffers`
      - 75fe9d7 (partition RTL), 995c4e7 (top RTL, read by the bench)
      - nmb_port

@@ -8,25 +8,30 @@ configuration registers, and a 2 x 288-bit NoC pass-through. It is built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 `nmb_port`, hardened once and placed eight times, and the top `nmb`.
 
-![The routed partition nmb_port (run r11), the flow's own image of its final report](runs/nmb_port_routed.png)
+![The routed top nmb with its eight partitions (run r20), drawn from its GDS without the M8 and M9 grid by scripts/gds_picture.py](runs/nmb_r20_routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit 75fe9d7. The
-partition `nmb_port` is routed with no router violation and has its GDS,
-abstract and timing views (run r16). Its full `signoff run` is `SIGNOFF
-OPEN`, again at commit 5d95c3f with the bench that kills every mutant of its
-draw: 25 checks pass (drc, lvs, routing, electrical, clocks, crossings,
-gatesim, equiv, rtl, bench, coverage, mutants, power and ir among them), and
-slack misses by 0.44 ps of hold at the fast corner on three crossbar
-response inputs, whose only cell is an RVT input buffer. A delay-cell ECO
-for them (run r18) did not get through its detailed route. The top `nmb`
-cannot yet be routed clean. Without band channels (run r19) its global route
-left 18,916 units of overflow in the middle of the band, where the response
-crossbar, the request write data and the four banks' buses meet, and its
-detailed route had 92,545 violations after three passes and was stopped in
-its fourth, so the top has no GDS or full `signoff` run yet. Holding the
-bank logic (r19's variant) or the crossbar cones too (r17) to the channels
-between the SRAM pairs made the global route worse. The band's logic needs
-another structure before the top can close.
+**Status: the partition is signed off; the top is not.** The RTL was frozen
+at commit 75fe9d7; one change since, with its reason, is listed in
+doc/plan.rst (the request bus as a chain of column taps, commit 995c4e7).
+The partition `nmb_port` is routed with no router violation and has its
+GDS, abstract and timing views, and its full `signoff run` is `SIGNOFF
+PASS` with 26 checks (run r21: the routed partition of run r16, whose last
+three hold misses of 0.44 ps at the fast corner were mended by hold buffers
+of one footprint, without moving a cell). The top `nmb` is routed, with 380
+router violations left, and has its first final database and GDS (run
+r20), but it is not signed off. With the column taps its global route left
+906 units of overflow (run r19, before them: 18,916), and its detailed
+route went from 21,348 to 380 violations in twelve passes; 262 of them lie
+at the west die edge, where the first M5 strap's via stacks cross the west
+pins' wires, which is the next floorplan change. The flow's check for
+unrouted nets had stopped the first route without a database: the nets it
+meant are joined by abutment at the partitions' outer pins, and a hook of
+the stage now tells them apart. Its first full `signoff run` is `SIGNOFF FAIL`: structure, crossings, parasitics, electrical, slack, clocks, constrained, ir, drc, routing and lvs fail, and 18 checks pass, among them bench, gatesim, equiv, rtl, power, mutants and levels (runs/r20_top_bank_taps.rst). After its tree
+the top misses setup by 34.5 ps (the `noc_clk` reset's fan-out to the
+pass-through flops in both margins) and hold by 18.4 ps (fabric response
+outputs), and flat timing with that tree misses core_clk setup by 79.1 ps
+on the grant loop; core_clk skew over both levels is 111.7 ps against 100
+and its insertion 607.5 ps against 590.
 `signoff/pending` lists every known miss with its figure.
 
 Known weaknesses: in the runs of `signoff run signoff/nmb.toml --only
@@ -48,13 +53,22 @@ them. The partition's flow times func only, so shift-mode hold at the scan
 inputs is met by a fixed rule (two delay cells behind each scan input whose
 chain starts on a receive-clock flop), which only sign-off checks. The
 flow's extraction reads the crossbar response inputs' hold about 4.5 ps
-worse than sign-off. The partition's abstract blocks its layers over the
-whole block, 1.08 um wider on the west and east sides than its cells and
-wires, so the top cannot route in that strip. The top's global placement
-does not converge while it has regions (it returns to its best earlier
-state at an overflow of 0.25 once its last region converges), and without
-them it puts the inverters behind the pass-through flops far from their
-margins (run r19). The flat timing script restates the partition's crossing exceptions on the flat
+worse than sign-off, and the partition's hold margin at the fast corner is
+0.85 ps; four response inputs keep their buffers because the routing
+reaches their output pin where the hold buffer has no metal. The
+partition's timing views do not repeat on one arc: the falling-edge table
+of the forwarded clock output `tx_fclk` against itself read -1,000.7 ps in
+one session and `INF` or 5.1e34 in another (runs/r21_port_hold_buffers.rst).
+The top's `scan_en` reaches 2,084 pins with no buffer tree (the partition
+has one in its tree stage). The top was built against the partition views
+of run r16, which differ from the signed-off ones of r21 only in the hold
+timing of eight response inputs. The partition's abstract blocks its
+layers over the whole block, 1.08 um wider on the west and east sides than
+its cells and wires, so the top cannot route in that strip. The top's
+global placement returned to an earlier state at an overflow of 0.25 once
+its regions converged in run r19 (it converged to 0.0994 in run r20), and
+without regions it puts the inverters behind the pass-through flops far
+from their margins (run r19). The flat timing script restates the partition's crossing exceptions on the flat
 clocks by hand; a change to those exceptions has to be made in both places.
 
 The locked planned sizes in `signoff/*.limits.toml` (44,000 cells for
@@ -70,26 +84,26 @@ the difference.
 | Read latency, uncontended, pin to pin | at most 13 cycles | 12 | bench run `test=latency`, commit 75fe9d7 and the CI run of 53ab0a7 |
 | Random addresses (recorded, not held) | none | 466 beats per 1,000 cycles | bench run `test=random`, commit 75fe9d7 and the CI run of 53ab0a7 |
 | Fabric read stream | none | 499 beats per 1,000 cycles | bench run `test=fabric`, commit 75fe9d7 and the CI run of 53ab0a7 |
-| Coverage | 90% of lines and branches | 100% and 100% (573 lines, 230 branches at the top; 417 lines, 178 branches in the partition) | CI run of commit 53ab0a7; the partition's full sign-off run of run r16 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 20 of 20 (top); 30 of 30 and 20 of 20 in the partition's draw | `signoff run signoff/nmb.toml --only bench,mutants` and `signoff run signoff/nmb_port.toml --only bench,mutants`, commit fb25849 |
+| Coverage | 90% of lines and branches | 100% and 100% (569 lines, 230 branches at the top; 417 lines, 178 branches in the partition) | `signoff run signoff/nmb.toml --only coverage,mutants` on the tree of commit 995c4e7; the partition's full sign-off run of run r21 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 20 of 20 (top); 30 of 30 and 20 of 20 in the partition's draw | `signoff run signoff/nmb.toml --only coverage,mutants` on the tree of commit 995c4e7; the partition's full sign-off run of run r21 |
 | No control output unknown after reset | four-state simulation | pass, 131 outputs | `make xcheck`, runs/xcheck.rst, commit a500775 |
-| Scan chains flush | every chain | 7 of 7 on the routed partition's final netlist; the top's final netlist does not exist yet | `make nmb_port-scan-flush`, run r16 |
-| Clock-domain crossings | every crossing listed and of its scheme | pass on the routed partition (20,497 crossings); top passed on its placed netlist | the partition's full sign-off run of run r16; `signoff --only crossings`, commit 22f0840 |
+| Scan chains flush | every chain | 7 of 7 on the routed partition's final netlist; the top's final netlist not flushed yet | `make nmb_port-scan-flush`, run r21 |
+| Clock-domain crossings | every crossing listed and of its scheme | pass on the routed partition; top passed on its placed netlist | the partition's full sign-off run of run r21; `signoff --only crossings`, commit 22f0840 |
 | Placed WNS, partition | no worse than -50 ps at placement | -4.2 ps, TNS -68.4 ps | runs/r03_port_place_response_register.rst, RTL 150d242 |
 | Partition after global route | setup and hold met | setup +5.0 ps, hold +3.9 ps (5 ps margins) | runs/r06_port_clock_tree.rst, commit 162dfac |
-| Partition routed, sign-off timing | setup and hold met in every mode and corner | func: setup +15.7 ps and output setup +5.3 ps at SS, hold +5.9 ps SS, +1.9 ps TT, -0.44 ps FF (3 crossbar response inputs); shift met at every corner; open by 0.44 ps | the partition's full sign-off run of run r16 |
+| Partition routed, sign-off timing | setup and hold met in every mode and corner | met: worst setup +5.3 ps (output setup at SS), worst hold +0.85 ps (FF); shift met at every corner | the partition's full sign-off run of run r21 (runs/r21_port_signoff.txt) |
 | Placed WNS, top alone | no worse than -50 ps at placement | 0.0 ps | runs/r07_top_global_route.rst, r03 partition views |
 | Flat grant loop at placement | met | +13.3 to +69.9 ps | runs/flat_timing.rst, commit b9b6693 |
-| Flat timing, every mode and corner | met | func slow: core_clk setup -171.9 ps (grant loop -100.4 ps, core reset fan-out), path delays -113.9 ps; fab_clk hold -50.7 ps slow, -15.8 ps fast; shift fails at every corner (path delays to -813.6 ps, test_clk hold to -265.8 ps); open | `make nmb-flat nmb-lane-skew nmb-clock-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final` at commit 5d95c3f, the top's tree of run r19 with estimated parasitics and the routed partition of run r16 (runs/flat_timing.rst) |
-| Partition utilization | 58% | 58.1% placed; 72.7% routed (27,847 cells, after the tree, hold repair and matched delays) | `scripts/cell_figures.tcl` on the partition of commit 162dfac and on the routed partition of run r16 |
-| Top utilization | 52% | 53.2% after the placement repair of run r19 (cells 3,949 um2 and SRAMs 11,236 um2 on 28,555 um2 of core less the partitions); open | the top's placement check, run r19 |
-| SLVT share | at most 35% of cells | routed partition 16.0% (4,452 of 27,847); the top and the block as a whole not measured on routed data | `scripts/cell_figures.tcl` on the routed partition of run r16 |
-| RX lane skew | within 40 ps of rx_fclk insertion | -36.8 to +60.4 ps at the slow corner (bit 81 of every port), -22.1 to +20.3 fast, -26.7 to +34.7 typical; open | `make nmb-flat nmb-lane-skew nmb-clock-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final` at commit 5d95c3f, the top's tree of run r19 with estimated parasitics and the routed partition of run r16 (runs/flat_timing.rst) |
+| Flat timing, every mode and corner | met | func slow: core_clk setup -79.1 ps on 127 endpoints (grant loop of `u_port7`; response -52.5 ps), noc_clk -40.5 ps, path delays -128.7 ps; fab_clk hold -58.1 ps slow, -15.8 ps fast; shift fails at every corner (path delays to -650.4 ps, test_clk hold to -275.1 ps); open | `make -k -j2 nmb-flat nmb-lane-skew nmb-clock-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final NMB_BAND_CHANNELS=none`, the top's tree of run r20 (commit 995c4e7) with estimated parasitics and the routed partition of run r21 (runs/flat_timing.rst) |
+| Partition utilization | 58% | 58.1% placed; 72.7% routed (27,847 cells, after the tree, hold repair and matched delays) | `scripts/cell_figures.tcl` on the partition of commit 162dfac and on the routed partition of run r21 |
+| Top utilization | 52% | 53.1% after the placement repair of run r20 (cells 3,921 um2 and SRAMs 11,236 um2 on 28,555 um2 of core less the partitions); open | the top's placement check, run r20 |
+| SLVT share | at most 35% of cells | routed partition 16.0% (4,452 of 27,847); top 0.3% of 30,519 cells as placed (run r20); the top after routing and the block as a whole not measured | `scripts/cell_figures.tcl` on the routed partition of run r21 |
+| RX lane skew | within 40 ps of rx_fclk insertion | -36.8 to +60.4 ps at the slow corner (bit 81 of every port), -22.1 to +20.3 fast, -26.7 to +34.7 typical; open | `make -k -j2 nmb-flat nmb-lane-skew nmb-clock-skew NMB_FLAT_FROM=4_cts NMB_PORT_FLAT_FROM=6_final NMB_BAND_CHANNELS=none`, the top's tree of run r20 (commit 995c4e7) with estimated parasitics and the routed partition of run r21 (runs/flat_timing.rst) |
 | TX lane skew | within 60 ps of tx_fclk's falling edge | -4.6 to +19.3 ps at the slow corner, +1.2 to +18.1 fast, -0.3 to +18.8 typical, all 1,152 bits | same run |
 | rx_fclk insertion | at most 350 ps | 274.0 ps at the slow corner (capture flops 139.5 ps) | same run |
-| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 455.9 to 618.1 ps at the slow corner (the latest an SRAM of bank 3), 343.2 to 488.7 typical, 279.8 to 417.1 fast; skew 162.3 ps slow, 145.5 typical, 137.4 fast; crossbar paths up to 113.0 ps (limit 30); open | same run |
-| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | partition 0.33% (2.3 mV, fed at its pins); top not measured | the partition's full sign-off run of run r16 |
-| Both levels signed off | SIGNOFF PASS | partition SIGNOFF OPEN (slack: hold -0.44 ps at FF); top not run (no GDS) | the partition's full sign-off runs of run r16 and of commit 5d95c3f; open |
+| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 495.8 to 607.5 ps at the slow corner (the latest an SRAM of bank 3), 383.6 to 486.9 typical, 319.4 to 420.0 fast; skew 111.7 ps slow, 103.3 typical, 100.6 fast; crossbar paths up to 93.1 ps (limit 30); open | same run |
+| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | partition 0.33% (2.3 mV, fed at its pins); top 6.47% VDD, 5.68% VSS (run r20's first full sign-off run; open) | the partition's full sign-off run of run r21 |
+| Both levels signed off | SIGNOFF PASS | partition SIGNOFF PASS (26 checks); top SIGNOFF FAIL (first full run; eleven checks fail, 18 pass); open | the partition's full sign-off run of run r21; the top's first full run, run r20 |
 
 ## Layout of the repository
 
