@@ -89,7 +89,19 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_post.tcl
 export NMB_BAND_CHANNELS ?= none
 
 # Placement
-export PLACE_DENSITY = 0.55
+# Global placement pads each cell by one site a side, at a target density of
+# 0.65. With no padding at 0.55 (run r24), the placement repair's buffers
+# were legalized into the bottom of bank 2's first channel, whose rows were
+# then 95% full (171.7 um2 of cells in x = 237.4 to 249.5 um, y = 79 to
+# 100 um), and the detailed route did not converge there. Trials of the
+# global placement alone on r24's floorplan (own probes of the legalized
+# placement): one site at 0.65 converged and left 121.7 um2 there, with no
+# band channel bin over 69%; one site at 0.70 and two at 0.80 converged with
+# 123.5 and 122.0 um2; two sites at 0.70 and 0.75 diverged (GPL-0324, the
+# placer went back to a snapshot with 25% overflow). The placement repair
+# ended at +1.6 ps.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export PLACE_DENSITY = 0.65
 # Timing-driven global placement diverged (GPL-0305) with the partition's
 # new timing views: the overflow stayed near 1.0 while the density penalty
 # grew to 1e32, where run r05 had converged with the same settings. The

@@ -27,6 +27,24 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # pair, halfway between its two (5.4 um from the west edge, 7.1 um from the
 # east edge).
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 415.8 -offset 5.4 -number_of_straps 2
+# The rows of a partition channel stop about 1.1 um short of either
+# partition (x 315.31 to 321.14 in the third), and the 5.4 um pattern puts one
+# pair over them, off centre. The third channel's second pair, at x 321.3,
+# lies just beyond the rows and meets no rail. Its rails ran 5 um to the west
+# pair, which made 16.5 mV on VSS in run r23. One more pair in each channel,
+# on the side of the long runs, halves them.
+foreach offset {108.3 215.8 319.4} {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 104.064 -offset $offset -number_of_straps 1
+}
+# Two SRAM channels (x 29.3 to 41.3 and 282.9 to 294.9) get a single pair
+# from the pattern, where the other six get two, so their rails ran 4.9 um to
+# either side. Two more pairs each, 2.7 um either side of it.
+# A study of this grid with sign-off's instance powers of run r23 (PDNSim,
+# the typical corner) estimated 11.3 mV on VDD and 11.9 mV on VSS (1.62% and
+# 1.70%), against 16.4 and 16.5 mV for the grid without these pairs.
+foreach offset {32.4 37.8 286.2 291.6} {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 104.064 -offset $offset -number_of_straps 1
+}
 # M8 runs at a 10 um pitch to shorten the M5 runs from the rows to the
 # stacks. At 20 um a row's current ran up to 13.5 um along a 0.12 um strap
 # (3.9 ohm/um), which made about 60% of the static drop at the tops of the
