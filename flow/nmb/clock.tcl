@@ -80,6 +80,93 @@ foreach clock {core fab} {
   }
   puts "clock: ${clock}_clk mux beside its pin, $bypassed buffers taken off the pin's net"
 }
+
+# noc_clk mux at its pin
+# The pass-through registers stand in both margins, 420 um apart. The tree
+# builder copies a clock gate for a far group of sinks, so the noc_clk mux
+# got a copy in the east margin, and the pin's net carries a tree of its own
+# to both copies' clock inputs. In func mode that tree balances the margins.
+# In shift mode both copies took test_clk from the one AND gate in the west
+# margin, over 420 um of wire, and the east margin's test clock came 410 ps
+# after the west one's (run r23's sign-off: shift hold -202.8 ps at FF, with
+# more than 1,100 endpoints missing at every corner). One mux now stands at
+# the pin and drives the pin's tree, and each copy becomes a buffer on its
+# branch, so both modes share every stage after the mux.
+proc noc_clock_mux_at_pin {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm noc_clk]
+  set port_net [$port getNet]
+  set and_net ""
+  set inv_net ""
+  foreach name [clock_mux_cells u_noc_clock_mux] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[string match AND2* $master]} {
+      set and_net [[$inst findITerm Y] getNet]
+    } elseif {[string match INV* $master]} {
+      set inv_net [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$and_net eq "" || $inv_net eq ""} {
+    error "clock: no test-clock AND gate or test_mode inverter under u_noc_clock_mux"
+  }
+  set gaters {}
+  foreach iterm [$and_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {![string match AO21* [[$inst getMaster] getName]] || [[$inst findITerm A2] getNet] ne $inv_net} {
+        error "clock: [$inst getName] takes the noc_clk mux's test clock but is no copy of the mux"
+      }
+      lappend gaters $inst
+    }
+  }
+  if {[llength $gaters] == 0} {
+    error "clock: no noc_clk mux on the test-clock AND gate's net"
+  }
+  set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+  set mux_master [[ord::get_db] findMaster AO21x2_ASAP7_75t_SL]
+  set index 0
+  foreach gater $gaters {
+    set input [[$gater findITerm A1] getNet]
+    set output [[$gater findITerm Y] getNet]
+    set x [lindex [$gater getLocation] 0]
+    set y [lindex [$gater getLocation] 1]
+    set name [$gater getName]
+    foreach iterm [$gater getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $gater
+    set buffer [odb::dbInst_create $block $buffer_master noc_clock_branch$index]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock: noc_clk mux copy $name becomes buffer noc_clock_branch$index on [$input getName]"
+    incr index
+  }
+  set mux [odb::dbInst_create $block $mux_master noc_clock_pin_mux]
+  set muxed [odb::dbNet_create $block noc_clk_muxed]
+  $muxed setSigType CLOCK
+  set moved 0
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $muxed
+      incr moved
+    }
+  }
+  [$mux findITerm A1] connect $port_net
+  [$mux findITerm A2] connect $inv_net
+  [$mux findITerm B] connect $and_net
+  [$mux findITerm Y] connect $muxed
+  set pin_box [$port getBBox]
+  $mux setLocation [expr {[$pin_box xMax] + 1000}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $mux setPlacementStatus PLACED
+  puts "clock: noc_clk mux noc_clock_pin_mux beside its pin drives the pin's tree ($moved loads)"
+}
+noc_clock_mux_at_pin
 detailed_placement
 estimate_parasitics -placement
 
