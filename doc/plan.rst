@@ -535,6 +535,12 @@ matches a partition's internal insertion. Skew must stay within 100 ps
 across both levels and insertion at 590 ps or less. On the crossbar paths
 between the levels we hold the skew to 30 ps.
 
+``noc_clk``'s test mux stands at its west pin and drives one tree to the
+pass-through flops of both margins. The tree builder makes a copy of a clock
+gate for a far group of sinks; the flow turns its copies of the mux into
+plain buffers on their branches, so that ``func`` and ``shift`` share every
+stage after the mux and the margins stay balanced in both modes.
+
 ``rx_fclk`` reaches the 144 capture flops through the test mux and one
 level of four buffers (BUFx6f), which the partition's clock hook builds after
 the tree builder has run, because the tree builder would balance the capture

@@ -213,8 +213,11 @@ padding, the configuration region's cells fill 62.4% of it (46% without),
 above the 0.55 target density, and the top level diverged after the regions
 had finished. With the soft blockages the regions themselves did not
 converge (overflow 1.1 to 1.7); that cause was not found. The same padding
-with a target density of 0.70 converged, and after its placement (repair
-included) the square held 129.9 um2 of cells (171.7 in r24), with 89% and
+with a target density of 0.70 did not converge either (this record said it
+did until run r25 read its log again): its regions finished, then the top
+level diverged (GPL-0324) and the placer went back to its snapshot of
+iteration 250, at 25% overflow, which the legalization spread. After that
+placement (repair included) the square held 129.9 um2 of cells (171.7 in r24), with 89% and
 58% of the rows used in the channel's two lowest 6 um bins (r24: 95% and
 96%). Its placement repair ended at +3.5 ps (r24: +0.4 ps). That placement
 was not taken to the tree or the global route.

@@ -260,3 +260,13 @@ the column says so.
      - 1,543 units
      - 2,307 router violations after twelve passes, 2,148 of 2,380 (eleventh pass) in x 240 to 250 um, y 80 to 100 um
      - 53.1% (top's own cells and SRAMs)
+   * - :doc:`r25_top_density_noc_mux`
+     - 995c4e7 (RTL), flow 1d8ebfd and c3baa99
+     - nmb
+     - padded global placement at 0.65, M5 pairs added to the grid, one noc_clk mux at its pin: synthesis to GDS and a full sign-off run (SIGNOFF FAIL, 21 checks passed, parasitics and constrained open under 'tool:' rows)
+     - -20.1 (placed), -19.6 (after the tree), -62.7 (global route, after its repairs), -192.7 (sign-off, SS)
+     - -8,487.9 (placed), -61.8 (after the tree)
+     - -2.3 (after the tree), -89.3 SS and -113.5 FF (sign-off)
+     - 1,646 units
+     - 270 router violations after twelve passes, 247 in x 240 to 250 um, y 80 to 90 um; sign-off: 19 shorts, 18 DRC faults there
+     - 55.6% routed (make cell-share), block 14.2% SLVT

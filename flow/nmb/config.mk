@@ -99,7 +99,9 @@ export NMB_BAND_CHANNELS ?= none
 # band channel bin over 69%; one site at 0.70 and two at 0.80 converged with
 # 123.5 and 122.0 um2; two sites at 0.70 and 0.75 diverged (GPL-0324, the
 # placer went back to a snapshot with 25% overflow). The placement repair
-# ended at +1.6 ps.
+# ended at +1.6 ps. Those trials freed the hold buffers, as the tree stage
+# does; the flow's placement bars every xp cell, and in run r25 its repair
+# buffered differently and left 162.1 um2 in the square.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PLACE_DENSITY = 0.65
 # Timing-driven global placement diverged (GPL-0305) with the partition's

@@ -8,7 +8,7 @@ configuration registers, and a 2 x 288-bit NoC pass-through. It is built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 `nmb_port`, hardened once and placed eight times, and the top `nmb`.
 
-![The routed top nmb with its eight partitions (run r23), drawn from its GDS without the M8 and M9 grid by scripts/gds_picture.py](runs/nmb_r23_routed.png)
+![The routed top nmb with its eight partitions (run r25), drawn from its GDS without the M8 and M9 grid by scripts/gds_picture.py](runs/nmb_r25_routed.png)
 
 **Status: the partition is signed off; the top is not.** The RTL was frozen
 at commit 75fe9d7; one change since, with its reason, is listed in
@@ -18,7 +18,8 @@ GDS, abstract and timing views, and its full `signoff run` is `SIGNOFF
 PASS` with 26 checks (run r21: the routed partition of run r16, whose last
 three hold misses of 0.44 ps at the fast corner were mended by hold buffers
 of one footprint, without moving a cell). The partition was rebuilt from committed files on a new machine in run r23, repeated r21 step for step, and its full `signoff run` is again `SIGNOFF PASS` with 26 checks (runs/r23_port_signoff.txt).
-The top `nmb` is routed and has its final database and GDS (run r23, runs/r23_top_tree_root_grid.rst), but it is not signed off. Run r23 put the core_clk and fab_clk muxes back beside their pins, hung the top's register trees on the H-tree root, let placement put the core_clk and noc_clk reset synchronizers among their loads, and set M8 at a 10 um pitch. After its tree the top misses setup by 21.5 ps and hold by 4.6 ps (r22: 105.3 and 71.0 ps), its global route left 1,560 units of overflow, and its detailed route left 73 violations, 72 of them in one 10 um square of bank 2's channel. Its full `signoff run` is `SIGNOFF FAIL` with 19 checks passed, drc and structure among them for the first time: the static drop is 2.34% against the locked 2% (r20: 6.47%), and routed setup misses by 391.7 ps at SS, because the crossbar's routed wires are far longer than placement estimated and the stage's repairs at global route are off; a trial of those repairs on a copy of the global route reached -77.3 ps. There is no timing ECO yet: the ECO stage (`make nmb-eco NMB_ECO=1`) did not route its changes cleanly on r20's top and is off by default. Run r24 (runs/r24_top_sram_branches.rst) gave each bank's SRAMs a branch of the core_clk H-tree (at the tree 533.9 to 546.8 ps against 540.1 ps for the partitions' registers, estimated), buffered `test_mode`, moved the column buffers beside their channel's strap and turned on the global route's repairs, which took setup with global-route parasitics from -312.0 to -31.0 ps (two endpoints, at the grant inputs). Those repairs also grew the densest band channel (bank 2's first, 95% of its rows at the bottom), and the detailed route was stopped after twelve passes with 2,307 violations, 2,148 of them in that spot, so r24 has no routed top and no sign-off run; r23's figures below stay the top's latest.
+The top `nmb` is routed and has its final database and GDS (run r25, runs/r25_top_density_noc_mux.rst), but it is not signed off. Run r25 padded the global placement (one site at a 0.65 target), added M5 pairs to the grid, and put one noc_clk mux at its pin so that func and shift share the noc_clk tree. Its detailed route left 270 violations (r24: 2,307, not finished), 247 of them in one 10 um square at the bottom of bank 2's first channel. Its full `signoff run` is `SIGNOFF FAIL` with 21 checks passed (r23: 19): the static drop now passes (1.39% VDD, 1.36% VSS) and so do the crossings; routed setup misses by 192.7 ps at SS on the grant loop (r23: 391.7 ps), and hold by 89.3 ps at SS and 113.5 ps at FF at the fabric inputs, which reach the partitions by abutment, so no repair at the top can reach them. The H-tree's long nets are routed 1.5 to 2.5 times their spans, which the tree's balance did not foresee. Flat, core_clk insertion (477.0 to 544.1 ps at the slow corner) and skew over both levels (67.1 ps) now meet their limits; the crossbar skew (up to 67.7 ps against 30) does not. There is no timing ECO on the routed top yet (`make nmb-eco NMB_ECO=1` did not route its changes cleanly on r20's top and is off by default).
+Three rows of `signoff/pending` give reasons that begin with 'tool:', where the `signoff` command cannot serve this design, and say which of the project's own checks stands in: sign-off takes one Liberty view a corner for the partition in every mode, so in shift mode its receive clock pins have no clock and 24 scan outputs are untimed (the flat shift-mode timing of `make nmb-flat` stands in), and its parasitics check counts the 4,536 nets joined by abutment as unextracted (the detailed route's hook `flow/nmb/detail_route_post.tcl`, which fails on any other net without a wire, stands in).
 `signoff/pending` lists every known miss with its figure.
 
 Known weaknesses: in the runs of `signoff run signoff/nmb.toml --only
@@ -46,7 +47,7 @@ reaches their output pin where the hold buffer has no metal. The
 partition's timing views do not repeat on one arc: the falling-edge table
 of the forwarded clock output `tx_fclk` against itself read -1,000.7 ps in
 one session and `INF` or 5.1e34 in another (runs/r21_port_hold_buffers.rst).
-The top of run r23 was synthesized and placed first against views written from the partition's tree stage, while the partition routed, and was then placed again against the routed partition's views before its tree, so the final top is the one that a clean `make` builds. `test_mode` is held constant in both modes, so no repair buffered it and sign-off's slew check fails on it in r23 (2 ns); from r24 the tree stage's repair lifts its case analysis and buffers it, which no routed sign-off run has checked yet. The partition's abstract blocks its
+The top of run r23 was synthesized and placed first against views written from the partition's tree stage, while the partition routed, and was then placed again against the routed partition's views before its tree, so the final top is the one that a clean `make` builds. `test_mode` is held constant in both modes, so no repair buffered it and sign-off's slew check failed on it in r23 (2 ns); from r24 the tree stage's repair lifts its case analysis and buffers it, and r25's sign-off finds no slew miss on it. The partition's abstract blocks its
 layers over the whole block, 1.08 um wider on the west and east sides than
 its cells and wires, so the top cannot route in that strip. The top's
 global placement returned to an earlier state at an overflow of 0.25 once
@@ -71,23 +72,23 @@ the difference.
 | Coverage | 90% of lines and branches | 100% and 100% (569 lines, 230 branches at the top; 417 lines, 178 branches in the partition) | `signoff run signoff/nmb.toml --only coverage,mutants` on the tree of commit 995c4e7; the partition's full sign-off run of run r21 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 20 of 20 (top); 30 of 30 and 20 of 20 in the partition's draw | `signoff run signoff/nmb.toml --only coverage,mutants` on the tree of commit 995c4e7; the partition's full sign-off run of run r21 |
 | No control output unknown after reset | four-state simulation | pass, 131 outputs | `make xcheck`, runs/xcheck.rst, commit a500775 |
-| Scan chains flush | every chain | 7 of 7 on the routed partition's final netlist; 59 of 59 on the routed top's final netlist with its partitions | `make nmb_port-scan-flush`, run r21; `make nmb-scan-flush`, run r23 (runs/scan_flush.rst) |
-| Clock-domain crossings | every crossing listed and of its scheme | pass on the routed partition; top fails on one status synchronizer whose first stage feeds a scan lockup latch; open | the partition's full sign-off runs of runs r21 and r23; the top's full sign-off run of run r23 |
+| Scan chains flush | every chain | 7 of 7 on the routed partition's final netlist; 59 of 59 on the routed top's final netlist with its partitions | `make nmb_port-scan-flush`, run r21; `make nmb-scan-flush`, run r25 (runs/r25_top_density_noc_mux.rst; run r23 in runs/scan_flush.rst) |
+| Clock-domain crossings | every crossing listed and of its scheme | pass at both levels (446 crossings at the top) | the partition's full sign-off runs of runs r21 and r23; the top's full sign-off run of run r25 |
 | Placed WNS, partition | no worse than -50 ps at placement | -4.2 ps, TNS -68.4 ps | runs/r03_port_place_response_register.rst, RTL 150d242 |
 | Partition after global route | setup and hold met | setup +5.0 ps, hold +3.9 ps (5 ps margins) | runs/r06_port_clock_tree.rst, commit 162dfac |
 | Partition routed, sign-off timing | setup and hold met in every mode and corner | met: worst setup +5.3 ps (output setup at SS), worst hold +0.85 ps (FF); shift met at every corner | the partition's full sign-off run of run r21 (runs/r21_port_signoff.txt) |
 | Placed WNS, top alone | no worse than -50 ps at placement | 0.0 ps | runs/r07_top_global_route.rst, r03 partition views |
 | Flat grant loop at placement | met | +13.3 to +69.9 ps | runs/flat_timing.rst, commit b9b6693 |
-| Flat timing, every mode and corner | met | func slow: core_clk setup -481.3 ps (the response crossbar's routed wires), hold -53.9 ps; noc_clk -117.3 ps, path delays -109.3 ps; fab_clk hold -56.5 ps slow, -67.6 ps fast; core_clk hold -112.5 ps fast; shift fails at every corner (path delays to -857.6 ps, test_clk hold to -225.3 ps); open | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final`, both levels routed in run r23 (commit a1471ff, runs/flat_timing.rst) |
+| Flat timing, every mode and corner | met | func slow: core_clk setup -238.8 ps, noc_clk setup -108.2 ps, path delays -273.4 ps; fab_clk hold -49.4 ps slow, -60.8 typical, -62.3 fast; core_clk hold -14.3 ps fast; shift setup met, test_clk hold -204.8 ps slow, -189.9 typical, -189.8 fast (receive-to-core crossings inside the partitions); open | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` (and `make -k -j3 nmb-clock-skew FLAT_STAGE=final`), both levels routed in run r25 (commit c3baa99, runs/r25_top_density_noc_mux.rst, runs/r25_flat_excerpts.txt) |
 | Partition utilization | 58% | 58.1% placed; 72.7% routed (27,847 cells, after the tree, hold repair and matched delays) | `scripts/cell_figures.tcl` on the partition of commit 162dfac and on the routed partition of run r21 |
-| Top utilization | 52% | 53.1% after the placement repair of run r23 (cells 3,926 um2 and SRAMs 11,236 um2 on 28,555 um2 of core less the partitions), 55.1% routed; open | the top's placement check and `make cell-share`, run r23 |
-| SLVT share | at most 35% of cells | block 14.1% (36,061 of 255,514 cells, the eight partitions and the top); routed partition 16.0% (4,452 of 27,847); routed top 1.4% (445 of 32,738) | `make cell-share` on the final databases of run r23 |
-| RX lane skew | within 40 ps of rx_fclk insertion | -24.6 to +63.9 ps at the slow corner (bit 81 of every port, 50 bits over), -18.5 to +36.7 typical, -16.0 to +21.9 fast; open | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final`, both levels routed in run r23 (commit a1471ff, runs/flat_timing.rst) |
-| TX lane skew | within 60 ps of tx_fclk's falling edge | -1.8 to +21.0 ps at the slow corner, +1.9 to +20.2 typical, +3.1 to +19.3 fast, all 1,152 bits | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final`, both levels routed in run r23 (commit a1471ff, runs/flat_timing.rst) |
-| rx_fclk insertion | at most 350 ps | 258.9 ps at the slow corner (capture flops 124.2 ps) | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final`, both levels routed in run r23 (commit a1471ff, runs/flat_timing.rst) |
-| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 395.8 to 666.3 ps at the slow corner (both ends SRAMs, the latest in bank 3), 318.4 to 558.7 typical, 276.9 to 502.5 fast; skew 270.5 ps slow, 240.3 typical, 225.6 fast; crossbar paths up to 180.2 ps (limit 30); open | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final`, both levels routed in run r23 (commit a1471ff, runs/flat_timing.rst) |
-| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | partition 0.33% (2.3 mV, fed at its pins); top 2.34% VDD, 2.36% VSS (r20: 6.47% and 5.68%); open | the partition's full sign-off run of run r21; the top's full sign-off run of run r23 |
-| Both levels signed off | SIGNOFF PASS | partition SIGNOFF PASS (26 checks); top SIGNOFF FAIL (19 checks pass; crossings, routing, ir, lvs, parasitics, slack, clocks, electrical and constrained fail, levels passed once the partition's run had judged its GDS); open | the partition's full sign-off runs of runs r21 and r23; the top's full sign-off run of run r23 |
+| Top utilization | 52% | 55.6% routed (r23: 55.1%); open | `make cell-share`, run r25 |
+| SLVT share | at most 35% of cells | block 14.2% (36,289 of 255,977 cells, the eight partitions and the top); routed partition 16.0% (4,452 of 27,847); routed top 2.0% (673 of 33,201) | `make cell-share` on the final databases of run r25 (partition of run r21 as rebuilt in r23) |
+| RX lane skew | within 40 ps of rx_fclk insertion | -20.0 to +63.9 ps at the slow corner (bit 81 of every port, 50 bits over), -15.6 to +36.7 typical, -14.2 to +21.9 fast; open | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` (and `make -k -j3 nmb-clock-skew FLAT_STAGE=final`), both levels routed in run r25 (commit c3baa99, runs/r25_top_density_noc_mux.rst, runs/r25_flat_excerpts.txt), runs/lane_skew_r25/ |
+| TX lane skew | within 60 ps of tx_fclk's falling edge | -1.8 to +21.0 ps at the slow corner, +1.9 to +20.2 typical, +3.1 to +19.3 fast, all 1,152 bits | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` (and `make -k -j3 nmb-clock-skew FLAT_STAGE=final`), both levels routed in run r25 (commit c3baa99, runs/r25_top_density_noc_mux.rst, runs/r25_flat_excerpts.txt), runs/lane_skew_r25/ |
+| rx_fclk insertion | at most 350 ps | 256.5 ps at the slow corner (capture flops 119.9 ps) | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` (and `make -k -j3 nmb-clock-skew FLAT_STAGE=final`), both levels routed in run r25 (commit c3baa99, runs/r25_top_density_noc_mux.rst, runs/r25_flat_excerpts.txt) |
+| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 477.0 to 544.1 ps at the slow corner, 383.8 to 450.7 typical, 328.3 to 402.6 fast; skew over both levels 67.1 ps slow, 66.9 typical, 74.3 fast; crossbar paths up to 52.8 ps slow and 67.7 ps fast (limit 30); open | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` (and `make -k -j3 nmb-clock-skew FLAT_STAGE=final`), both levels routed in run r25 (commit c3baa99, runs/r25_top_density_noc_mux.rst, runs/r25_flat_excerpts.txt) |
+| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | partition 0.33% (2.3 mV, fed at its pins); top 1.39% VDD (9.71 mV), 1.36% VSS (r23: 2.34% and 2.36%) | the partition's full sign-off run of run r21; the top's full sign-off run of run r25 |
+| Both levels signed off | SIGNOFF PASS | partition SIGNOFF PASS (26 checks); top SIGNOFF FAIL (21 checks pass; routing, drc, lvs, slack, clocks and electrical fail; parasitics and constrained open under rows whose reasons begin with 'tool:'); open | the partition's full sign-off runs of runs r21 and r23; the top's full sign-off run of run r25 (runs/r25_top_signoff.txt) |
 
 ## Layout of the repository
 
