@@ -260,6 +260,15 @@ Its first pass went over the whole block again and was at 70% after
 22 minutes, with 243 violations found so far, and was stopped; no figure
 from it is used.
 
+A second trial in a scratch area read the run's tree database, set the
+global route's M6 capacity as the stage does, and gave the router only the
+19 long nets of the two H-trees and their register roots
+(``set_nets_to_route``). On an empty grid it routed them at their spans:
+211.5 um for each root net (routed at 528.4 and 435.2 um in the run) and
+62.1 to 108.3 um for the others. The list stays set for later calls in the
+session, so a full route after it routed the same 19 nets again; a flow
+that routes the rest around them still has to be found.
+
 Not done
 --------
 
