@@ -21,3 +21,4 @@ include mk/cell_share.mk
 include mk/signoff.mk
 include mk/scan_flush.mk
 include mk/handoff.mk
+include mk/lane_skew.mk
