@@ -2,19 +2,303 @@ Integration notes
 =================
 
 ``nmb`` is delivered as one hard block with its eight ``nmb_port``
-partitions inside. The chip connects only to the top's pins. The NoC links
-and fabric ports of ports 0 to 3 are on the north edge and those of ports 4
-to 7 on the south edge. Clocks, resets, AHB-Lite, test and the
-``pt_east_in`` and ``pt_west_out`` ends of the pass-through are on the west
-edge, and ``pt_west_in`` and ``pt_east_out`` are on the east edge. Pin and
-register behaviour is given in the interface specification. The notes below
-say what the NoC node, the fabric and the chip must provide around it.
+partitions inside, and the chip connects only to the top's pins. The
+partitions stand in two rows of four against the north and south edges, so
+each port's NoC link and fabric port come out on its own partition's outer
+edge. The macro band between the rows holds the 16 SRAMs and the crossbars,
+and the west and east margins hold the pass-through stages, the AHB-Lite
+registers and the clock muxes. Behaviour at the pins is given in the
+interface specification. These notes give what the engineer who places the
+block needs around it.
+
+Unless a figure names another run, it comes from run r25, the routed top of
+commits 1d8ebfd and c3baa99 linked with the routed partition of run r21 as
+rebuilt in run r23. That top is not signed off (``SIGNOFF FAIL``, 21 checks
+passed), and its misses are listed under `Known weaknesses and open items`_.
+
+Floorplan figures
+-----------------
+
+Every size and position of the outline is given in this table and nowhere
+else in these notes, so a new floorplan changes only this table and the run
+named in its heading.
+
+.. list-table:: Floorplan of run r25 (commit c3baa99)
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Figure
+     - Value
+     - Source
+   * - die
+     - 428.28 x 200.88 um (86,033 um2)
+     - ``DIE_AREA``, sign-off figure ``die_area_um2``
+   * - partition outline
+     - 96.024 x 74.52 um
+     - top floorplan, Outline
+   * - partition columns, west edge of column 0 to 3
+     - x = 10.032, 114.096, 218.16 and 322.224 um (pitch 104.064 um)
+     - ``PORT_MARGIN``, ``PORT_CHANNEL``
+   * - north row (ports 0 to 3, placed N)
+     - y = 126.36 to 200.88 um
+     - floorplan script
+   * - south row (ports 4 to 7, placed FS)
+     - y = 0 to 74.52 um
+     - floorplan script
+   * - macro band
+     - y = 74.52 to 126.36 um, macros at y = 79.44 to 121.44 um
+     - ``SRAM_BAND_GAP``
+   * - M8 supply straps
+     - 1.6 um wide, 10 um pitch, east-west
+     - power grid script
+   * - M9 supply straps and pins
+     - 1.6 um wide, 20 um pitch, north-south, 22 of each supply
+     - power grid script, sign-off's ir check
+
+Pins
+----
+
+Every signal pin is on the die edge. The north and south pins are on M5 and
+the west and east pins on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 40 14
+
+   * - Edge
+     - Span
+     - Pins
+     - Count
+   * - north
+     - over each partition of the north row
+     - NoC link and fabric port of ports 0 to 3, 567 pins a port
+     - 2,268
+   * - south
+     - over each partition of the south row
+     - NoC link and fabric port of ports 4 to 7
+     - 2,268
+   * - west
+     - beside the north row
+     - ``pt_east_in``
+     - 288
+   * - west
+     - beside the macro band
+     - AHB-Lite, ``core_rst_n``, ``fab_rst_n``, ``noc_rst_n``, ``test_clk``,
+       ``core_clk``, ``fab_clk``, ``noc_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 213
+   * - west
+     - beside the south row
+     - ``pt_west_out``
+     - 288
+   * - east
+     - beside the north row
+     - ``pt_east_out``
+     - 288
+   * - east
+     - beside the south row
+     - ``pt_west_in``
+     - 288
+
+Port n sits in column n mod 4, counted from the west. Along its partition,
+from west to east, a port has its fabric requests, its receive link with
+``rx_fclk<n>`` in the middle of the 144 data pins, its transmit link with
+``tx_fclk<n>`` in the middle of its 144 data pins, and its fabric responses.
+The south row is mirrored only north to south, so that order holds on both
+edges. The clock pins sit near the middle of the west edge's band span.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 30 30
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Relation
+     - Reaches
+   * - ``core_clk``
+     - west
+     - 1.0 GHz
+     - main clock
+     - partitions and top through one H-tree from the middle of the band
+   * - ``rx_fclk0`` to ``rx_fclk7``
+     - north, south
+     - 1.0 GHz
+     - forwarded by each port's NoC node, same frequency as ``core_clk``
+       with any phase
+     - capture flops, receive FIFO write side and credit followers of its
+       port
+   * - ``tx_fclk0`` to ``tx_fclk7``
+     - north, south
+     - 1.0 GHz
+     - output, ``core_clk`` inverted in the partition
+     - the NoC node, as the strobe of ``tx_link<n>``
+   * - ``fab_clk``
+     - west
+     - 500 MHz
+     - asynchronous
+     - fabric sides of the fabric FIFOs, AHB-Lite registers
+   * - ``noc_clk``
+     - west
+     - 1.0 GHz
+     - asynchronous
+     - pass-through flops only
+   * - ``test_clk``
+     - west
+     - 100 MHz in shift
+     - drives every clock when ``test_mode`` is 1
+     - every register, through the test muxes
+
+``core_clk``, ``fab_clk`` and ``noc_clk`` pass a test mux beside their pins
+in the west margin, and each ``rx_fclk`` passes one in its partition, so
+the chip needs no test mux of its own. The block is timed with a setup
+uncertainty of 30 ps (60 ps on ``fab_clk``), a hold uncertainty of 8 ps and
+5% derates on cells and wires.
+
+The chip balances its own clock trees against the insertion inside the
+block. These are the routed insertions of run r25, flat over both levels,
+counted from the block's pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Insertion (ps)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` to every register and SRAM clock pin
+     - 477.0 to 544.1
+     - 383.8 to 450.7
+     - 328.3 to 402.6
+   * - ``core_clk`` skew over both levels
+     - 67.1
+     - 66.9
+     - 74.3
+   * - ``rx_fclk`` to the capture flops, largest
+     - 119.5 to 119.9
+     - 84.4 to 84.6
+     - 65.1 to 65.4
+   * - ``rx_fclk`` to any register of the receive clock, largest
+     - 256.3 to 256.5
+     - 192.1 to 192.2
+     - 157.9 to 158.0
+   * - falling edge of ``tx_fclk`` at its pin after ``core_clk`` at its pin
+     - 534.6 to 601.7
+     - 421.3 to 476.6
+     - 361.7 to 409.4
+
+The ``core_clk`` figures are from ``make nmb-clock-skew FLAT_STAGE=final``
+and the forwarded clocks from ``make nmb-lane-skew FLAT_STAGE=final``, whose
+per-port tables are given in Lane skew per port. For ``fab_clk``, sign-off of
+run r25 puts the partitions' ``fab_clk`` pins 444.5 ps after the block pin
+at the slow corner and the mean of the top's ``fab_clk`` registers at
+452.6 ps. The same sign-off reads a port skew of 48.2 ps on ``noc_clk``
+(limit 50 ps). No committed run reports the insertion of ``noc_clk``.
+
+Port budgets
+------------
+
+The block is timed with these delays at its pins, and the chip must meet
+the same figures on its side. The link budgets are taken against the
+forwarded clock at the pin. The fabric, AHB-Lite and pass-through budgets
+are taken against the block's register whose clock arrives nearest the
+mean insertion of that clock, so the chip's registers on those paths must be
+balanced to the block's insertion, not to its pin.
+
+.. list-table:: Functional mode (``func``)
+   :header-rows: 1
+   :widths: 30 16 27 27
+
+   * - Pins
+     - Clock
+     - Input delay, min / max (ps)
+     - Output delay, min / max (ps)
+   * - ``rx_link<n>``
+     - ``rx_fclk<n>``
+     - 380 / 620
+     -
+   * - ``tx_link<n>``
+     - ``tx_fclk<n>``
+     -
+     - -380 / 380
+   * - ``fabric<n>_*``
+     - ``fab_clk``
+     - 0 / 800
+     - 0 / 900
+   * - ``ahb_*``
+     - ``fab_clk``
+     - 0 / 1,000
+     - 0 / 900
+   * - ``pt_*``
+     - ``noc_clk``
+     - 0 / 450
+     - 0 / 500
+   * - ``core_rst_n``, ``fab_rst_n``, ``noc_rst_n``, ``scan_in``
+     - own domain
+     - at most 1.0 ns to the first flop, no hold
+     -
+   * - ``scan_out``
+     -
+     -
+     - not timed in this mode
+
+On the receive side, data is valid from 380 ps before to 380 ps after the
+rising edge of ``rx_fclk<n>`` at the pins. On the transmit side, data
+switches within 60 ps of the falling edge of ``tx_fclk<n>`` and is valid at
+least 380 ps on either side of its rising edge, where the node captures it.
+In the block's timing every input is driven by a BUFx4 and every output
+drives 4 fF.
+
+.. list-table:: Scan shift mode (``shift``)
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Pins
+     - Clock
+     - Input and output delay, min / max (ps)
+   * - every data input, every output and the ``rx_fclk`` pins
+     - ``test_clk``
+     - 0 / 3,500
+   * - ``test_mode``, ``scan_en``, ``core_rst_n``, ``fab_rst_n``,
+       ``noc_rst_n``
+     - static
+     - held at 1
+
+The functional pins toggle during shift, so they get the same 3.5 ns.
+
+.. list-table:: Timing at the pins in run r25
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Pins
+     - Result
+     - Source
+   * - ``rx_link<n>``, ``tx_link<n>``
+     - lane skew met at every corner except receive at the slow corner
+       (216 bits over 40 ps, up to 63.9 ps)
+     - Lane skew per port
+   * - fabric inputs
+     - hold -89.3, -105.2 and -113.5 ps at SS, TT and FF (1,069 to 1,291
+       endpoints), -126.0 to -153.3 ps in shift, worst at
+       ``fabric2_rsp_ready``
+     - sign-off
+   * - ``pt_east_in``
+     - setup to -68.2 ps at SS on 8 eastbound first-stage flops, hold to
+       -19.8 ps at FF on 58
+     - sign-off
+   * - ``pt_east_out``
+     - shift output hold -0.06 ps at FF on ``pt_east_out[56]``
+     - sign-off
 
 NoC node
 --------
 
 Each port is one end of a link, and the NoC node is the other. The link
-only works if the node keeps to the following rules.
+works only if the node keeps to these rules.
 
 .. list-table::
    :header-rows: 1
@@ -23,24 +307,23 @@ only works if the node keeps to the following rules.
    * - Rule
      - Reason
    * - The node is reset by the same ``core_rst_n`` as the block, and its
-       release is at most four ``core_clk`` cycles from the block's, earlier
-       or later.
-     - Both ends restart with full credits, so neither may run on while
-       the other is cleared.
+       release is at most four ``core_clk`` cycles from the block's,
+       earlier or later.
+     - Both ends restart with full credits, so neither may run on while the
+       other is cleared.
    * - The node sends its first flit no earlier than eight cycles after its
        own reset release.
-     - With releases up to four cycles apart, the first flit then reaches
-       the block at least four cycles after its release, when its receive
-       side is already out of reset.
+     - The first flit then reaches the block at least four cycles after the
+       block's release, when its receive side is out of reset.
    * - The node's receive FIFOs are 12 entries deep on VC0 and 15 on VC1,
        and it starts with 12 and 15 credits towards the block.
-     - The block starts with 12 and 15 credits towards the node and its own
-       FIFOs have the same depths.
+     - The block starts with the same credits towards the node and has the
+       same depths.
    * - When its own output is not blocked, the node frees a receive entry
        and shows it in its credit field within four cycles of receiving the
        flit.
-     - With this turnaround the block's responses run at one flit per
-       cycle on a VC.
+     - With this turnaround the block's responses run at one flit per cycle
+       on a VC.
    * - Every idle word carries the node's running counts of flits sent, VC0
        in flit bits [3:0] and VC1 in bits [7:4], with the other flit bits
        at 0.
@@ -54,184 +337,95 @@ only works if the node keeps to the following rules.
        of the interface specification on its own receive side.
      - The block relies on them for the credits of its responses.
 
-Full rate into the block also needs the node to turn a returned credit into
-a new flit quickly. The block's own part of that loop is about 5.7 cycles,
-and about 9.7 on VC1 under a stream of four-beat writes. A VC therefore
-carries one flit per cycle into the block when the node's flit reaches the
-block's pins within four cycles of the block's credit reaching the node's
-pins. A slower node costs throughput, not data.
+A VC carries one flit per cycle into the block when the node's next flit
+reaches the block's pins within four cycles of the block's credit reaching
+the node's pins. A slower node costs throughput, not data.
 
-Link timing
-~~~~~~~~~~~
+The fabric port and the AHB-Lite slave are in ``fab_clk``. Fabric requests
+and responses come back in request order, and the port is closed (ready
+low) while either of its domains is in reset. A register write takes effect
+after the shadow load that follows it, and software that must know when a
+new window or width applies reads ``STATUS`` until ``BUSY`` is 0. Reads
+travel on VC0 and writes on VC1, and the block keeps no order between the
+two, so a master that writes an address and then reads it over the other VC
+or another port must wait for the write's acknowledgement first.
 
-Both directions are single data rate and center-aligned.
+Pass-through
+------------
 
-.. list-table::
-   :header-rows: 1
+The NoC row's link crosses the block as 2 x 288 bits in exactly two
+``noc_clk`` stages each way and touches nothing else. The eastbound bus
+enters at ``pt_east_in`` on the west edge, is captured by stage 1 in the
+west margin, crosses the die over the north row on M6 to stage 2 in the
+east margin and leaves at ``pt_east_out``. The westbound bus does the same
+from ``pt_west_in`` to ``pt_west_out`` over the south row. The path from
+stage 1 to stage 2 gets the whole cycle, and the pins' paths stay short.
 
-   * - Direction
-     - At the block's pins
-   * - receive (``rx_link<n>``, ``rx_fclk<n>``)
-     - data valid from 380 ps before to 380 ps after the rising edge of
-       ``rx_fclk<n>``
-   * - transmit (``tx_link<n>``, ``tx_fclk<n>``)
-     - data switches within 60 ps of the falling edge of ``tx_fclk<n>`` and
-       is valid at least 380 ps on each side of its rising edge, where the
-       node captures it
+At the neighbour nodes the budgets are those of the table above. The node
+that drives ``pt_east_in`` or ``pt_west_in`` may use 450 ps of the cycle,
+and the node that receives ``pt_east_out`` or ``pt_west_out`` needs 500 ps
+of it. Both are taken against the block's mean ``noc_clk`` insertion, so
+the neighbour nodes' ``noc_clk`` must be balanced to that insertion.
+``noc_rst_n`` clears only the valid bit [128] and the credit bits [139:132]
+of each 144-bit half in both stages.
 
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Edge
-     - Frequency
-     - Source
-     - Relation
-   * - ``core_clk``
-     - west
-     - 1.0 GHz
-     - chip core clock
-     - main clock
-   * - ``rx_fclk0`` to ``rx_fclk7``
-     - north, south
-     - 1.0 GHz
-     - forwarded by each port's NoC node
-     - same frequency as ``core_clk``, any phase
-   * - ``tx_fclk0`` to ``tx_fclk7``
-     - north, south
-     - 1.0 GHz
-     - ``core_clk`` inverted, output
-     - generated from ``core_clk``
-   * - ``fab_clk``
-     - west
-     - 500 MHz
-     - fabric clock network
-     - asynchronous
-   * - ``noc_clk``
-     - west
-     - 1.0 GHz
-     - NoC row clock
-     - asynchronous, pass-through only
-   * - ``test_clk``
-     - west
-     - 100 MHz in shift
-     - tester
-     - drives every clock when ``test_mode`` is 1
-
-``core_clk``, ``fab_clk`` and ``noc_clk`` pass a test mux at the root of
-their trees in the block's west margin, and each ``rx_fclk`` passes one in
-its partition, so the chip needs no test mux of its own in front of them.
-The insertion delay of ``core_clk`` inside the block is at most 590 ps and
-is given in the Liberty model, so that the chip's tree can be balanced
-against it.
-
-Resets
-------
-
-``core_rst_n``, ``fab_rst_n`` and ``noc_rst_n`` are active low. Each may be
-asserted at any time without regard to a clock, and is released inside the
-block in step with its domain's clock. All three must be asserted together
-at power-up. The clocks must be running whenever a reset is released,
-because most flops are reset synchronously behind the synchronizers.
-
-Each reset may also be asserted alone, with the effects listed in the
-interface specification. Note that NoC and fabric requests in flight at a
-core reset get no response, and that the responses of fabric requests in
-flight at a fabric reset are discarded.
-
-Fabric port
------------
-
-The fabric port is a request and response pair in ``fab_clk`` with
-valid/ready handshakes. A transfer takes place at a rising edge of
-``fab_clk`` where valid and ready are both 1.
-
-- ``fabric<n>_req_ready`` does not depend on ``fabric<n>_req_valid``, so
-  the fabric may wait for ready before raising valid.
-- Once ``fabric<n>_rsp_valid`` is 1 it stays 1, with its data unchanged,
-  until the response is taken, unless a reset intervenes.
-- ``fabric<n>_rsp_ready`` may be held low for any length of time. Fabric
-  requests then back up until ``fabric<n>_req_ready`` goes low, and the
-  port's NoC traffic carries on.
-- Responses come back in request order. A request outside the port's
-  window returns with ``fabric<n>_rsp_err`` set and makes no access.
-- The width of the port follows ``FAB_WIDE`` of the port's ``PORT_CTRL``
-  register, which is 1 (128 bits) after reset.
-
-The port is closed, with ready low, while either domain is in reset and,
-after a fabric reset, until the responses of earlier requests have been
-discarded. While the configuration is being loaded, requests are still
-accepted into the request FIFO and wait there.
-
-AHB-Lite
---------
-
-The registers sit behind an AHB-Lite slave in ``fab_clk``. Reads complete
-with no wait state. A write completes at once unless the configuration is
-being loaded into the core, in which case ``ahb_hreadyout`` stays low until
-the load is done. ``ahb_hreadyout`` is also low while the fabric domain is
-in reset. ``ahb_hresp`` is always OKAY.
-
-A new setting takes effect only after the load that follows the write.
-Software that must know when a new window or width applies reads
-``STATUS`` until ``BUSY`` is 0.
-
-Ordering for masters
---------------------
-
-Reads travel on VC0 and writes on VC1, and the block keeps no order between
-the two VCs. A master that writes an address and then reads it over the
-other VC must wait for the write's acknowledgement before it sends the
-read. The same holds between the NoC link and the fabric port of a port, and
-between different ports.
-
-Pin budgets
------------
-
-The block is timed with these delays at its pins. The chip must meet the
-same figures on its side.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Clock
-     - Input delay
-     - Output delay
-   * - ``fabric<n>_*``
-     - ``fab_clk``
-     - 800 ps
-     - 900 ps
-   * - ``ahb_*``
-     - ``fab_clk``
-     - 1,000 ps
-     - 900 ps
-   * - ``pt_*``
-     - ``noc_clk``
-     - 450 ps
-     - 500 ps
-
-The pass-through budgets are those of the neighbouring NoC nodes, and the
-link pins follow the link timing above.
+In run r25 the pass-through misses setup by 68.2 ps at SS at the eastbound
+first stage and hold by 19.8 ps at FF there (sign-off), and flat timing
+reads ``noc_clk`` setup -108.2 ps on 24 endpoints at the slow corner.
 
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``, on the top's M8 and M9 mesh
-with its pins on the M9 stripes. The chip connects its grid to those stripes
-from above. The partition abstract has its supply pins on M5. The block is
-signed off with a static drop of at most 3% of 0.63 V inside it, so the
-chip's grid must hold its own drop to the block's M9 pins within the chip's
-budget.
-
-Scan
-----
+The block has one supply, ``VDD`` and ``VSS``. Its pins are the M9 straps
+of both supplies, which run north to south over the whole die (see the
+floorplan table), and the chip connects its grid to them from above. M8
+carries the mesh east to west below them. The block uses no M6 or M7
+straps.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 35 25
+
+   * - Figure
+     - Value
+     - Run
+   * - power at the bench's workload (``+test=workload``, 684 to 2,684 ns,
+       all ports busy), typical corner
+     - 174.9 mW, of which each partition 5.777 mW and each SRAM 3 mW
+       (estimate)
+     - r25 sign-off
+   * - current per rail (174.9 mW at the typical corner's 0.7 V)
+     - about 250 mA into ``VDD`` and out of ``VSS`` (estimate)
+     - derived from r25
+   * - static drop inside the top, fed at its M9 pins
+     - 1.39% on ``VDD`` (9.71 mV), 1.36% on ``VSS``
+     - r25 sign-off
+   * - static drop inside a partition, fed at its M5 pins
+     - 0.33% (2.3 mV)
+     - r16 sign-off
+
+The specification gives the block 3% per rail, and the drops of the two
+levels add. The limits share it out as 1% to the partition and 2% to the
+top, which leaves none of the 3% to the chip's grid above the M9 pins. The
+chip must therefore hold its own drop to those pins within a budget of its
+own. Measured, the block uses at most 1.72% on ``VDD`` and 1.69% on
+``VSS``, so 1.28% and 1.31% of the 3% are unused. That margin is an
+estimate, because it rests on the SRAMs' assumed 3 mW.
+
+Test mode and scan
+------------------
+
+In functional mode ``test_mode`` and ``scan_en`` must be held at 0. With
+``test_mode`` at 1, every clock of the block, the receive clocks included,
+is ``test_clk``, and ``test_mode`` is static in test. With ``scan_en`` at
+1, each chain shifts one bit per rising edge of ``test_clk`` from
+``scan_in`` to ``scan_out``. The tester holds the three resets at 1 while
+the chains shift, and the functional clock pins are unused then (the scan
+flush holds them at 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
 
    * - Port
      - Width
@@ -247,33 +441,243 @@ Scan
      - shift enable
    * - ``scan_in``, ``scan_out``
      - 59
-     - chains 0 to 55 are seven per partition, port ``n`` holding chains
-       7n to 7n+6, and 56 to 58 are the top's own
+     - chains 0 to 55 are seven per partition, port n holding chains 7n to
+       7n + 6, and 56 to 58 are the top's own
 
-Each chain holds about 1,200 flops. Lockup latches are already in place
-where a chain crosses clock branches. In functional mode ``test_mode`` and
-``scan_en`` must be held at 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Chains
+     - Length
+     - Run
+   * - 0 to 55, partitions
+     - 1,055 to 1,061 flops each
+     - placed partition, commit 69b09df
+   * - 56, 57, 58, top
+     - 692, 692 and 690 flops
+     - routed top, r23
+   * - all 59
+     - 61,530 scan flops, every chain flushes
+     - ``make nmb-scan-flush``, r25
+
+Every flop is a rising-edge scan flop, so a chain takes one ``test_clk``
+cycle per flop, and the longest takes 1,061 cycles (about 10.6 us at
+100 MHz) to load. Lockup latches sit where a chain crosses clock branches,
+and no chain ends on a synchronizer's first stage. The reset synchronizers
+are on no chain, and in shift they are bypassed so that each reset pin
+drives its registers directly.
+
+Reset order
+-----------
+
+``core_rst_n``, ``fab_rst_n`` and ``noc_rst_n`` are active low. At power-up
+all three are asserted together. The clocks must run before any reset is
+released, because every flop outside the synchronizers is reset
+synchronously. Each release passes two flops of its own domain's clock, and
+the receive domains are reset by ``core_rst_n``. The specification sets no
+order between the three releases.
+
+1. Assert all three resets, with the clocks running.
+2. Release ``core_rst_n``. The NoC nodes, which share it, must release
+   within four ``core_clk`` cycles of the block and send no flit for eight
+   cycles after their own release.
+3. Release ``fab_rst_n`` and ``noc_rst_n`` in any order.
+4. The block loads its configuration shadows after the later of the core
+   and fabric releases. Until the load is done, NoC requests wait in the
+   receive FIFOs, fabric requests wait in the request FIFO and AHB-Lite
+   writes wait with ``ahb_hreadyout`` low. ``STATUS.LOADED`` then reads 1.
+
+Each reset may also be asserted alone at any time, with the effects given in
+the interface specification. NoC and fabric requests in flight at a core
+reset get no response, and the responses of fabric requests in flight at a
+fabric reset are discarded.
+
+Abutted pins
+------------
+
+Every NoC and fabric pin of the block is the pin of the partition under it.
+The top pin has the same M5 box as the partition pin, on the same track at
+the die edge, so the 4,536 nets (every ``rx_link``, ``tx_link`` and fabric
+bit and the forwarded clocks, 567 a port) have no top-level wire or buffer.
+The chip's wire drives, or is driven by, the partition's own cells at the
+pin, and the partition's Liberty view gives their load and drive. Nothing
+in the top can change the timing of these pins.
+
+This is why the fabric inputs' hold misses of run r25 cannot be mended at
+the top. The partitions' ``fab_clk`` pins get the clock at 444.5 ps while
+the inputs' budget follows the top's registers at 452.6 ps, and the
+partition needs 103.8 ps of hold at ``fabric_rsp_ready``. Until they are
+mended inside the partition, the fabric inputs meet hold only if the chip's
+data changes no earlier than 113.5 ps after the block's mean ``fab_clk``
+edge at FF (89.3 ps at SS). In shift the same holds with 153.3 ps after the
+mean ``test_clk`` edge.
+
+Sign-off's parasitics check counts these nets as unextracted. The detailed
+route's hook lists every net whose terminals all share one box, fails on
+any other net without a wire, and found the 4,536 nets and no other on the
+routed top of run r20.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels from a clean checkout,
-after the routed databases.
+``make handoff`` gathers the views of both levels into ``build/handoff/``
+with checksums.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 40 40
 
    * - View
-     - Use
+     - ``nmb_port``
+     - ``nmb``
    * - GDS
-     - layout for the chip's merge
-   * - LEF
-     - abstract for placement and routing
-   * - Liberty
-     - timing models at the slow, typical and fast corners
+     - yes
+     - yes, with the partition's GDS merged
    * - Verilog netlist
-     - gate-level simulation and equivalence
+     - yes
+     - yes
    * - SPEF
-     - parasitics for flat timing
+     - yes
+     - yes
    * - SDC
-     - constraints by mode, ``func`` and ``shift``
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+   * - LEF abstract
+     - yes
+     - not yet written
+   * - Liberty
+     - slow, typical and fast
+     - not yet written
+
+Estimates on the SRAM model
+---------------------------
+
+The ``fakeram_256x64`` macro has a typical-only timing view and no power of
+its own beyond the 3 mW that the limits assume. These figures rest on it and
+are estimates:
+
+- every setup and hold figure on a path that starts or ends at an SRAM,
+  which the SDC derates by 10% instead of 5%, for example the crossbar
+  response inputs (``xbar_rsp_rdata``) at up to -116.9 ps of setup at SS and
+  the SRAM write-data pins at -22.0 ps of setup at SS and -6.3 ps of hold at
+  FF (r25 sign-off)
+- the block's power, its current per rail and its static drop, with the
+  share of the IR budget left to the chip
+- the ``core_clk`` insertion at the SRAM clock pins and the crossbar skew of
+  the pairs that start at an SRAM (up to 41.5 ps at the slow corner, r25)
+
+Known weaknesses and open items
+-------------------------------
+
+The partition is signed off (``SIGNOFF PASS``, 26 checks, runs r21 and r23).
+The top is not, and these items stand open. Keys are those of the project's
+list of open items, where there is one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Item
+     - Figure
+     - Effect on integration
+   * - ``lane-skew-rx``
+     - slow corner -20.3 to +63.9 ps, 216 bits over 40 ps (27 in every
+       port, worst bit 81), inside the partition (r25)
+     - receive eye narrower than specified at SS
+   * - ``core-clk-skew``
+     - crossbar skew up to 52.8, 62.2 and 67.7 ps against 30 ps (r25 flat)
+     - none outside the block
+   * - ``nmb:slack``
+     - func setup -192.7 ps at SS on 205 endpoints, worst on the grant
+       loop, func hold -89.3 to -113.5 ps and shift hold -126.0 to
+       -153.3 ps at the fabric inputs, one shift output hold of -0.06 ps
+       (r25 sign-off)
+     - the block does not yet run at 1.0 GHz at SS, and the fabric inputs
+       need the hold margin above
+   * - ``flat-timing``
+     - func slow ``core_clk`` setup -238.8 ps, ``noc_clk`` setup
+       -108.2 ps, path delays -273.4 ps, ``fab_clk`` hold -49.4 to
+       -62.3 ps, ``core_clk`` hold -14.3 ps at fast, ``test_clk`` hold
+       -189.8 to -204.8 ps inside the partitions (r25)
+     - as above
+   * - ``nmb:routing``, ``nmb:drc``, ``nmb:lvs``
+     - 270 router violations (247 in one 10 um square of bank 2's first
+       channel), 16 M4.S.2 and 2 M5.S.2 faults, 19 shorts (r25)
+     - the GDS is not clean and must not be merged for tape-out
+   * - ``nmb:electrical``
+     - 618 pins over the 320 ps slew limit at SS, one output at 47.2 fF
+       against 46.08 fF (r25)
+     - none outside the block
+   * - ``nmb:clocks``
+     - 60.3 ps of clock slew at ``u_bank3/rsp_upper_q`` at TT (limit 60)
+     - none outside the block
+   * - ``top-utilization``
+     - 55.6% against 52% (r25)
+     - none
+   * - die area goal
+     - 86,033 um2 against the locked goal of 86,700 to 88,000 um2, which
+       r25's sign-off did not yet hold
+     - the outline has to grow, which changes the floorplan table
+   * - ``limits-planned-cells``
+     - locked planned sizes of 44,000 and 34,000 cells, twice the
+       requirement's estimates
+     - none
+   * - ``nmb:constrained:clock/shift``, ``nmb:constrained:endpoints/shift``
+     - sign-off times the partition in shift by its func-mode view, so 8
+       receive clock pins have no clock and 24 scan outputs are untimed
+       (flat shift timing stands in)
+     - shift timing at those scan outputs rests on flat timing
+   * - ``nmb:parasitics``
+     - the 4,536 abutted nets are counted as unextracted (the route's hook
+       stands in)
+     - none, see `Abutted pins`_
+   * - timing ECO
+     - none on the routed top (``make nmb-eco NMB_ECO=1`` did not route its
+       changes cleanly on r20's top)
+     - the r25 figures are final until an ECO runs
+   * - top views
+     - no LEF abstract or Liberty model of ``nmb``
+     - the chip has only the GDS and these notes for placement and clock
+       balancing
+   * - partition timing views
+     - the falling-edge table of ``tx_fclk`` against itself read
+       -1,000.7 ps in one session and ``INF`` in another (r21)
+     - one arc of the partition's Liberty is not to be trusted
+   * - transmit outputs in the flow
+     - the flow cannot time ``tx_link`` against ``tx_fclk`` with two corners
+       loaded, so only sign-off and the lane-skew script judge them
+     - none while the lane skew is met
+   * - partition hold margin
+     - 0.85 ps at FF, with the flow's extraction about 4.5 ps more
+       pessimistic than sign-off's at the crossbar response inputs (r21)
+     - none outside the block
+   * - partition shift hold
+     - met by a fixed rule (two delay cells behind each scan input whose
+       chain starts on a receive-clock flop), checked only by sign-off
+     - none outside the block
+   * - surviving mutant
+     - one at the top, a clock inverted at the gate of entry 1 of port 7's
+       VC0 receive FIFO, which zero-delay simulation cannot see
+     - none known
+   * - reset synchronizers
+     - the bench holds three of them to their exact release edge, and the
+       fabric reset crossing's counted holds rest on the bench's reset runs
+     - a lost first-stage reset in another synchronizer could go unseen
+   * - scan capture
+     - only shift is constrained and simulated, and capture with ``scan_en``
+       low is neither
+     - test patterns need their own capture timing
+   * - flat timing exceptions
+     - the flat timing script restates the partition's crossing exceptions
+       by hand
+     - none outside the block
+   * - partition abstract
+     - blocks its layers 1.08 um beyond its cells on the west and east
+       sides, so the top cannot route in that strip
+     - none outside the block
+   * - top global placement
+     - returned to an earlier state at an overflow of 0.25 in run r19 once
+       its regions converged, and without regions leaves the inverters
+       behind the pass-through flops far from their margins
+     - none outside the block
