@@ -219,3 +219,149 @@ are named by their ``+test`` argument.
      - Separate NoC and fabric rings, and the local arbiter passes over a
        source whose ring is full.
      - ``+test=stream`` (fabric held while NoC reads stream)
+
+Floorplan review
+----------------
+
+The floorplan's change to strip rows and placement by data flow had a
+review of its own, on the requirements and the changed plan section alone.
+FR rows are its findings. Several rest on figures that the section did not
+give (the partition's outline, for example), and the answer then says
+where they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - FR-01
+     - The outline only adds up with 74.52 um partitions, which the section
+       did not state, and the Sizes table still gave 96 x 62 um.
+     - high
+     - The partition has been 96.024 x 74.52 um since its run r21, and the
+       Sizes table now derives the outline from it.
+     - the top's floorplan check (utilization, partition placement) and
+       sign-off's die_area goal
+   * - FR-02
+     - 52% leaves about 110 um2 for the top's cells to grow, and the plan
+       used both 51% and 52%.
+     - medium
+     - 52% is the target, and the placed top must lie within 1.5 points
+       of it (50.5% to 53.5%).
+     - the top's placement check, and ``make cell-share`` on the routed top
+   * - FR-03
+     - The Sizes subsection still described the first plan.
+     - medium
+     - Rewritten from the routed partition and the new outline.
+     - the floorplan check's utilization line
+   * - FR-04
+     - The east-west wiring may need two to three times the M6 tracks of
+       the band.
+     - high
+     - The buses already run over the partitions on M6 (the plan's layer
+       table), as in every run since r07. The count at each column cut is
+       reported at the first global route.
+     - ``make nmb-grt`` (m6_cut_load.rpt) and the global route's overflow
+   * - FR-05
+     - The wiring from the partitions' pins through the strips into the
+       channels is not planned, and the taps of banks 0 and 1 take port
+       c + 4's request across the macro row.
+     - medium
+     - The macros block M1 to M4 only, so requests cross them on M5 and
+       M7. The global route shows the strips and channel ends.
+     - global route overflow and the detailed route's violations by area
+   * - FR-06
+     - The strips are not a whole number of rows, and have no keep-outs
+       against the macros and partitions.
+     - medium
+     - The rows stop 0.54 um (two rows) short of the macros and partitions,
+       and the grid's halo of 0.45 um keeps the strips' M5 straps off the
+       partitions' pins.
+     - the floorplan check's strip-rows line, the legalizer's check and
+       sign-off's drc
+   * - FR-07
+     - The via stacks from M5 to M8 cost M6 and M7 tracks, the macro row's
+       grid is not described, and the IR limit is not split between levels.
+     - medium
+     - The power section gives the split (1% partition, 2% top) and the
+       macro grid. Each strip has an M8 pair centred on it, and the stacks
+       keep four cut rows.
+     - sign-off's grid and ir checks
+   * - FR-08
+     - The clock trunks' east-west runs have no stated layer and compete
+       with the buses on M6.
+     - medium
+     - After the first global route the trunks are balanced on its wires
+       before any signal is routed in detail (flow/nmb/trunk_balance.tcl).
+     - 5_1_trunk_balance.rpt, sign-off's clocks and slack, flat clock skew
+   * - FR-09
+     - The strips' registers and their clocking, and the hold of the short
+       paths between the partitions and the strips, are not stated.
+     - medium
+     - The arbiters' and taps' registers hang on the core_clk register
+       tree. Hold is met by the flow's repairs at the top, and at the
+       partitions' inputs by their own hold budgets.
+     - sign-off's hold slack at FF, flat timing
+   * - FR-10
+     - Receive-clock test muxes in the west margin would break the rx_fclk
+       targets.
+     - medium
+     - Each partition selects test_clk for its receive registers inside
+       itself (the plan's clock section); only core_clk, fab_clk and
+       noc_clk have their muxes in the west margin.
+     - the lane-skew check and rx_fclk insertion (make nmb-lane-skew)
+   * - FR-11
+     - The bank write path crosses the die twice in one cycle.
+     - high
+     - The request leaves a register in the partition, and the arbiter's
+       and tap's legs now start beside the ports' pins. The remaining
+       cross-die leg is the tap chain to the bank, and its slack at the
+       SRAM pins is judged on the routed top.
+     - sign-off's setup slack at the SRAM pins
+   * - FR-12
+     - The grant loop is only half shortened: the request leg still spans
+       about 370 um.
+     - medium
+     - Known. The copies make the grant leg local, and the loop is the
+       first setup class of the closure.
+     - sign-off's setup slack at xbar_req_grant
+   * - FR-13
+     - The response crossbar's path and its broadcast are not timed or
+       buffered in the plan.
+     - medium
+     - The response select now sits beside each port's pins, and the
+       flow's repairs buffer the broadcast. Figures rest on the
+       typical-only SRAM model and are estimates.
+     - sign-off's setup slack at xbar_rsp_rdata
+   * - FR-14
+     - The 16 arbiter copies must stay in lock-step, and nothing checks
+       that only one copy grants a bank.
+     - high
+     - Synthesis keeps the copies apart (hierarchical synthesis, 16
+       arbiter instances found by the region query). Every copy takes its
+       requests, weights and reset in the same cycle by construction in
+       the RTL. No check asserts a single grant per bank.
+     - open: the bench has no monitor of one grant per bank
+   * - FR-15
+     - The regions' kind, their queries and logic shared between ports are
+       ambiguous.
+     - medium
+     - The strip regions are exclusive. A cell shared between ports' cones
+       goes to the first port's region, and the floorplan log gives each
+       region's members and fill.
+     - the floorplan stage's region lines
+   * - FR-16
+     - Integration needs pin coordinates, the M8/M9 supply pins and a
+       complete pin list.
+     - medium
+     - The integration notes and the hand-off's LEF abstract give them.
+     - the hand-off's LEF check
+   * - FR-17
+     - The partition's outer edge is densely pinned.
+     - low
+     - The partition routes clean at its edges.
+     - the partition's sign-off (drc, routing)

@@ -686,15 +686,45 @@ and 4 to 7 on the south. The partitions abut those edges.
 The band between the rows holds the 16 macros in one row as eight facing
 pairs, each an FN macro, a 12 um channel and an N macro, with the pins of
 both macros facing the channel. A facing pair is one 64-bit half of a bank,
-lower and upper rows, so its channel holds that half's write-data fanout
-and its 2:1 read select. Bank b lies under partition column b, and its
-channels also hold the column's four arbiter copies, the column's taps on
-the four banks' buses and the column's response selects. The flow leaves
-their placement within the band to global placement: holding the taps and
-selects to their own column's channels left 7,274 gcells over capacity at
-the first global route, against 568 with the band placed freely (run r20),
-where they spread over the six middle channels and the gaps between banks. The pass-through flops sit in the west and east margins. The
-AHB-Lite registers, the shadows and the clock muxes sit in the west margin.
+lower and upper rows, and bank b lies under partition column b. Between the
+macro row and each partition row there is a strip of standard-cell rows,
+6.54 um high, with its own M5 straps and an M8 pair of each supply over it.
+The band's logic is placed by its data flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Place
+   * - port n's response select (its cone of the response crossbar)
+     - the strip beside port n's inner edge, under its ``xbar_rsp`` pins
+   * - column c's taps and arbiter copies of banks 0 and 1
+     - the north strip of column c, under port c's request pins
+   * - column c's taps and arbiter copies of banks 2 and 3
+     - the south strip of column c, under port c + 4's request pins
+   * - bank b's write-data fanout and 2:1 read select
+     - the channels of bank b's two pairs
+   * - repeaters, tree buffers and everything else
+     - wherever placement puts it, including the strip ends under the
+       channels between partitions
+
+The strip groups are placement regions, and their members are found by
+query (the response crossbar's fan-in to each port's ``xbar_rsp`` pins, and
+the tap and arbiter instances of each column). A repair or tree buffer that
+lands in a region joins it before each legalization. The bank cells are
+dealt onto their channels after global placement. In run r25, which had no
+strip rows, global placement drew the taps and response selects to the
+middle of the die, and 172.5 um2 of cells ended up in one 206 um2 corner of
+bank 2's first channel, where the detailed route left 247 of its 270
+violations.
+
+The strips set the outline. With 6.54 um strips the die is 428.28 x
+204.12 um (87,420 um2). The top's own cells as routed in run r25
+(4,352 um2) and the 16 SRAMs (11,236 um2) then fill 52% of the core outside
+the partitions, which is the specified utilization.
+
+The pass-through flops sit in the west and east margins. The AHB-Lite
+registers, the shadows and the clock muxes sit in the west margin.
 
 .. list-table::
    :header-rows: 1
@@ -752,52 +782,42 @@ A partition routes on M1 to M5 and the top on M1 to M7.
 Sizes
 ~~~~~
 
-All sizes here are estimates until the first synthesis of ``nmb_port`` and
-the first floorplan of ``nmb``, and will be redone from them.
-
-The partition width is set by the band below it. One bank, two facing pairs
-of 16.72 um macros around 12 um channels, takes 90.9 um, and the column
-pitch of 104 um leaves 13 um between banks, under the 8 um channels between
-partitions. A partition holds about 3,500 um2 of cells (about 22,000
-cells). At 58% it needs about 6,000 um2, which we draw as
-96 x 62 um.
+The first plan drew the partition as 96 x 62 um from an estimate of
+3,500 um2 of cells. Synthesis and placement gave more, and the partition
+is now 96.024 x 74.52 um at 58% (its run r21). The outline follows from it.
 
 .. list-table::
    :header-rows: 1
 
    * - Dimension
      - Derivation
-     - Estimate
+     - Value
    * - partition
-     - 3,500 um2 at 58%, 96 um wide
-     - 96 x 62 um
+     - placed at 58%, 96.024 um wide
+     - 96.024 x 74.52 um
    * - die width
-     - 4 x 96 partitions, 3 x 8 channels, 2 x 10 margins
-     - 428 um
+     - 4 x 96.024 partitions, 3 x 8.04 channels, 2 x 10.032 margins
+     - 428.28 um
    * - die height
-     - 2 x 62 partitions, 42 um macro row, about 5 um on either side of
-       it
-     - 176 um
+     - 2 x 74.52 partitions, 42 um macro row, 6.54 um strip on either side
+     - 204.12 um (756 rows)
    * - macro row
-     - 8 x (2 x 16.72 + 12)
-     - 364 um of the 408 um between the margins
+     - 4 banks at the 104.064 um column pitch, each 2 x (2 x 16.72 + 12)
+     - 402.9 um of the 408.2 um between the margins
    * - top core less partitions
-     - 428 x 176 - 8 x 96 x 62
-     - 27,700 um2
+     - 428.28 x 203.58 (the core rows) - 8 x 96.024 x 74.52
+     - 29,944 um2
    * - top utilization
-     - (11,236 um2 of SRAM + about 3,000 um2 of cells) / 27,700 um2
-     - 51 to 52%
+     - (11,236 um2 of SRAM + 4,352 um2 of cells as routed in run r25) /
+       29,944 um2
+     - 52.1%
 
-Partition utilization is its cells over its core. Top utilization is the
-top's cells and SRAMs over the core less the partitions. Once synthesis
-gives the partition's cell area A (um2, scan flops included), its core
-height is A / 0.58 / 93.9 um, 93.9 um being the core width inside the 1.08
-um row margins, and its outline is 2.16 um taller. Each extra micrometre of
-partition height adds 88 um2 to the top (428 um of die width less 4 x 96 um
-of partitions, twice), so the top utilization is about 14,200 / (22,260 + 88
-h) for a partition height h. For example, a partition of 80 um would put the
-top at 49%, and the margins or channels would then have to shrink to hold
-51%. The utilization check in CI holds the placed design to these figures.
+Partition utilization is its cells over its core, and top utilization is
+the top's cells and SRAMs over the core less the partitions. The strips
+set the top's figure. Each micrometre of strip height adds 857 um2 of core
+to the top (428.28 um of die width, twice), about 1.5 points of
+utilization. The floorplan check holds the placed top within 1.5 points of
+52%.
 
 East-west wiring
 ~~~~~~~~~~~~~~~~

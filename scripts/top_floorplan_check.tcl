@@ -54,9 +54,9 @@ judge [expr {[llength $partitions] == 8}] partitions "[llength $partitions] inst
 judge [expr {[llength $srams] == 16}] srams "[llength $srams] instances of fakeram_256x64"
 
 # Utilization
-# Top cells and SRAMs over the core less the partitions. The partitions set
-# the outline, so the figure can only fall below the 52% target. It must not
-# pass 57%, where the channels would get too full to route.
+# Top cells and SRAMs over the core less the partitions. The outline is sized
+# for the 52% target, and the placed top must lie within 1.5 points of it.
+# Before placement the figure can only lie below it.
 set sram_area 0
 foreach inst $srams {
   set sram_area [expr {$sram_area + [area_of $inst]}]
@@ -67,7 +67,9 @@ foreach inst $partitions {
 }
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $partition_area}]
 set utilization [expr {100.0 * ($cell_area + $sram_area) / $free_area}]
-judge [expr {$utilization <= 57.0}] utilization \
+set placed [string match 3_* [file tail $::env(FLOW_ODB)]]
+set lowest [expr {$placed ? 50.5 : 0.0}]
+judge [expr {$utilization >= $lowest && $utilization <= 53.5}] utilization \
   [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2, core less partitions %.0f um2)" $utilization $cell_area $sram_area $free_area]
 
 # Vt mix
@@ -117,24 +119,32 @@ foreach key [lsort [dict keys $pair]] {
   judge $ok "bank [lindex $key 0] half [lindex $key 1] pair" [format "%s and %s, channel %.3f um" [$lower getOrient] [$upper getOrient] $channel]
 }
 
-# Keep-outs
-# No rows in the strips between the macros and the partition rows.
+# Strip rows
+# Rows in the strips between the macros and the partition rows, above and
+# below every macro
 set port_height [um [[[lindex $partitions 0] getMaster] getHeight]]
-set strip_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  foreach inst $srams {
-    set macro [$inst getBBox]
-    set beside [expr {[$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax]}]
-    set below [expr {[um [$box yMin]] >= $port_height && [$box yMax] <= [$macro yMin]}]
-    set above [expr {[$box yMin] >= [$macro yMax] && [um [$box yMax]] <= $die_height - $port_height}]
-    if {$beside && ($below || $above)} {
-      incr strip_rows
-      break
+set bare {}
+foreach inst $srams {
+  set macro [$inst getBBox]
+  set below 0
+  set above 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= [$macro xMin] || [$box xMin] >= [$macro xMax]} {
+      continue
+    }
+    if {[um [$box yMin]] >= $port_height && [$box yMax] <= [$macro yMin]} {
+      incr below
+    }
+    if {[$box yMin] >= [$macro yMax] && [um [$box yMax]] <= $die_height - $port_height} {
+      incr above
     }
   }
+  if {$below == 0 || $above == 0} {
+    lappend bare [$inst getName]
+  }
 }
-judge [expr {$strip_rows == 0}] "strip keep-out" "$strip_rows rows between the macros and the partition rows"
+judge [expr {[llength $bare] == 0}] "strip rows" "[llength $bare] macros without rows above and below [lrange $bare 0 2]"
 
 # Pin sides
 proc pin_side {name} {

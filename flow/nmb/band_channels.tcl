@@ -21,6 +21,9 @@
 # in half 1's channel, the partitions' grant inputs missed setup by 179 ps
 # after the placement repair (run r17).
 #
+# Cells that a region holds (the strip regions of floorplan.tcl) are left
+# where global placement put them.
+#
 # Regions did not serve: global placement let cells of a column-wide region
 # land on the SRAMs (12,887 of them), and it counted the macros beside a
 # channel-wide region as filling it (negative free area, GPL-0302, then
@@ -51,7 +54,8 @@ if {[dict size $pair_macros] != 16} {
 proc band_cells {cells patterns} {
   set names {}
   foreach name [db_names $cells] {
-    if {[[[[ord::get_db_block] findInst $name] getMaster] isBlock]} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
       continue
     }
     set plain [string map {\\ {}} $name]
@@ -116,7 +120,7 @@ for {set column 0} {$column < 4} {incr column} {
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_bank(\d)/} $name -> column] || [regexp {^u_column(\d)_tap\d/} $name -> column]} {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
       band_assign "$column 1" [list $name]
     }
   }
@@ -127,7 +131,7 @@ set moved 0
 for {set column 0} {$column < 4} {incr column} {
   for {set half 0} {$half < 2} {incr half} {
     set key "$column $half"
-    if {![dict exists $band_members $key] || [llength [dict get $band_members $key]] < 200} {
+    if {![dict exists $band_members $key] || [llength [dict get $band_members $key]] < 50} {
       error "band channel $key: too few cells"
     }
     set lower [[dict get $pair_macros "$column $half lower"] getBBox]

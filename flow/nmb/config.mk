@@ -41,27 +41,28 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_VIEWS)/nmb_port_
 # Width: 2 x 10.032 um margins + 4 x 96.024 um partitions + 3 x 8.04 um
 # channels = 428.28 um. The column pitch of 104.064 um is a whole number of
 # M5 pitches, so every partition's pins land on the top's M5 tracks.
-# Height: 2 x 74.52 um partitions + 51.84 um band (42 um macros and 4.92 um
-# on either side) = 200.88 um, a whole number of rows. The core rows stop one
-# row short of the north and south edges, where the partitions sit, so that
-# no rail lies on the die edge.
-export DIE_AREA = 0 0 428.28 200.88
-export CORE_AREA = 0 0.27 428.28 200.61
+# Height: 2 x 74.52 um partitions + 55.08 um band (42 um macros and a
+# 6.54 um strip on either side) = 204.12 um, a whole number of rows. The
+# outline is 87,420 um2, where the top's cells as routed in run r25
+# (4,352 um2) and the SRAMs fill 52% of the core outside the partitions. The
+# core rows stop one row short of the north and south edges, where the
+# partitions sit, so that no rail lies on the die edge.
+export DIE_AREA = 0 0 428.28 204.12
+export CORE_AREA = 0 0.27 428.28 203.85
 export PORT_MARGIN = 10.032
 export PORT_CHANNEL = 8.04
-export SRAM_BAND_GAP = 4.92
+export SRAM_BAND_GAP = 6.54
 export SRAM_CHANNEL = 12.0
 
 # Pins, macros, regions and power grid
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
-# The strips between the macros and the partition rows have no rows. They
-# carry the wiring from the partitions' inner edges into the channels, and a
-# 4.92 um strip is too short for the M8 straps of both supplies to reach
-# straps on M5 there.
+# The strips between the macros and the partition rows have rows, which
+# stop two rows short of the macros and the partitions. In run r25 they had
+# none, and the band's logic crowded the 12 um macro channels.
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = $(SRAM_BAND_GAP)
+export MACRO_ROWS_HALO_Y = 0.54
 # The flow clears its own variables outside their stages, so the band
 # channels' script after global placement reads the halo under this name.
 export NMB_CHANNEL_HALO = $(MACRO_ROWS_HALO_X)
@@ -79,14 +80,13 @@ export SCAN_FIRST_PORT = 56
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_post.tcl
 # Which cells band_channels.tcl deals onto the band channels after global
 # placement: none, banks (each bank's own cells onto the channels of its
-# macros, and each column's taps on the banks' buses onto the channels of
-# its own column), or 'banks crossbar' (also each port's response cone onto
-# its column's channels), as the plan's floorplan has it. With each bank's
-# bus one eight-port AND-OR, dealing drew every port's words into the
-# bank's channels (runs r17 and r19). With the column taps (run r20) the
-# first global route of the placed top left 7,274 gcells over capacity with
-# 'banks crossbar' and 568 with none, so global placement places the band.
-export NMB_BAND_CHANNELS ?= none
+# macros), or 'banks crossbar' (also each port's response cone onto its
+# column's channels). Cells that a region holds stay out of the dealing, so
+# with the strip regions of floorplan.tcl the channels get each bank's write
+# fanout and read select only. Dealing the whole crossbar (run r20: 7,274
+# gcells over capacity at the first global route, against 568 with none)
+# drew every port's words into the channels.
+export NMB_BAND_CHANNELS ?= banks
 
 # Placement
 # Global placement pads each cell by one site a side, at a target density of

@@ -59,7 +59,7 @@ $(NMB_RESULTS)/3_place.odb: $(NMB_RESULTS)/3_3_place_gp.odb $(NMB_STAMPS)/place.
 
 # Clock tree, routing and GDS
 $(NMB_STAMPS)/cts.sum: $(NMB_STAMPS)/place.sum flow-always
-	$(call content_stamp,$< flow/nmb/backend.mk flow/lib/backend.mk flow/nmb/clock_pre.tcl flow/nmb/detail_place_pre.tcl flow/nmb/clock.tcl \
+	$(call content_stamp,$< flow/nmb/backend.mk flow/lib/backend.mk flow/nmb/clock_pre.tcl flow/nmb/detail_place_pre.tcl flow/nmb/clock.tcl flow/nmb/clock_latency.tcl \
 		flow/lib/clock.tcl flow/lib/floorplan.tcl flow/nmb/final_rc.tcl \
 		$(NMB_PORT_VIEWS) $(NMB_PORT_VIEW_DIR)/nmb_port_clock_slow.txt $(NMB_PORT_VIEW_DIR)/nmb_port_clock_fast.txt,$(BACKEND_THREADS) $(ORFS_BACKEND_DONT_USE))
 
@@ -70,7 +70,7 @@ $(NMB_RESULTS)/5_1_grt.odb: $(NMB_RESULTS)/4_cts.odb $(NMB_STAMPS)/route.sum
 	$(call orfs_backend,nmb,do-5_1_grt)
 
 $(NMB_STAMPS)/route.sum: $(NMB_STAMPS)/cts.sum flow-always
-	$(call content_stamp,$< flow/nmb/route.mk flow/nmb/global_route_pre.tcl flow/nmb/fastroute.tcl flow/lib/connect_supplies.tcl)
+	$(call content_stamp,$< flow/nmb/route.mk flow/nmb/global_route_pre.tcl flow/nmb/detail_place_pre.tcl flow/nmb/fastroute.tcl flow/nmb/trunk_balance.tcl flow/nmb/clock_latency.tcl flow/lib/connect_supplies.tcl)
 
 # Detailed routing of the top takes most of its run (run r14: twelve passes
 # in 2 h 24 min at eight threads, from 19,679 violations to 1,360; run r19:

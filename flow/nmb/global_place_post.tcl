@@ -51,3 +51,10 @@ proc scan_order {block names start} {
 set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
 scan_stitch $::env(RESULTS_DIR)/scan_chains.txt scan_in scan_out $::env(RESULTS_DIR)/scan_stitched.txt $first_port
 global_connect
+
+# Last instance of global placement, for join_regions (detail_place_pre.tcl)
+set last_placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set last_placed [expr {max($last_placed, [$inst getId])}]
+}
+odb::dbIntProperty_create [ord::get_db_block] nmb_placed_instances $last_placed

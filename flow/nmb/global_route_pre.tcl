@@ -7,13 +7,9 @@ source [file join [file dirname [info script]] fastroute.tcl]
 # new buffers on the wire, up to 37 um from the nearest row over a partition.
 # The stage calls detailed_placement without limits, whose default of
 # 100 rows failed on 104 such buffers in a trial of the tree stage, so every
-# call in this session gets the top's limits (flow/nmb/config.mk).
-if {[llength [info commands detailed_placement_stock]] == 0} {
-  rename detailed_placement detailed_placement_stock
-  proc detailed_placement {args} {
-    detailed_placement_stock {*}$::env(NMB_DISPLACEMENT_LIMITS) {*}$args
-  }
-}
+# call in this session gets the top's limits, and its new cells join the
+# regions that hold them (detail_place_pre.tcl).
+source [file join [file dirname [info script]] detail_place_pre.tcl]
 
 # The tree builder gives its root nets a non-default rule (double spacing).
 # With overflow left after its ten congestion iterations, the router drops
@@ -45,10 +41,16 @@ if {[llength [info commands global_route_stock]] == 0} {
 }
 
 # The stage's timing repair after the first pass mends setup only (see
-# route.mk).
+# route.mk). Ahead of it, the clock trunks are balanced once on the global
+# route's wires (trunk_balance.tcl).
+set ::trunk_balance_script [file join [file dirname [info script]] trunk_balance.tcl]
 if {[llength [info commands repair_timing_helper_stock]] == 0} {
   rename repair_timing_helper repair_timing_helper_stock
   proc repair_timing_helper {args} {
+    if {![info exists ::trunks_balanced]} {
+      set ::trunks_balanced 1
+      source $::trunk_balance_script
+    }
     repair_timing_helper_stock -setup {*}$args
   }
 }

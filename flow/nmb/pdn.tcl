@@ -45,11 +45,23 @@ foreach offset {108.3 215.8 319.4} {
 foreach offset {32.4 37.8 286.2 291.6} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 104.064 -offset $offset -number_of_straps 1
 }
-# M8 runs at a 10 um pitch to shorten the M5 runs from the rows to the
+# M8 runs at about a 10 um pitch to shorten the M5 runs from the rows to the
 # stacks. At 20 um a row's current ran up to 13.5 um along a 0.12 um strap
 # (3.9 ohm/um), which made about 60% of the static drop at the tops of the
 # SRAM channels and the corners of the margins.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 4.0
+# The strips between the macros and the partitions are too short for a
+# free pattern to bring both supplies over each of them, and their M5
+# straps reach the mesh only there. Five pitches therefore span one macro
+# and one strip, and each strip has a pair centred on it.
+set micron [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+set port_height [expr {[[[ord::get_db] findMaster nmb_port] getHeight] / $micron}]
+set sram_height [expr {[[[ord::get_db] findMaster fakeram_256x64] getHeight] / $micron}]
+set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / $micron}]
+set mesh_pitch [expr {round(($sram_height + $::env(SRAM_BAND_GAP)) / 5.0 * 1000) / 1000.0}]
+set first_strap [expr {$port_height + $::env(SRAM_BAND_GAP) / 2.0 - 1.6}]
+set mesh_offset [expr {round(fmod($first_strap - $core_bottom, $mesh_pitch) * 1000) / 1000.0}]
+puts [format "grid: M8 pitch %.3f um, offset %.3f um" $mesh_pitch $mesh_offset]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -64,16 +76,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # A partition brings its supply out as M5 straps, which meet the M8 mesh
 # through stacked vias.
-define_pdn_grid -name partition -macro -cells nmb_port -voltage_domains CORE -halo {0 0 0 0}
+# The halo stops the strips' M5 straps short of the partitions' pins on
+# their inner edges.
+set strip_halo 0.45
+define_pdn_grid -name partition -macro -cells nmb_port -voltage_domains CORE -halo [list 0 $strip_halo 0 $strip_halo]
 add_pdn_connect -grid partition -layers {M5 M8} -max_rows $stack_rows -cut_pitch $stack_cut_pitch
 
 # SRAM macros
 # The macro's supply is a set of M4 stripes under its obstruction. M5 straps
 # over the macro, 1.5 um clear of either edge, take them up to the mesh. The
-# halo keeps the channel grid off the signal pins and out of the strips above
-# and below the macros.
-set strip $::env(SRAM_BAND_GAP)
-define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo [list 1.0 $strip 1.0 $strip]
+# halo keeps the channel grid off the signal pins, and stays inside the
+# rows' own halo so that every row keeps its rails.
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo [list 1.0 $strip_halo 1.0 $strip_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -max_rows $stack_rows -cut_pitch $stack_cut_pitch
