@@ -203,22 +203,52 @@ module nmb_tb_node
     end
   endfunction
 
-  // Transmit, center-aligned: the word changes on the falling edge of rx_fclk
+  // Transmit, center-aligned
+  // A word holds only from 380 ps before to 380 ps after the rising edge of
+  // rx_fclk that captures it. After that the link carries unknown bits until
+  // the next word appears, at a random point of the gap, so a register that
+  // samples rx_link on any other edge takes noise or the wrong word.
+  localparam real HALF_WINDOW = 0.38;
+
   logic [143:0] word;
+  logic [143:0] unknown;
+  logic [63:0] noise = 64'h9E37_79B9_7F4A_7C15 ^ 64'(PORT + 1);
+
+  function automatic void advance_noise();
+    noise ^= noise << 13;
+    noise ^= noise >> 7;
+    noise ^= noise << 17;
+  endfunction
 
   initial begin
     forever begin
-      @(negedge fclk);
-      if (node_rst_n) begin
-        word = next_word();
-        rx_link = word;
-      end else begin
-        rx_link = '0;
-      end
+      real gap;
+      real start;
+      real delay;
+      @(posedge fclk);
+      #(HALF_WINDOW);
+      advance_noise();
+      unknown[63:0] = noise;
+      advance_noise();
+      unknown[127:64] = noise;
+      advance_noise();
+      unknown[143:128] = noise[15:0];
+      rx_link = unknown;
+
+      gap = core_period - 2.0 * HALF_WINDOW;
+      start = $realtime + gap;
+      word = next_word(start);
+      advance_noise();
+      delay = gap * (noise % 64'd5) / 4.0;
+      #(delay);
+      rx_link = node_rst_n ? word : '0;
     end
   end
 
-  function automatic logic [143:0] next_word();
+  // start is the opening of the word's valid window at the pins. The reset
+  // test is made here and not around the call, because Verilator may call a
+  // function of ours on both arms of a plain if.
+  function automatic logic [143:0] next_word(real start);
     /*verilator no_inline_task*/
     logic [143:0] word;
     logic [143:0] flip = '0;
@@ -226,6 +256,9 @@ module nmb_tb_node
     bit starved = 0;
     tx_flit_t entry;
     real now = $realtime;
+
+    if (!node_rst_n)
+      return '0;
 
     // Free our own receive entries
     for (int vc = 0; vc < 2; vc++) begin
@@ -280,7 +313,7 @@ module nmb_tb_node
         fail($sformatf("port %0d: corrupted flit %h passes the link checks", PORT, word ^ flip));
       end else begin
         stored[chosen]++;
-        unpack(entry.vc, 0, entry.flit, entry.kind, now);
+        unpack(entry.vc, 0, entry.flit, entry.kind, start);
       end
     end else begin
       logic [127:0] counts = '0;
@@ -299,7 +332,7 @@ module nmb_tb_node
           int lost = (sent[vc] - stored[vc]) & 15;
           if (lost != 0) begin
             stored[vc] = sent[vc];
-            unpack(vc[0], lost, '0, 0, now);
+            unpack(vc[0], lost, '0, 0, start);
           end
         end
       end
@@ -460,7 +493,7 @@ module nmb_tb_node
       current = item;
       data_left = item.beats_minus_one + 1;
       if (latency_probe[PORT]) begin
-        real start = item.send + 0.5 * core_period - 0.38;
+        real start = item.send;
         real launch = now - 0.5 * core_period;
         int cycles = $rtoi($ceil((launch - start) / core_period - 0.001));
         latency_count++;
