@@ -23,13 +23,17 @@ Three rows of `signoff/pending` give reasons that begin with 'tool:', where the 
 `signoff/pending` lists every known miss with its figure.
 
 Known weaknesses: in the runs of `signoff run signoff/nmb.toml --only
-bench,mutants` and `signoff run signoff/nmb_port.toml --only bench,mutants`
-on commit fb25849, one mutant survives at the top and none in the
-partition's draw. The survivor inverts the clock at the clock gate of entry
-1 of port 7's VC0 receive FIFO. That entry then loads the same word half a
-cycle early, and the read side looks at an entry only behind the
-synchronized write count, so zero-delay simulation shows no difference at
-the pins. The bench holds three reset synchronizers to their exact release
+bench,coverage,mutants` and `signoff run signoff/nmb_port.toml --only
+bench,coverage,mutants` on commit b0365da, one mutant survives at the top
+and none in the partition's draw. The survivor inverts the clock at the
+clock gate of entry 1 of port 7's VC0 receive FIFO. That entry takes its
+word from the capture flops, which change only on the rising edge, so it
+loads the same word half a cycle early, and the read side looks at an entry
+only behind the synchronized write count. No input at the pins shows it in
+zero-delay simulation, only timing would. The bench's NoC node drives each
+`rx_link` word only in its valid window, with random bits between windows,
+which fails a copy of the RTL that captures on the falling edge but passes
+one with this clock gate inverted (runs/bench_rx_window.rst). The bench holds three reset synchronizers to their exact release
 edge (the partition's receive one and its one on `fab_rst_n`, and the
 top's `noc_clk` one). A lost first-stage reset in any of the others could
 survive another draw. The fabric reset
@@ -69,8 +73,8 @@ the difference.
 | Read latency, uncontended, pin to pin | at most 13 cycles | 12 | bench run `test=latency`, commit 75fe9d7 and the CI run of 53ab0a7 |
 | Random addresses (recorded, not held) | none | 466 beats per 1,000 cycles | bench run `test=random`, commit 75fe9d7 and the CI run of 53ab0a7 |
 | Fabric read stream | none | 499 beats per 1,000 cycles | bench run `test=fabric`, commit 75fe9d7 and the CI run of 53ab0a7 |
-| Coverage | 90% of lines and branches | 100% and 100% (569 lines, 230 branches at the top; 417 lines, 178 branches in the partition) | `signoff run signoff/nmb.toml --only coverage,mutants` on the tree of commit 995c4e7; the partition's full sign-off run of run r21 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 20 of 20 (top); 30 of 30 and 20 of 20 in the partition's draw | `signoff run signoff/nmb.toml --only coverage,mutants` on the tree of commit 995c4e7; the partition's full sign-off run of run r21 |
+| Coverage | 90% of lines and branches | 100% and 100% (569 lines, 230 branches at the top; 417 lines, 178 branches in the partition) | `signoff run signoff/nmb.toml --only bench,coverage,mutants` and the same for `signoff/nmb_port.toml` on the tree of commit b0365da (runs/bench_rx_window.rst) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 20 of 20 (top); 30 of 30 and 20 of 20 in the partition's draw | `signoff run signoff/nmb.toml --only bench,coverage,mutants` and the same for `signoff/nmb_port.toml` on the tree of commit b0365da (runs/bench_rx_window.rst) |
 | No control output unknown after reset | four-state simulation | pass, 131 outputs | `make xcheck`, runs/xcheck.rst, commit a500775 |
 | Scan chains flush | every chain | 7 of 7 on the routed partition's final netlist; 59 of 59 on the routed top's final netlist with its partitions | `make nmb_port-scan-flush`, run r21; `make nmb-scan-flush`, run r25 (runs/r25_top_density_noc_mux.rst; run r23 in runs/scan_flush.rst) |
 | Clock-domain crossings | every crossing listed and of its scheme | pass at both levels (446 crossings at the top) | the partition's full sign-off runs of runs r21 and r23; the top's full sign-off run of run r25 |
