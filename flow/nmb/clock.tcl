@@ -730,6 +730,197 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 puts "clock: $fab_added fab_clk balance buffers"
+
+# Test clock at the partitions
+# In shift every clock pin of a partition carries test_clk, and the
+# partition's shift constraints take one arrival at its test_clk, core_clk
+# and fab_clk pins. The core_clk pins get it through the core_clk mux and
+# H-tree. The test_clk pins, which clock the receive registers through the
+# partition's own mux, hung on the port's buffer tree and came 14 to 359 ps
+# before the core_clk pins at SS on run r25's tree, and in that run's flat
+# timing the receive-to-core crossings inside the partitions missed shift
+# hold by up to 204.8 ps. The test_clk pins now get a copy of the core_clk
+# H-tree, with a buffer of the same cell beside each of its buffers, fed
+# from the test_clk input of the core_clk mux. Delay buffers stand in for
+# the mux until the pins' mean arrival meets that of the core_clk pins at
+# SS and at FF. The rest of the block stays locked while the copy is
+# legalized. The copy's nets are dont_touch, because test_clk is no clock
+# in func and the repairs below would buffer them as data. Its cells are
+# not, since global_connect skips dont_touch cells and leaves them without
+# supplies.
+proc test_clock_offsets {partitions} {
+  # The session holds the func constraints, which have no test clock, so a
+  # temporary one is timed with test_mode at 1 and taken out again.
+  set_case_analysis 1 [get_ports test_mode]
+  create_clock -name test_clock_balance -period 10000 [get_ports test_clk]
+  set_propagated_clock [get_clocks test_clock_balance]
+  set offsets {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set sum 0.0
+    foreach partition $partitions {
+      set name [$partition getName]
+      set core [get_property [get_pins $name/core_clk] $property]
+      set test [get_property [get_pins $name/test_clk] $property]
+      if {![string is double -strict $core] || ![string is double -strict $test] || abs($core) > 1e6 || abs($test) > 1e6} {
+        error "no test_clk arrival at $name/core_clk or $name/test_clk"
+      }
+      set sum [expr {$sum + $core - $test}]
+    }
+    lappend offsets [expr {$sum / [llength $partitions]}]
+  }
+  delete_clock [get_clocks test_clock_balance]
+  set_case_analysis 0 [get_ports test_mode]
+  return $offsets
+}
+
+proc legalize_new_cells {names} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}$::env(NMB_DISPLACEMENT_LIMITS)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+}
+
+proc build_test_clock_tree {delay_cell} {
+  set block [ord::get_db_block]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "nmb_port"} {
+      lappend partitions $inst
+    }
+  }
+  if {[llength $partitions] != 8} {
+    error "expected 8 partitions, found [llength $partitions]"
+  }
+
+  # Tap ahead of the core_clk mux
+  set tap ""
+  foreach name [clock_mux_cells u_core_clock_mux] {
+    set inst [$block findInst $name]
+    if {![string match AND2* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$net ne "NULL" && [lsearch [lmap bterm [$net getBTerms] { $bterm getName }] test_clk] >= 0} {
+        set tap [$iterm getNet]
+      }
+    }
+  }
+  if {$tap eq ""} {
+    error "no test_clk input on the core_clk mux"
+  }
+
+  # Copy of the H-tree
+  set copies {}
+  set names {}
+  set old_nets {}
+  foreach partition $partitions {
+    set chain {}
+    set net [[$partition findITerm core_clk] getNet]
+    while {1} {
+      if {$net eq "NULL"} {
+        error "the core_clk tree to [$partition getName] is broken"
+      }
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "[$net getName] has no driver"
+      }
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set chain [linsert $chain 0 $driver]
+      set net [[$driver findITerm A] getNet]
+    }
+    if {![string match u_core_clock_mux/* [$driver getName]]} {
+      error "[$partition getName]/core_clk comes from [$driver getName], not from the core_clk mux"
+    }
+    set input $tap
+    foreach buffer $chain {
+      set output [[$buffer findITerm Y] getNet]
+      if {![dict exists $copies [$output getName]]} {
+        set name [regsub {^.*core_} [$buffer getName] test_]
+        if {$input eq $tap} {
+          set source $name
+        }
+        dict set copies [$output getName] [clock_buffer $name [[$buffer getMaster] getName] $input [$buffer getLocation]]
+        dict set names $name 1
+      }
+      set input [dict get $copies [$output getName]]
+    }
+    set pin [$partition findITerm test_clk]
+    lappend old_nets [$pin getNet]
+    $pin disconnect
+    $pin connect $input
+  }
+  set removed [clock_prune [lsort -unique $old_nets]]
+  legalize_new_cells $names
+  puts "clock: test_clk H-tree of [dict size $names] buffers from [$tap getName], $removed buffers taken off the old test_clk net"
+
+  # Delay for the mux
+  # One delay buffer goes in a round, for as long as another one would bring
+  # both corners closer. On run r25's tree a buffer gave 22 ps at SS and
+  # 13 ps at FF, where the mux gave 66 and 40 ps, so the rounds stop at the
+  # smallest error rather than at a match.
+  set source_pin [[$block findInst $source] findITerm A]
+  set steps {20.0 12.0}
+  set added 0
+  for {set round 0} {$round < 12} {incr round} {
+    lassign [test_clock_offsets $partitions] slow fast
+    puts [format "clock: test_clk pins %.1f ps (late, SS) and %.1f ps (early, FF) before the core_clk pins" $slow $fast]
+    if {$round > 0} {
+      set steps [list [expr {$last_slow - $slow}] [expr {$last_fast - $fast}]]
+    }
+    lassign $steps slow_step fast_step
+    if {max(abs($slow - $slow_step), abs($fast - $fast_step)) >= max(abs($slow), abs($fast))} {
+      break
+    }
+    set last_slow $slow
+    set last_fast $fast
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $source/A] \
+      -buffer_name test_clock_delay$added -net_name test_clock_delay$added
+    foreach pin [[$source_pin getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        dict set names [[$pin getInst] getName] 1
+      }
+    }
+    incr added
+    legalize_new_cells $names
+  }
+  foreach name [dict keys $names] {
+    [[[$block findInst $name] findITerm Y] getNet] setDoNotTouch 1
+  }
+  puts "clock: $added test_clk delay buffers"
+}
+build_test_clock_tree $delay_cell
 clock_latency_summary {core_clk noc_clk fab_clk} $::env(REPORTS_DIR)/4_clock_latency.rpt
 
 # CLOCK_TREE_ONLY=1 stops here, to judge a tree before its repair.
