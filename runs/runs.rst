@@ -270,3 +270,13 @@ the column says so.
      - 1,646 units
      - 270 router violations after twelve passes, 247 in x 240 to 250 um, y 80 to 90 um; sign-off: 19 shorts, 18 DRC faults there
      - 55.6% routed (make cell-share), block 14.2% SLVT
+   * - :doc:`r25s_top_test_clock`
+     - 995c4e7 (RTL), flow 9bdc50e
+     - nmb
+     - test_clk pins of the partitions on a copy of the core_clk H-tree: the tree stage on r25's placement, flat shift timing at the tree; not routed
+     - -19.6 (after the tree, as r25)
+     - -61.8 (after the tree, as r25)
+     - -2.3 (after the tree, func); flat shift -54.8 SS and -62.3 FF, -0.4 and -34.4 inside the partitions (r25's tree: -134.3 and -132.1)
+     - not routed
+     - not routed
+     - 9 cells and 2.29 um2 more than r25's tree
