@@ -333,9 +333,11 @@ where they stand.
      - The response crossbar's path and its broadcast are not timed or
        buffered in the plan.
      - medium
-     - The response select now sits beside each port's pins, and the
-       flow's repairs buffer the broadcast. Figures rest on the
-       typical-only SRAM model and are estimates.
+     - Holding each port's select beside its pins made the broadcast cross
+       the band eight times (run r26's first placement: 11,102 gcells over
+       capacity at the first global route), so the crossbar is placed
+       freely and the repairs buffer it. Figures rest on the typical-only
+       SRAM model and are estimates.
      - sign-off's setup slack at xbar_rsp_rdata
    * - FR-14
      - The 16 arbiter copies must stay in lock-step, and nothing checks
@@ -350,9 +352,9 @@ where they stand.
      - The regions' kind, their queries and logic shared between ports are
        ambiguous.
      - medium
-     - The strip regions are exclusive. A cell shared between ports' cones
-       goes to the first port's region, and the floorplan log gives each
-       region's members and fill.
+     - The strip regions are exclusive and hold the taps and arbiter copies
+       by instance name. The floorplan log gives each region's members and
+       fill.
      - the floorplan stage's region lines
    * - FR-16
      - Integration needs pin coordinates, the M8/M9 supply pins and a

@@ -696,27 +696,29 @@ The band's logic is placed by its data flow.
 
    * - Logic
      - Place
-   * - port n's response select (its cone of the response crossbar)
-     - the strip beside port n's inner edge, under its ``xbar_rsp`` pins
    * - column c's taps and arbiter copies of banks 0 and 1
      - the north strip of column c, under port c's request pins
    * - column c's taps and arbiter copies of banks 2 and 3
      - the south strip of column c, under port c + 4's request pins
    * - bank b's write-data fanout and 2:1 read select
      - the channels of bank b's two pairs
-   * - repeaters, tree buffers and everything else
-     - wherever placement puts it, including the strip ends under the
-       channels between partitions
+   * - the response crossbar, repeaters, tree buffers and the rest
+     - wherever placement puts it, including the free east half of each
+       strip under the ``xbar_rsp`` pins
 
 The strip groups are placement regions, and their members are found by
-query (the response crossbar's fan-in to each port's ``xbar_rsp`` pins, and
-the tap and arbiter instances of each column). A repair or tree buffer that
-lands in a region joins it before each legalization. The bank cells are
-dealt onto their channels after global placement. In run r25, which had no
-strip rows, global placement drew the taps and response selects to the
-middle of the die, and 172.5 um2 of cells ended up in one 206 um2 corner of
-bank 2's first channel, where the detailed route left 247 of its 270
-violations.
+query (the tap and arbiter instances of each column). A repair or tree
+buffer that lands in a region joins it before each legalization when all
+of its nets stay inside. The bank cells are dealt onto their channels after
+global placement. In run r25, which had no strip rows, global placement
+drew the taps and response selects to the middle of the die, and 172.5 um2
+of cells ended up in one 206 um2 corner of bank 2's first channel, where
+the detailed route left 247 of its 270 violations. Holding each port's
+response select under its ``xbar_rsp`` pins as well was tried in run r26:
+every bank's read data then ran across the band to eight strips, and the
+first global route left 11,102 gcells over capacity, 7,176 of them on M6
+over the macro row (r25: 1,646 in all). The response crossbar is therefore
+placed freely, with the strips' free halves beside the pins.
 
 The strips set the outline. With 6.54 um strips the die is 428.28 x
 204.12 um (87,420 um2). The top's own cells as routed in run r25

@@ -237,15 +237,18 @@ foreach {name registers box} [list \
 # grants of its own column's two ports and is left to settle beside them.
 
 # Strip regions
-# The strips between the macros and the partitions hold the band's logic
-# beside the pins that it serves. Each port's response select lies under
-# its xbar_rsp pins. Each column's bank taps and arbiter copies lie under its
-# ports' request pins, those of banks 0 and 1 in the north strip and those
-# of banks 2 and 3 in the south. In run r25 global placement drew them to
-# the middle of the die: column 3's taps and the response selects ended up
-# in bank 2's first channel, which the detailed route could not finish.
-# The regions are exclusive, so that global placement keeps other cells out
-# of the strips as the legalizer does.
+# The strips between the macros and the partitions give the band rows
+# beside the partitions' inner edges. Each column's bank taps and arbiter
+# copies lie under its ports' request pins, those of banks 0 and 1 in the
+# north strip and those of banks 2 and 3 in the south, and the rest of each
+# strip is free. In run r25 global placement drew column 3's taps into bank
+# 2's first channel, which the detailed route could not finish. The
+# response selects stay free as well: held under each port's xbar_rsp pins
+# (run r26's first placement), every bank's read data ran across the whole
+# band to eight strips, and the first global route left 11,102 gcells over
+# capacity, 7,176 of them on M6 over the macro row. The regions are
+# exclusive, so that global placement keeps other cells out of them as the
+# legalizer does.
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 set strip_height $::env(SRAM_BAND_GAP)
 set strip_boxes [dict create \
@@ -260,56 +263,19 @@ foreach mterm [$port_master getMTerms] {
 }
 set split [expr {[tcl::mathfunc::min {*}$response_edge] - 2.0}]
 
-proc response_cone {port} {
-  set pins [get_pins [list u_port$port/xbar_rsp_*]]
-  set names {}
-  foreach name [db_names [sta::get_fanin -to $pins -flat -only_cells]] {
-    if {[string match u_response_crossbar/* [string map {\\ {}} $name]]} {
-      lappend names $name
-    }
-  }
-  return $names
-}
-
-# A crossbar cell in the cones of several ports (the banks' read-data
-# broadcast) stays free, so that only each port's own select is held.
-set cone_ports [dict create]
-foreach inst $partitions {
-  regexp {(\d+)$} [$inst getName] -> port
-  foreach name [response_cone $port] {
-    dict lappend cone_ports $name $port
-  }
-}
-
-set assigned [dict create]
 foreach inst $partitions {
   regexp {(\d+)$} [$inst getName] -> port
   set column [expr {$port % 4}]
   set x0 [um [[$inst getBBox] xMin]]
-  set middle [snap [expr {$x0 + $split}] $site_width]
   set strip [expr {$port < 4 ? "north" : "south"}]
   lassign [dict get $strip_boxes $strip] y0 y1
   set banks [expr {$port < 4 ? {0 1} : {2 3}}]
-
   set members {}
   foreach bank $banks {
     lappend members {*}[members_of "^u_column${column}_(tap|arbiter)$bank/"]
   }
-  set members [lmap name $members {expr {[dict exists $assigned $name] ? [continue] : $name}}]
-  foreach name $members {
-    dict set assigned $name 1
-  }
-  set box [list [expr {ceil($x0 / $site_width - 1e-6) * $site_width}] $y0 $middle $y1]
+  set box [list [expr {ceil($x0 / $site_width - 1e-6) * $site_width}] $y0 [snap [expr {$x0 + $split}] $site_width] $y1]
   puts [format "strip: column %d banks %s %.1f um2 after scan, %.0f%% of its region" $column $banks \
-    [scan_area $members] [expr {100.0 * [scan_area $members] / (($middle - $x0) * ($y1 - $y0))}]]
+    [scan_area $members] [expr {100.0 * [scan_area $members] / (([lindex $box 2] - [lindex $box 0]) * ($y1 - $y0))}]]
   create_region column${column}_$strip EXCLUSIVE $box $members
-
-  set members [lmap name [response_cone $port] {expr {[dict exists $assigned $name] || [llength [dict get $cone_ports $name]] > 1 ? [continue] : $name}}]
-  foreach name $members {
-    dict set assigned $name 1
-  }
-  set box [list $middle $y0 [expr {floor(($x0 + $port_width) / $site_width + 1e-6) * $site_width}] $y1]
-  puts [format "strip: port %d response %.1f um2 after scan, %.0f%% of its region" $port \
-    [scan_area $members] [expr {100.0 * [scan_area $members] / (($x0 + $port_width - $middle) * ($y1 - $y0))}]]
-  create_region response$port EXCLUSIVE $box $members
 }
