@@ -33,7 +33,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The chip drives every port with BUFx4 and loads every output with 4 fF.
+# The timing models are written without the drivers, because
+# write_timing_model would count the driver into every arc of the model.
+if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Receive links
