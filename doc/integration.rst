@@ -257,23 +257,109 @@ where a chain crosses clock branches. In functional mode ``test_mode`` and
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels from a clean checkout,
-after the routed databases.
+``make handoff`` gathers the views of both levels from their routed runs
+into ``build/handoff/nmb/`` and ``build/handoff/nmb_port/``, each folder with
+a ``SHA256SUMS`` file, and then checks the top's abstract and models. It
+builds from committed files only, and no view is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files of the top
      - Use
    * - GDS
-     - layout for the chip's merge
+     - ``nmb.gds``
+     - layout for the chip's merge, the partitions' GDS merged in; the
+       SRAM cells are empty, as the kit's fakeram macros have no layout
    * - LEF
-     - abstract for placement and routing
+     - ``nmb.lef``
+     - abstract: every signal pin on its layer and box, ``VDD`` and ``VSS``
+       as the whole M8 and M9 stripes of the mesh, and M1 to M9 obstructed
+       over the whole block
    * - Liberty
-     - timing models at the slow, typical and fast corners
+     - ``nmb_slow.lib``, ``nmb_typ.lib``, ``nmb_fast.lib``
+     - timing model of the ``func`` mode at each corner
    * - Verilog netlist
-     - gate-level simulation and equivalence
+     - ``nmb.v``
+     - gate-level simulation, equivalence and flat timing
    * - SPEF
-     - parasitics for flat timing
+     - ``nmb_slow.spef``, ``nmb_typ.spef``, ``nmb_fast.spef``
+     - parasitics for flat timing; the kit has one set of extraction rules,
+       so the three files are the same extraction under the names of the
+       corners
    * - SDC
-     - constraints by mode, ``func`` and ``shift``
+     - ``nmb.func.sdc``, ``nmb.shift.sdc``
+     - constraints by mode
+
+The partition's folder holds the same views under ``nmb_port`` names.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model of the top is written from the routed top in a session with one
+corner loaded, the partitions timed by their own model of that corner and
+the SRAMs by their single typical view. The arcs are not derated, so the
+chip applies its own derates. The SDC is read without its driving cells,
+which the model writer would otherwise count into every arc.
+
+- Every input has setup and hold arcs to the clock pin of the registers it
+  reaches, and every output a clock-to-output arc.
+- Each ``tx_fclk<n>`` has one inverting arc from ``core_clk``, so the chip
+  finds the forwarded clock's latency through the block.
+- ``core_clk``, ``fab_clk``, ``noc_clk`` and ``rx_fclk0`` to ``rx_fclk7``
+  carry the insertion delay to their earliest and latest register or SRAM
+  clock pin, the partitions' own insertion included (``core_clk`` 433.1 to
+  542.1 ps at SS in run r25, an estimate because of the SRAM's typical
+  view).
+- ``test_clk``, ``test_mode`` and ``scan_en`` have no arcs, because the
+  models cover the ``func`` mode only. ``VDD`` and ``VSS`` appear as input
+  pins without capacitance.
+
+Note that each arc is a single value: the late arrival for outputs and the
+early clock path for ``tx_fclk``. Hold checks on the chip's side of these
+pins are therefore optimistic by the early to late spread, which flat
+timing without derates puts at 40.4 ps on ``tx_fclk0`` at SS. The SDC files
+source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so the
+chip needs that file or must restate those delays against its own clocks.
+
+Checks
+~~~~~~
+
+``scripts/lef_check.py`` holds the top's abstract to its GDS: the size
+against the die area, every signal pin's layer and box against the GDS's
+labelled pin shapes, the supply pins against the GDS's metal, and the
+obstructed layers against the metals that the GDS uses. It passes on run
+r25.
+
+``scripts/model_check.tcl`` times the hand-off netlists and SPEF files of
+both levels flat at each corner, with the same SDC and without derates or
+driving cells, and compares every arc of that corner's model with it. An
+arc fails when it is more than 10 ps, 1% of the ``core_clk`` period, from
+flat timing. On run r25 (commit 91628d7) it fails at every corner, on 1,567
+of 17,618 arcs at SS, 292 at TT and 162 at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Model against flat timing, worst at SS
+   * - ``rx_link``, ``tx_link``, ``tx_fclk``, ``pt_*``, ``ahb_*``
+     - within 9.2 ps
+   * - fabric inputs
+     - hold up to 36.0 ps short, setup up to 35.1 ps too long
+   * - ``fabric<n>_req_ready``
+     - up to 28.8 ps late
+   * - ``core_rst_n`` at the receive clocks
+     - up to 23.1 ps late
+   * - ``fab_clk`` insertion
+     - latest register 15.2 ps early
+   * - ``scan_in`` in ``func`` mode
+     - setup up to 139.0 ps short
+
+The misses follow the slew that the top brings to the partitions' pins,
+which the partitions' models, written with an ideal edge at every pin, do
+not see. Until they are mended, the chip should time the fabric ports and
+the resets with these margins added, or flat with the hand-off netlists and
+SPEF files. The run record "Hand-off views of run r25 and their checks"
+gives the figures of every corner.

@@ -270,3 +270,13 @@ the column says so.
      - 1,646 units
      - 270 router violations after twelve passes, 247 in x 240 to 250 um, y 80 to 90 um; sign-off: 19 shorts, 18 DRC faults there
      - 55.6% routed (make cell-share), block 14.2% SLVT
+   * - :doc:`r25_handoff_views`
+     - 995c4e7 (RTL), hand-off scripts 91628d7
+     - nmb and nmb_port
+     - hand-off views of r25's routed top and the partition of r21: LEF check PASS, model check FAIL at every corner (1,567 of 17,618 arcs past 10 ps at SS, 292 TT, 162 FF)
+     - as r25
+     - as r25
+     - as r25
+     - as r25
+     - as r25
+     - as r25

@@ -54,7 +54,13 @@ global placement returned to an earlier state at an overflow of 0.25 once
 its regions converged in run r19 (it converged to 0.0994 in run r20), and
 without regions it puts the inverters behind the pass-through flops far
 from their margins (run r19). The flat timing script restates the partition's crossing exceptions on the flat
-clocks by hand; a change to those exceptions has to be made in both places.
+clocks by hand; a change to those exceptions has to be made in both places. The top's Liberty models
+miss flat timing by more than 10 ps on 1,567 of 17,618 arcs at SS (run r25's
+model check): fabric input hold by up to 36.0 ps, `core_rst_n` at the receive
+clocks by 23.1 ps and the scan inputs by 139.0 ps in func mode, because the
+partition's own models assume an ideal edge at its pins. Each arc is one
+value, so hold on the chip's side of the ports is optimistic by the early to
+late spread (40.4 ps on `tx_fclk0` at SS), and shift mode is not modelled.
 
 The locked planned sizes in `signoff/*.limits.toml` (44,000 cells for
 `nmb_port`, 34,000 for `nmb`) are twice the customer's estimates of about
@@ -120,7 +126,8 @@ Verilog 13 or later, KLayout and Python 3, and `rumur` from Debian for
 | `make nmb_port-place`, `make nmb-place` | synthesis, floorplan, power grid, scan and placement of each level |
 | `make nmb_port-gds`, `make nmb-gds` | clock tree, routing, final report and GDS of each level |
 | `make nmb_port-views` | the partition's abstract and its timing views, one corner a session |
-| `make nmb_port-handoff`, `make nmb-handoff` | the hand-off views of each level (GDS, netlist, SPEF, SDC, and the partition's LEF and Liberty) gathered into `build/handoff/<level>/` with checksums |
+| `make handoff` | the hand-off views of both levels (GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC by mode) in `build/handoff/<level>/` with checksums, then the top's LEF check and model check |
+| `make nmb_port-handoff`, `make nmb-handoff` | the views of one level alone |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own scripts |
 | `make nmb-flat`, `make nmb-lane-skew`, `make nmb-clock-skew` | flat timing, the lane-skew table and clock insertion across the levels (`FLAT_STAGE=final` for the routed netlists) |
 | `make xcheck` | the four-state reset simulation |
