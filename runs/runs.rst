@@ -280,3 +280,13 @@ the column says so.
      - not routed
      - not routed
      - 9 cells and 2.29 um2 more than r25's tree
+   * - :doc:`r25_handoff_views`
+     - 995c4e7 (RTL), hand-off scripts 91628d7
+     - nmb and nmb_port
+     - hand-off views of r25's routed top and the partition of r21: LEF check PASS, model check FAIL at every corner (1,567 of 17,618 arcs past 10 ps at SS, 292 TT, 162 FF)
+     - as r25
+     - as r25
+     - as r25
+     - as r25
+     - as r25
+     - as r25
