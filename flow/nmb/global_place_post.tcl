@@ -52,6 +52,57 @@ set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_P
 scan_stitch $::env(RESULTS_DIR)/scan_chains.txt scan_in scan_out $::env(RESULTS_DIR)/scan_stitched.txt $first_port
 global_connect
 
+# noc_clk reset fan-out
+# The noc_clk reset synchronizer's output clears the pass-through stages in
+# both margins. With one buffer tree for both, the west margin's flops took
+# it through repeaters near the east margin: the placement repair of run
+# r26 left -144.1 ps on u_pass_through/west_out[283], ten repeaters away
+# from a synchronizer in the same margin. Each margin gets a branch of its
+# own from a buffer at its middle.
+set block [ord::get_db_block]
+set reset_nets {}
+foreach inst [$block getInsts] {
+  if {![string match u_noc_reset_sync/* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![string match u_noc_reset_sync/* [[$load getInst] getName]]} {
+        dict set reset_nets [$net getName] $net
+      }
+    }
+  }
+}
+if {[dict size $reset_nets] != 1} {
+  error "expected one output net of u_noc_reset_sync, found [dict keys $reset_nets]"
+}
+set reset_net [lindex [dict values $reset_nets] 0]
+set die_width [[$block getDieArea] xMax]
+set die_middle [expr {[[$block getDieArea] yMax] / 2}]
+set sides {west {} east {}}
+foreach load [$reset_net getITerms] {
+  if {[$load isOutputSignal]} {
+    continue
+  }
+  set box [[$load getInst] getBBox]
+  set side [expr {([$box xMin] + [$box xMax]) / 2 < $die_width / 2 ? "west" : "east"}]
+  dict lappend sides $side "[[$load getInst] getName]/[[$load getMTerm] getName]"
+}
+foreach side {west east} x [list 5.5 [expr {$die_width / 1000.0 - 5.5}]] {
+  set loads [dict get $sides $side]
+  puts "noc_clk reset: [llength $loads] loads in the $side half"
+  if {[llength $loads] == 0} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $loads] \
+    -location [list $x [expr {$die_middle / 1000.0}]] \
+    -buffer_name noc_reset_$side -net_name noc_reset_$side
+}
+
 # Last instance of global placement, for join_regions (detail_place_pre.tcl)
 set last_placed 0
 foreach inst [[ord::get_db_block] getInsts] {
