@@ -81,20 +81,42 @@ if {[dict size $reset_nets] != 1} {
   error "expected one output net of u_noc_reset_sync, found [dict keys $reset_nets]"
 }
 set reset_net [lindex [dict values $reset_nets] 0]
+
+# Leaf loads behind synthesis's buffers on the net
+set buffers {}
+set leaves {}
+set pending [list $reset_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers [$inst getName]
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      lappend leaves $load
+    }
+  }
+}
+if {[llength $buffers] > 0} {
+  remove_buffers {*}$buffers
+}
+estimate_parasitics -placement
 set die_width [[$block getDieArea] xMax]
 set die_middle [expr {[[$block getDieArea] yMax] / 2}]
 set sides {west {} east {}}
-foreach load [$reset_net getITerms] {
-  if {[$load isOutputSignal]} {
-    continue
-  }
+foreach load $leaves {
   set box [[$load getInst] getBBox]
   set side [expr {([$box xMin] + [$box xMax]) / 2 < $die_width / 2 ? "west" : "east"}]
   dict lappend sides $side "[[$load getInst] getName]/[[$load getMTerm] getName]"
 }
 foreach side {west east} x [list 5.5 [expr {$die_width / 1000.0 - 5.5}]] {
   set loads [dict get $sides $side]
-  puts "noc_clk reset: [llength $loads] loads in the $side half"
+  puts "noc_clk reset: [llength $loads] loads in the $side half, [llength $buffers] synthesis buffers taken off"
   if {[llength $loads] == 0} {
     continue
   }
