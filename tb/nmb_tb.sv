@@ -1174,9 +1174,41 @@ module nmb_tb;
     check_registers();
   endtask
 
+  // Every port queues reads that start at one bank while core_rst_n is low,
+  // so their first beats after the load meet at that bank in one cycle. The
+  // traffic before the reset leaves first place and the run counts anywhere,
+  // under weights that are not zero. An arbiter copy that missed the reset
+  // then grants another port than the other copies, and two columns drive
+  // the bank's bus at once.
+  task automatic contended_release(int bank);
+    /*verilator no_inline_task*/
+    int offsets [PORTS];
+    for (int port = 0; port < PORTS; port++) begin
+      set_control(port, 1, (port + bank) % 4);
+      offsets[port] = -4;
+    end
+    background_traffic(100 + $urandom % 20, 70, 0);
+    assert_core_reset();
+
+    // Queue only once the nodes have emptied their queues in reset
+    cycles(2);
+    for (int port = 0; port < PORTS; port++)
+      for (int k = 0; k < 3; k++)
+        noc_read(port, 256 * port + 4 * (40 + 2 * k) + bank, 3, 0);
+    cycles(10);
+    release_core(offsets);
+    wait_loaded();
+    wait_idle(3000);
+    check_registers();
+    for (int port = 0; port < PORTS; port++)
+      set_control(port, 1, 0);
+  endtask
+
   task automatic test_reset_core();
     int offsets [PORTS];
     preload(0, PORTS - 1);
+    for (int bank = 0; bank < 4; bank++)
+      contended_release(bank);
     for (int round = 0; round < 4; round++) begin
       foreach (offsets[port])
         offsets[port] = (round == 0) ? -4 : (round == 1) ? 4 : int'($urandom % 9) - 4;
