@@ -33,7 +33,13 @@ only behind the synchronized write count. No input at the pins shows it in
 zero-delay simulation, only timing would. The bench's NoC node drives each
 `rx_link` word only in its valid window, with random bits between windows,
 which fails a copy of the RTL that captures on the falling edge but passes
-one with this clock gate inverted (runs/bench_rx_window.rst). The bench holds three reset synchronizers to their exact release
+one with this clock gate inverted (runs/bench_rx_window.rst). Sign-off's bench may not reach inside the design, so it cannot watch the
+partitions' crossbar pins, and a bank arbiter copy that falls out of step
+shows at the block's pins only through the lost or corrupted beat of a
+double grant. `tb/grant_check.sh` runs every bench run with a monitor of
+those pins (exactly one grant per requested bank in every cycle) on the RTL,
+but it is not in `make` or CI and has not run on a netlist
+(runs/grant_check.rst). The bench holds three reset synchronizers to their exact release
 edge (the partition's receive one and its one on `fab_rst_n`, and the
 top's `noc_clk` one). A lost first-stage reset in any of the others could
 survive another draw. The fabric reset
