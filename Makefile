@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 SHELL := /bin/bash
 
-.PHONY: all ci model signoff
+.PHONY: all ci model signoff grant-check
 all: nmb_port-place nmb-place
 
 include flow/lib/orfs.mk
@@ -17,6 +17,10 @@ include mk/xcheck.mk
 # CI: the README's test command
 ci:
 	scripts/ci.sh
+
+# One grant per bank and cycle, on every bench run
+grant-check:
+	scripts/grant_check.sh
 include mk/cell_share.mk
 include mk/signoff.mk
 include mk/scan_flush.mk

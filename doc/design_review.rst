@@ -346,8 +346,12 @@ where they stand.
      - Synthesis keeps the copies apart (hierarchical synthesis, 16
        arbiter instances found by the region query). Every copy takes its
        requests, weights and reset in the same cycle by construction in
-       the RTL. No check asserts a single grant per bank.
-     - open: the bench has no monitor of one grant per bank
+       the RTL. A bench of its own around the top's bench watches every
+       port's request pins and fails on a bank granted to two ports, or to
+       none while requested; sign-off's bench may not reach inside the
+       design, so it runs apart. The core-reset test releases the reset
+       into contended traffic on every bank.
+     - ``make grant-check`` (in CI), ``+test=reset_core``
    * - FR-15
      - The regions' kind, their queries and logic shared between ports are
        ambiguous.

@@ -49,7 +49,7 @@ that sign-off flattens for them name the partitions ``u_u_port0`` to
   after the load all eight first beats meet at that bank in one cycle. A
   copy that kept its first place or its run count through the reset then
   grants another port than the other copies.
-- ``tb/grant_check.sh`` (commit 4782a5f) builds ``tb/nmb_grant_tb.sv``,
+- ``scripts/grant_check.sh`` (commit 4782a5f) builds ``tb/nmb_grant_tb.sv``,
   which instantiates the whole bench and reads the crossbar pins of the
   eight partitions, and runs every bench run of ``design.json`` with it.
   It runs on the RTL only, and ``--rtl DIR`` takes another RTL folder.
@@ -75,7 +75,7 @@ for the reset faults and the five weight tests for the weight faults.
    * - Fault, in one copy at a time
      - Bench of commit c442c69
      - Bench of commit 44bc8a8
-     - ``tb/grant_check.sh``
+     - ``scripts/grant_check.sh``
    * - reset tied to 1
      - 15 of 16 caught by ``test=reset_core``. Column 2, bank 1 passes all
        11 runs.
@@ -97,7 +97,7 @@ RTL copy, ``--only bench -j 2``)::
             fail run/test=reset_core: BENCH FAIL (3 errors), after: ERROR 7756.000 ns: port 0 still busy: 0 and 0 flits queued, 0 NoC and 8 fabric responses due
 
 and the grant check finds the disagreement three cycles into the bank 1
-release (``tb/grant_check.sh --rtl COPY --jobs 2``)::
+release (``scripts/grant_check.sh --rtl COPY --jobs 2``)::
 
     ERROR 1413.000 ns: bank 1 requested by ports 10111100 and granted to none
     ERROR 1414.000 ns: bank 1 requested by ports 10111101 and granted to none
@@ -116,7 +116,7 @@ Results
 On the tree of commit 4782a5f, ``signoff run signoff/nmb.toml --only
 bench,coverage,mutants -j 2`` took 751 s of wall time and the same for
 ``signoff/nmb_port.toml`` 400 s, both on a machine loaded by other runs.
-``tb/grant_check.sh --jobs 2`` passed 11 of 11 runs in 57 s, with 72 to
+``scripts/grant_check.sh --jobs 2`` passed 11 of 11 runs in 57 s, with 72 to
 21,180 grants a run and 0 to 10,794 bank cycles with two or more requests
 (0 only in ``test=latency``, whose reads are uncontended).
 

@@ -12,6 +12,7 @@ steps=(
     "function-nmb_port|signoff run signoff/nmb_port.toml --only lock,design,bench,coverage"
     "flow-nmb_port|make --no-print-directory nmb_port-ci"
     "early-nmb|make --no-print-directory nmb-ci"
+    "grant-nmb|scripts/grant_check.sh --jobs 2 --out build/ci/grant"
 )
 
 # Launch

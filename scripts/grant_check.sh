@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Bank grant check: every bench run of design.json with nmb_grant_tb around the bench
-# Usage: tb/grant_check.sh [--rtl DIR] [--out DIR] [--jobs N]
+# Usage: scripts/grant_check.sh [--rtl DIR] [--out DIR] [--jobs N]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -36,7 +36,7 @@ which fails a copy of the RTL that captures on the falling edge but passes
 one with this clock gate inverted (runs/bench_rx_window.rst). Sign-off's bench may not reach inside the design, so it cannot watch the
 partitions' crossbar pins, and a bank arbiter copy that falls out of step
 shows at the block's pins only through the lost or corrupted beat of a
-double grant. `tb/grant_check.sh` runs every bench run with a monitor of
+double grant. `scripts/grant_check.sh` runs every bench run with a monitor of
 those pins (exactly one grant per requested bank in every cycle) on the RTL,
 but it is not in `make` or CI and has not run on a netlist
 (runs/grant_check.rst). The bench holds three reset synchronizers to their exact release
