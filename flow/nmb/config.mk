@@ -80,13 +80,14 @@ export SCAN_FIRST_PORT = 56
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_post.tcl
 # Which cells band_channels.tcl deals onto the band channels after global
 # placement: none, banks (each bank's own cells onto the channels of its
-# macros), or 'banks crossbar' (also each port's response cone onto its
-# column's channels). Cells that a region holds stay out of the dealing, so
-# with the strip regions of floorplan.tcl the channels get each bank's write
-# fanout and read select only. Dealing the whole crossbar (run r20: 7,274
-# gcells over capacity at the first global route, against 568 with none)
-# drew every port's words into the channels.
-export NMB_BAND_CHANNELS ?= banks
+# macros, and each column's taps on the banks' buses onto the channels of
+# its own column), or 'banks crossbar' (also each port's response cone onto
+# its column's channels). With each bank's bus one eight-port AND-OR,
+# dealing drew every port's words into the bank's channels (runs r17 and
+# r19). With the column taps (run r20) the first global route of the placed
+# top left 7,274 gcells over capacity with 'banks crossbar' and 568 with
+# none, so global placement places the band.
+export NMB_BAND_CHANNELS ?= none
 
 # Placement
 # Global placement pads each cell by one site a side, at a target density of

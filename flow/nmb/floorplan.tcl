@@ -233,49 +233,13 @@ foreach {name registers box} [list \
   create_region $name INCLUSIVE $box [with_data_gates $registers]
 }
 
+# The strips' rows are free, and so are the band's taps, arbiter copies and
+# response selects. Held by the data flow in exclusive strip regions, the
+# first global route of run r26 left far more gcells over capacity than
+# run r25's free band (1,646): 11,102 with each port's response select under
+# its xbar_rsp pins, because every bank's read data then ran to eight
+# strips, and 6,687 with only each column's taps and arbiter copies under
+# its request pins, 2,315 of them over bank 0, where all four banks' buses
+# leave column 0's taps.
 # The column copies of the bank arbiters get no region. Each copy drives the
 # grants of its own column's two ports and is left to settle beside them.
-
-# Strip regions
-# The strips between the macros and the partitions give the band rows
-# beside the partitions' inner edges. Each column's bank taps and arbiter
-# copies lie under its ports' request pins, those of banks 0 and 1 in the
-# north strip and those of banks 2 and 3 in the south, and the rest of each
-# strip is free. In run r25 global placement drew column 3's taps into bank
-# 2's first channel, which the detailed route could not finish. The
-# response selects stay free as well: held under each port's xbar_rsp pins
-# (run r26's first placement), every bank's read data ran across the whole
-# band to eight strips, and the first global route left 11,102 gcells over
-# capacity, 7,176 of them on M6 over the macro row. The regions are
-# exclusive, so that global placement keeps other cells out of them as the
-# legalizer does.
-set halo_y $::env(MACRO_ROWS_HALO_Y)
-set strip_height $::env(SRAM_BAND_GAP)
-set strip_boxes [dict create \
-  south [list [snap [expr {$south_top + $halo_y}] $row_height] [snap [expr {$south_top + $strip_height - $halo_y}] $row_height]] \
-  north [list [snap [expr {$north_bottom - $strip_height + $halo_y}] $row_height] [snap [expr {$north_bottom - $halo_y}] $row_height]]]
-
-set response_edge {}
-foreach mterm [$port_master getMTerms] {
-  if {[string match xbar_rsp_* [$mterm getName]]} {
-    lappend response_edge [um [[$mterm getBBox] xMin]]
-  }
-}
-set split [expr {[tcl::mathfunc::min {*}$response_edge] - 2.0}]
-
-foreach inst $partitions {
-  regexp {(\d+)$} [$inst getName] -> port
-  set column [expr {$port % 4}]
-  set x0 [um [[$inst getBBox] xMin]]
-  set strip [expr {$port < 4 ? "north" : "south"}]
-  lassign [dict get $strip_boxes $strip] y0 y1
-  set banks [expr {$port < 4 ? {0 1} : {2 3}}]
-  set members {}
-  foreach bank $banks {
-    lappend members {*}[members_of "^u_column${column}_(tap|arbiter)$bank/"]
-  }
-  set box [list [expr {ceil($x0 / $site_width - 1e-6) * $site_width}] $y0 [snap [expr {$x0 + $split}] $site_width] $y1]
-  puts [format "strip: column %d banks %s %.1f um2 after scan, %.0f%% of its region" $column $banks \
-    [scan_area $members] [expr {100.0 * [scan_area $members] / (([lindex $box 2] - [lindex $box 0]) * ($y1 - $y0))}]]
-  create_region column${column}_$strip EXCLUSIVE $box $members
-}
