@@ -356,9 +356,11 @@ where they stand.
      - The regions' kind, their queries and logic shared between ports are
        ambiguous.
      - medium
-     - The strip regions are exclusive and hold the taps and arbiter copies
-       by instance name. The floorplan log gives each region's members and
-       fill.
+     - The strip regions were exclusive and held the taps and arbiter
+       copies by instance name, and the floorplan log gave each region's
+       members and fill. Both region trials routed worse than a free band
+       (6,687 and 11,102 gcells over capacity, against 1,646 in run r25),
+       so the strips are now free and only the margin regions remain.
      - the floorplan stage's region lines
    * - FR-16
      - Integration needs pin coordinates, the M8/M9 supply pins and a

@@ -689,36 +689,34 @@ both macros facing the channel. A facing pair is one 64-bit half of a bank,
 lower and upper rows, and bank b lies under partition column b. Between the
 macro row and each partition row there is a strip of standard-cell rows,
 6.54 um high, with its own M5 straps and an M8 pair of each supply over it.
-The band's logic is placed by its data flow.
+Global placement places the band's logic (the taps, the arbiter copies, the
+response crossbar and the banks' own cells) in the channels, the gaps
+between banks and the strips.
+
+We tried to place the band by its data flow, in exclusive regions of the
+strips, and both trials routed worse than the free band of run r25, whose
+first global route left 1,646 gcells over capacity.
 
 .. list-table::
    :header-rows: 1
 
-   * - Logic
-     - Place
-   * - column c's taps and arbiter copies of banks 0 and 1
-     - the north strip of column c, under port c's request pins
-   * - column c's taps and arbiter copies of banks 2 and 3
-     - the south strip of column c, under port c + 4's request pins
-   * - bank b's write-data fanout and 2:1 read select
-     - the channels of bank b's two pairs
-   * - the response crossbar, repeaters, tree buffers and the rest
-     - wherever placement puts it, including the free east half of each
-       strip under the ``xbar_rsp`` pins
+   * - Held in the strips (run r26)
+     - Gcells over capacity at the first global route
+   * - each port's response select under its ``xbar_rsp`` pins, and each
+       column's taps and arbiter copies under its request pins
+     - 11,102, 7,176 of them on M6 over the macro row
+   * - each column's taps and arbiter copies only
+     - 6,687, 2,315 of them over bank 0
 
-The strip groups are placement regions, and their members are found by
-query (the tap and arbiter instances of each column). A repair or tree
-buffer that lands in a region joins it before each legalization when all
-of its nets stay inside. The bank cells are dealt onto their channels after
-global placement. In run r25, which had no strip rows, global placement
-drew the taps and response selects to the middle of the die, and 172.5 um2
-of cells ended up in one 206 um2 corner of bank 2's first channel, where
-the detailed route left 247 of its 270 violations. Holding each port's
-response select under its ``xbar_rsp`` pins as well was tried in run r26:
-every bank's read data then ran across the band to eight strips, and the
-first global route left 11,102 gcells over capacity, 7,176 of them on M6
-over the macro row (r25: 1,646 in all). The response crossbar is therefore
-placed freely, with the strips' free halves beside the pins.
+With the selects held beside their ports, every bank's read data ran
+across the band to eight strips. With the taps held in their columns, all
+four banks' 149-bit buses crossed every column boundary in the strips, which
+hold about 300 horizontal tracks each, and spilled onto the macro row's M6.
+In run r25, which had no strip rows, global placement drew the taps and
+response selects to the middle of the die, and 172.5 um2 of cells ended up
+in one 206 um2 corner of bank 2's first channel, where the detailed route
+left 247 of its 270 violations. The strips now give that logic room beside
+the middle channels.
 
 The strips set the outline. With 6.54 um strips the die is 428.28 x
 204.12 um (87,420 um2). The top's own cells as routed in run r25
