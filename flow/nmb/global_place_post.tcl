@@ -102,6 +102,8 @@ while {[llength $pending] > 0} {
     }
   }
 }
+# The scan stitching above changed nets since the stage's last estimate.
+estimate_parasitics -placement
 if {[llength $buffers] > 0} {
   remove_buffers {*}$buffers
 }
