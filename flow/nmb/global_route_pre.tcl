@@ -41,13 +41,18 @@ if {[llength [info commands global_route_stock]] == 0} {
 }
 
 # The stage's timing repair after the first pass mends setup only (see
-# route.mk). Ahead of it, the clock trunks are balanced once on the global
-# route's wires (trunk_balance.tcl).
+# route.mk). NMB_TRUNK_BALANCE=1 balances the clock trunks once on the
+# global route's wires ahead of it (trunk_balance.tcl). It is off: in run
+# r26 its rounds drove the partitions' core_clk pins apart instead of
+# together (416.0 to 434.8 ps at the slow corner before, 450.0 to 497.8 ps
+# after three rounds), and the levels stood 185 ps apart (top registers
+# 514.0 ps, partition registers 698.8 ps), more than delaying the top's
+# registers can take within the 590 ps insertion limit.
 set ::trunk_balance_script [file join [file dirname [info script]] trunk_balance.tcl]
 if {[llength [info commands repair_timing_helper_stock]] == 0} {
   rename repair_timing_helper repair_timing_helper_stock
   proc repair_timing_helper {args} {
-    if {![info exists ::trunks_balanced]} {
+    if {[info exists ::env(NMB_TRUNK_BALANCE)] && $::env(NMB_TRUNK_BALANCE) && ![info exists ::trunks_balanced]} {
       set ::trunks_balanced 1
       source $::trunk_balance_script
     }
