@@ -73,9 +73,11 @@ value, so hold on the chip's side of the ports is optimistic by the early to
 late spread (40.4 ps on `tx_fclk0` at SS), and shift mode is not modelled.
 
 The locked planned sizes in `signoff/*.limits.toml` (44,000 cells for
-`nmb_port`, 34,000 for `nmb`) are twice the customer's estimates of about
-22,000 and 17,000 cells. They stay as locked, and `signoff/pending` lists
-the difference.
+`nmb_port`, 34,000 for `nmb`) are ceilings, about twice the customer's
+estimates of 22,000 and 17,000 cells, because synthesis settings alone move
+the count by about half. Synthesis gives 19,823 cells for the partition
+(its sign-off run on the bench of b0365da) and 18,621 of the top's own (run
+r25), close to the estimates, and the size check passes at both levels.
 
 ## Targets and results
 
