@@ -32,7 +32,7 @@ nmb_port,exceptions,17
 nmb_port,hold_slack_ns,0.000845
 nmb_port,max_delays_ns,1
 nmb_port,period_ns,1
-nmb_port,power_mw,5.77666
+nmb_port,power_mw,6.29483
 nmb_port,setup_slack_ns,0.005267
 nmb_port,synth_cells,19823
 nmb_port,timed_endpoints,30784
