@@ -295,9 +295,13 @@ where they stand.
      - The clock trunks' east-west runs have no stated layer and compete
        with the buses on M6.
      - medium
-     - After the first global route the trunks are balanced on its wires
-       before any signal is routed in detail (flow/nmb/trunk_balance.tcl).
-     - 5_1_trunk_balance.rpt, sign-off's clocks and slack, flat clock skew
+     - Open. A balance on the global route's wires before the detailed
+       route (flow/nmb/trunk_balance.tcl) was tried in run r26 and spread
+       the partitions' pins instead of closing them, so it is off. The
+       trunks still route long, and the fabric inputs' hold and the
+       crossbar skew stay open.
+     - run r26 (runs/r26_top_strips.rst), sign-off's clocks and slack,
+       flat clock skew
    * - FR-09
      - The strips' registers and their clocking, and the hold of the short
        paths between the partitions and the strips, are not stated.
