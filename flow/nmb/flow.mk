@@ -94,24 +94,42 @@ $(NMB_RESULTS)/5_route.odb: $(NMB_RESULTS)/5_1_grt.odb $(NMB_STAMPS)/drt.sum
 	$(call orfs_backend,nmb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(NMB_ROUTE_THREADS) \
 		DETAILED_ROUTE_END_ITERATION=$(NMB_ROUTE_PASSES) POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/nmb/detail_route_post.tcl)
 
-# Timing ECO on the routed top (route_eco.tcl): repairs with the extracted
-# wires, places and routes what it changed and fills the rows again. It
-# writes the database that the final report reads, in place of the flow's
-# copy of the routed one.
+# Timing ECO on the routed top
+# By default the routed top gets the partition's threshold-voltage ECO
+# (flow/nmb_port/eco.tcl), in a session of its own on the routed database
+# with its wires extracted: the data cells of each path within 4 ps of a
+# setup miss go to SLVT, and one cell of a path short of hold goes one
+# flavour slower where setup has room, over up to four rounds. Each swap
+# keeps the cell's layout, so placement and routing stay as they are, and
+# vt_eco_apply.tcl makes the swaps into the database that the final report
+# reads. What a swap cannot reach (a long wire's slew, hold inside the
+# partitions) is left to sign-off's report.
+$(NMB_STAMPS)/vt_eco.sum: $(NMB_STAMPS)/drt.sum flow-always
+	$(call content_stamp,$< flow/nmb_port/eco.tcl flow/nmb_port/eco_apply.tcl flow/nmb_port/eco_timing.tcl flow/nmb/vt_eco_apply.tcl)
+
+$(NMB_RESULTS)/eco_swaps.tcl: $(NMB_RESULTS)/5_route.odb $(NMB_STAMPS)/vt_eco.sum
+	$(call orfs_backend,nmb,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco \
+		NUM_CORES=$(NMB_ROUTE_THREADS) FLOW_ODB=5_route.odb ECO_SWAPS=$@.new)
+	mv $@.new $@
+
+# The repair ECO (route_eco.tcl) repairs with the extracted wires, places
+# and routes what it changed and fills the rows again. It is off by default
+# (NMB_ECO=1 runs it in place of the swaps): on run r20's routed top its
+# incremental global route was still running after 20 minutes, and on run
+# r25's its incremental detailed route rerouted about 35,000 nets and still
+# had 25,000 violations after 19 minutes.
 $(NMB_STAMPS)/eco.sum: $(NMB_STAMPS)/drt.sum flow-always
 	$(call content_stamp,$< flow/nmb/route_eco.tcl flow/nmb/global_route_pre.tcl flow/nmb/fastroute.tcl)
 
-# The ECO is off by default until a run has taken it through its route:
-# on run r20's routed top it repaired and placed, and its incremental
-# global route was still running after 20 minutes. NMB_ECO=0 takes the
-# routed database as it is, as runs up to r22 did.
 NMB_ECO ?= 0
-$(NMB_RESULTS)/6_1_fill.odb: $(NMB_RESULTS)/5_route.odb $(NMB_STAMPS)/eco.sum
 ifeq ($(NMB_ECO),1)
+$(NMB_RESULTS)/6_1_fill.odb: $(NMB_RESULTS)/5_route.odb $(NMB_STAMPS)/eco.sum
 	$(call orfs_backend,nmb,run RUN_SCRIPT=$(CURDIR)/flow/nmb/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		NUM_CORES=$(NMB_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(NMB_ROUTE_PASSES) FLOW_ODB=5_route.odb ECO_ODB=6_1_fill.odb)
 else
-	cp $< $@
+$(NMB_RESULTS)/6_1_fill.odb: $(NMB_RESULTS)/5_route.odb $(NMB_RESULTS)/eco_swaps.tcl
+	$(call orfs_backend,nmb,run RUN_SCRIPT=$(CURDIR)/flow/nmb/vt_eco_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_eco_apply \
+		FLOW_ODB=5_route.odb ECO_SWAPS=$(NMB_RESULTS)/eco_swaps.tcl ECO_ODB=6_1_fill.odb)
 endif
 
 $(NMB_RESULTS)/6_final.odb: $(NMB_RESULTS)/6_1_fill.odb
