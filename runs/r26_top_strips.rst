@@ -108,10 +108,37 @@ top's registers past the 590 ps insertion limit. The balance is off
 H-tree's routed delay is the open cause of the fabric inputs' hold and the
 crossbar skew.
 
+Global and detailed route (r26c)
+--------------------------------
+
+Without the balance, the first global route of the free placement left
+498 units of overflow (M6 481; r25: 1,646), and its repairs ended at
+-32.2 ps on the grant loop into ``u_port4/xbar_req_grant`` (r25: -62.7).
+The detailed route went from 25,554 violations after its first pass to 53
+after twelve passes (r25: 270): 25 end-of-line keep-outs, 10 shorts, 10
+metal spacings, 5 end-of-line spacings, 2 cut spacings and 1 cut short.
+41 of the 53 lie in x 210 to 230 um, y 70 to 80 um, in the south strip and
+the bank channel near the middle of the band, on response crossbar and
+``bank_rsp_tag`` nets. The final database and GDS were written, and
+runs/nmb_r26_routed.png is drawn from that GDS by scripts/gds_picture.py.
+
+The full sign-off run, flat timing, the lane-skew and clock-skew scripts
+and the cell share of this top were started but did not finish: the
+session ended first, and its machine was replaced, so the build folder
+with r26c's databases is gone. Run r27 builds the same flow again from
+committed files, with the changes that it lists, and its record has the
+sign-off figures.
+
 Not done
 --------
 
 The H-tree nets were not routed ahead of the buses with a non-default rule:
 ``set_nets_to_route`` keeps its list for the whole session (trial on r25),
 and there was no time left in this run for a flow that routes the rest
-around them. The post-route timing ECO was not run on this top.
+around them. The post-route timing ECO was not run on this top. A trial of
+the repair ECO (``flow/nmb/route_eco.tcl``, ``NMB_ECO=1``) on r25's routed
+top, during this run, took the slow corner's worst setup from -192.7 to
+-127.2 ps and the slew misses from 618 to 6 with the changed nets
+estimated, but its incremental detailed route had to reroute 34,888 nets
+and still showed 25,000 to 27,000 violations at 60 to 80% of its first
+pass after 19 minutes, and was stopped. Its script changes were not kept.
