@@ -688,7 +688,7 @@ pairs, each an FN macro, a 12 um channel and an N macro, with the pins of
 both macros facing the channel. A facing pair is one 64-bit half of a bank,
 lower and upper rows, and bank b lies under partition column b. Between the
 macro row and each partition row there is a strip of standard-cell rows,
-6.54 um high, with its own M5 straps and an M8 pair of each supply over it.
+6.0 um high, with its own M5 straps and an M8 pair of each supply over it.
 Global placement places the band's logic (the taps, the arbiter copies, the
 response crossbar and the banks' own cells) in the channels, the gaps
 between banks and the strips.
@@ -718,10 +718,13 @@ in one 206 um2 corner of bank 2's first channel, where the detailed route
 left 247 of its 270 violations. The strips now give that logic room beside
 the middle channels.
 
-The strips set the outline. With 6.54 um strips the die is 428.28 x
-204.12 um (87,420 um2). The top's own cells as routed in run r25
-(4,352 um2) and the 16 SRAMs (11,236 um2) then fill 52% of the core outside
-the partitions, which is the specified utilization.
+The strips set the outline. With 6.0 um strips the die is 428.28 x
+203.04 um (86,958 um2), inside the die-area goal of 86,700 to 88,000 um2.
+Run r26's 6.54 um strips (87,420 um2) left the placed top at 50.3%, under
+the 52% target's floor of 50.5%. Two rows fewer in each strip brought run
+r27's placed top to 51.1% (cells 3,818 um2 and the 16 SRAMs' 11,236 um2 on
+29,480 um2), and its first global route left 615 units of overflow (M6
+582), against r26's 498.
 
 The pass-through flops sit in the west and east margins. The AHB-Lite
 registers, the shadows and the clock muxes sit in the west margin.
@@ -799,18 +802,18 @@ is now 96.024 x 74.52 um at 58% (its run r21). The outline follows from it.
      - 4 x 96.024 partitions, 3 x 8.04 channels, 2 x 10.032 margins
      - 428.28 um
    * - die height
-     - 2 x 74.52 partitions, 42 um macro row, 6.54 um strip on either side
-     - 204.12 um (756 rows)
+     - 2 x 74.52 partitions, 42 um macro row, 6.0 um strip on either side
+     - 203.04 um (752 rows)
    * - macro row
      - 4 banks at the 104.064 um column pitch, each 2 x (2 x 16.72 + 12)
      - 402.9 um of the 408.2 um between the margins
    * - top core less partitions
-     - 428.28 x 203.58 (the core rows) - 8 x 96.024 x 74.52
-     - 29,944 um2
+     - 428.28 x 202.50 (the core rows) - 8 x 96.024 x 74.52
+     - 29,480 um2
    * - top utilization
-     - (11,236 um2 of SRAM + 4,352 um2 of cells as routed in run r25) /
-       29,944 um2
-     - 52.1%
+     - (11,236 um2 of SRAM + 3,818 um2 of cells as placed in run r27) /
+       29,480 um2
+     - 51.1% placed
 
 Partition utilization is its cells over its core, and top utilization is
 the top's cells and SRAMs over the core less the partitions. The strips

@@ -245,6 +245,63 @@ foreach inst [concat $partitions $srams] {
 }
 judge [expr {[llength $floating] == 0}] "macro supplies" "[llength $floating] supply pins without a via [lrange $floating 0 3]"
 
+# Rail stacks
+# Every M2 rail must reach the M5 straps through a via stack at least every
+# 12 um along its length, counted from either end. The strips' M5 pattern
+# is 5.4 um, and a channel or margin row reaches its pair within 6 um. In
+# run r27 the rail of each strip's row next to the partitions had stacks
+# only in the channels and margins, up to 102.6 um apart, and sign-off read
+# 16.6% of static drop on the south one.
+set rail_gap_limit 12.0
+set rails {}
+set stacks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M4"} {
+          set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+          dict lappend stacks "[$net getName] $y" [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        }
+      } elseif {[[$sbox getTechLayer] getName] eq "M2" && [$sbox getDX] > [$sbox getDY]} {
+        lappend rails [list [$net getName] [$sbox xMin] [$sbox xMax] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+      }
+    }
+  }
+}
+set long_gaps {}
+set widest 0.0
+foreach rail $rails {
+  lassign $rail name x0 x1 y
+  set xs {}
+  if {[dict exists $stacks "$name $y"]} {
+    foreach x [dict get $stacks "$name $y"] {
+      if {$x >= $x0 && $x <= $x1} {
+        lappend xs $x
+      }
+    }
+  }
+  set previous $x0
+  set gap 0
+  foreach x [concat [lsort -integer $xs] $x1] {
+    set gap [expr {max($gap, $x - $previous)}]
+    set previous $x
+  }
+  set widest [expr {max($widest, [um $gap])}]
+  if {[um $gap] > $rail_gap_limit} {
+    lappend long_gaps [format "%s rail at y %.3f (x %.1f to %.1f): %.1f um" $name [um $y] [um $x0] [um $x1] [um $gap]]
+  }
+}
+judge [expr {[llength $rails] > 0 && [llength $long_gaps] == 0}] "rail stacks" \
+  [format "%d rails, widest gap between stacks %.1f um, %d over %.0f um %s" [llength $rails] $widest [llength $long_gaps] $rail_gap_limit [lrange $long_gaps 0 2]]
+
 # Pass-through regions
 foreach name {east_stage1 east_stage2 west_stage1 west_stage2} {
   set region [$block findRegion $name]

@@ -77,9 +77,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # A partition brings its supply out as M5 straps, which meet the M8 mesh
 # through stacked vias.
 # The halo stops the strips' M5 straps short of the partitions' pins on
-# their inner edges.
+# their inner edges. At 0.45 um the straps began 16 nm below the VDD rail
+# of each strip's row next to the partitions (y 75.06 and 127.98 um), too
+# little for the via stack, so those two rails had 17 stacks (in the
+# channels and margins) where every other strip rail has 88; run r27's
+# sign-off read 16.6% of static drop on VDD at x 343 to 394 um along the
+# south one. At 0.36 um every strip rail gets its 88 stacks (a probe of
+# pdngen on r27's floorplan), and the straps stay 0.36 um clear of the
+# partitions.
 set strip_halo 0.45
-define_pdn_grid -name partition -macro -cells nmb_port -voltage_domains CORE -halo [list 0 $strip_halo 0 $strip_halo]
+set partition_halo 0.36
+define_pdn_grid -name partition -macro -cells nmb_port -voltage_domains CORE -halo [list 0 $partition_halo 0 $partition_halo]
 add_pdn_connect -grid partition -layers {M5 M8} -max_rows $stack_rows -cut_pitch $stack_cut_pitch
 
 # SRAM macros
