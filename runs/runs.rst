@@ -290,3 +290,23 @@ the column says so.
      - as r25
      - as r25
      - as r25
+   * - :doc:`r26_top_strips`
+     - 995c4e7 (RTL), flow 5b320a4 to 50b5897
+     - nmb
+     - strip rows and a larger outline, three placements (two with the band held in strip regions), tree with the test_clk H-tree copy, trunk balance trial: the free placement (r26c) to GDS; its sign-off was cut off by the session's end
+     - -20.1 (placed), -2.43 (after the tree), -32.2 (global route, after its repairs)
+     - -8,479 (placed), -2.43 (after the tree)
+     - +5.03 (after the tree)
+     - 498 units (r26c); 11,102 and 6,687 with the band held in regions
+     - 53 router violations after twelve passes, 41 in x 210 to 230 um, y 70 to 80 um
+     - 50.3% placed (cells 3,822 um2)
+   * - :doc:`r27_rebuild_lane_eco` (r27p)
+     - 995c4e7 (RTL), partition 08fc379, top flow 33f9c40
+     - nmb_port and nmb
+     - rebuilt on a new machine; 6.0 um strips; the threshold-voltage ECO on the routed top; top to GDS and a full sign-off run (SIGNOFF FAIL, 19 checks passed)
+     - -31.7 (global route, after its repairs), -100.0 routed and -74.5 after the ECO (flow and sign-off, SS)
+     - -48.3 (global route, after its repairs, endpoint TNS)
+     - -122.7 routed and -115.5 after the ECO (flow); sign-off -115.1 at FF, fabric inputs -7.6 at FF
+     - 615 units (M6 582)
+     - 82 router violations after twelve passes, 70 in x 220 to 230 um, y 70 to 90 um; static drop 16.6% on VDD along one strip rail
+     - 51.1% placed (cells 3,818 um2)

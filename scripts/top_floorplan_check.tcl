@@ -253,25 +253,22 @@ judge [expr {[llength $floating] == 0}] "macro supplies" "[llength $floating] su
 # only in the channels and margins, up to 102.6 um apart, and sign-off read
 # 16.6% of static drop on the south one.
 set rail_gap_limit 12.0
-set rails {}
+# The M4 to M5 vias of each supply, from the macro supplies' collection
 set stacks {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    continue
+foreach net_name {VDD VSS} {
+  if {[dict exists $vias "$net_name M4"]} {
+    foreach via [dict get $vias "$net_name M4"] {
+      lassign $via x0 y0 x1 y1
+      dict lappend stacks "$net_name [expr {($y0 + $y1) / 2}]" [expr {($x0 + $x1) / 2}]
+    }
   }
-  foreach swire [$net getSWires] {
+}
+set rails {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} {
-        set via [$sbox getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getTechVia]
-        }
-        if {[[$via getBottomLayer] getName] eq "M4"} {
-          set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-          dict lappend stacks "[$net getName] $y" [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-        }
-      } elseif {[[$sbox getTechLayer] getName] eq "M2" && [$sbox getDX] > [$sbox getDY]} {
-        lappend rails [list [$net getName] [$sbox xMin] [$sbox xMax] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M2" && [$sbox getDX] > [$sbox getDY]} {
+        lappend rails [list $net_name [$sbox xMin] [$sbox xMax] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
       }
     }
   }
