@@ -23,7 +23,7 @@ Every size and position of the outline is given in this table and nowhere
 else in these notes, so a new floorplan changes only this table and the run
 named in its heading.
 
-.. list-table:: Floorplan of run r25 (commit c3baa99)
+.. list-table:: Floorplan of run r27 (commit 33f9c40)
    :header-rows: 1
    :widths: 34 40 26
 
@@ -31,7 +31,7 @@ named in its heading.
      - Value
      - Source
    * - die
-     - 428.28 x 200.88 um (86,033 um2)
+     - 428.28 x 203.04 um (86,958 um2)
      - ``DIE_AREA``, sign-off figure ``die_area_um2``
    * - partition outline
      - 96.024 x 74.52 um
@@ -40,16 +40,17 @@ named in its heading.
      - x = 10.032, 114.096, 218.16 and 322.224 um (pitch 104.064 um)
      - ``PORT_MARGIN``, ``PORT_CHANNEL``
    * - north row (ports 0 to 3, placed N)
-     - y = 126.36 to 200.88 um
+     - y = 128.52 to 203.04 um
      - floorplan script
    * - south row (ports 4 to 7, placed FS)
      - y = 0 to 74.52 um
      - floorplan script
    * - macro band
-     - y = 74.52 to 126.36 um, macros at y = 79.44 to 121.44 um
+     - y = 74.52 to 128.52 um, macros at y = 80.52 to 122.52 um, a strip
+       of cell rows 6.0 um high on either side
      - ``SRAM_BAND_GAP``
    * - M8 supply straps
-     - 1.6 um wide, 10 um pitch, east-west
+     - 1.6 um wide, 9.6 um pitch, east-west, a pair centred on each strip
      - power grid script
    * - M9 supply straps and pins
      - 1.6 um wide, 20 um pitch, north-south, 22 of each supply
