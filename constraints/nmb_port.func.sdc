@@ -58,7 +58,17 @@ set fabric [at_mean_arrival fab_clk]
 set fabric_inputs [get_ports {fabric_req_valid fabric_req_write fabric_req_addr* fabric_req_hen* fabric_req_wdata* fabric_rsp_ready}]
 set fabric_outputs [get_ports {fabric_req_ready fabric_rsp_valid fabric_rsp_write fabric_rsp_err fabric_rsp_rdata*}]
 set_input_delay {*}$fabric -max 850 $fabric_inputs
-set_input_delay {*}$fabric -min 0 $fabric_inputs
+# The fabric pins meet the top's by abutment, so no top cell can mend their
+# hold, and the top budgets them from its own fab_clk registers. Our hold
+# budget therefore starts 40 ps ahead of our mean arrival, to cover the
+# offset between the two levels' registers: 30 ps for the balance that the
+# top's tree keeps after routing, and 10 ps because the latency that our
+# views give that tree (nmb_port_clock_*.txt, the mean of the latest
+# arrivals) ran up to 6.2 ps ahead of the register that this budget counts
+# from (run r21, slow corner). The fabric registers themselves lie up to
+# 11 ps after the mean, but each one's hold is checked against that
+# reference with its own clock, so their spread needs nothing more.
+set_input_delay {*}$fabric -min -40 $fabric_inputs
 set_output_delay {*}$fabric -max 950 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
