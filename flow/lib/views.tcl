@@ -112,15 +112,120 @@ if {$corner eq "slow"} {
   set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef
 
-  # Each obstruction spans the whole block. The bloated shapes end at the
-  # outermost cell or wire, which moved between runs (0.535 um from the west
-  # edge in run r11, 1.075 um in run r15) and so changed the abstract, and
-  # with it the top from synthesis on, although pins and size were the same.
-  # With whole-block obstructions the abstract follows the floorplan only.
+  # Obstructions as the layout has them
+  # The writer gives every occupied layer one box, from the outermost shape
+  # of any layer to the die edge, which blocked M1 and the implant layers
+  # beyond the rows and every layer in the 1.08 um margins beside them. The
+  # top's rows stop 1.08 um short of the partitions, and its channel routes
+  # run in that gap, so each layer's obstruction is instead the bounding box
+  # of its own shapes: the pins and obstructions of every cell's master, and
+  # the signal and supply wires with their vias. The boxes move with the
+  # outermost shapes, so a rebuild can change the abstract, and with it the
+  # top's synthesis stamp.
+  set ::occupied [dict create]
+  proc occupy {layer x0 y0 x1 y1} {
+    if {[dict exists $::occupied $layer]} {
+      lassign [dict get $::occupied $layer] a b c d
+      set x0 [expr {min($a, $x0)}]
+      set y0 [expr {min($b, $y0)}]
+      set x1 [expr {max($c, $x1)}]
+      set y1 [expr {max($d, $y1)}]
+    }
+    dict set ::occupied $layer [list $x0 $y0 $x1 $y1]
+  }
+
+  # A via's boxes are relative to its origin, and its shape is their union.
+  proc occupy_via {via x y} {
+    set boxes [$via getBoxes]
+    set dx [expr {$x - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]}]
+    set dy [expr {$y - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]}]
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL"} {
+        occupy [$layer getName] [expr {$dx + [$box xMin]}] [expr {$dy + [$box yMin]}] \
+          [expr {$dx + [$box xMax]}] [expr {$dy + [$box yMax]}]
+      }
+    }
+  }
+
+  # Cells
   set block [ord::get_db_block]
-  set die [$block getDieArea]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $masters $name]} {
+      set boxes [$master getObstructions]
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          lappend boxes {*}[$mpin getGeometry]
+        }
+      }
+      set shapes {}
+      foreach box $boxes {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      dict set masters $name $shapes
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set w [$box getDX]
+    set h [$box getDY]
+    set orient [$inst getOrient]
+    foreach shape [dict get $masters $name] {
+      lassign $shape layer a b c d
+      switch -- $orient {
+        R0 { occupy $layer [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}] }
+        MX { occupy $layer [expr {$x + $a}] [expr {$y + $h - $d}] [expr {$x + $c}] [expr {$y + $h - $b}] }
+        MY { occupy $layer [expr {$x + $w - $c}] [expr {$y + $b}] [expr {$x + $w - $a}] [expr {$y + $d}] }
+        R180 { occupy $layer [expr {$x + $w - $c}] [expr {$y + $h - $d}] [expr {$x + $w - $a}] [expr {$y + $h - $b}] }
+        default { error "views: [$inst getName] has orientation $orient" }
+      }
+    }
+  }
+
+  # Signal and supply wires
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $iterator begin $wire
+      while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {![$shape isVia]} {
+            occupy [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          } elseif {[$shape getTechVia] ne "NULL"} {
+            occupy_via [$shape getTechVia] [$shape xMin] [$shape yMin]
+          } else {
+            occupy_via [$shape getVia] [$shape xMin] [$shape yMin]
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          occupy [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        } elseif {[$sbox getTechVia] ne "NULL"} {
+          occupy_via [$sbox getTechVia] [$sbox xMin] [$sbox yMin]
+        } else {
+          occupy_via [$sbox getBlockVia] [$sbox xMin] [$sbox yMin]
+        }
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+
+  # The writer's obstructed layers, each with its own box
   set micron [$block getDbUnitsPerMicron]
-  set box [format "RECT 0 0 %g %g ;" [expr {double([$die xMax]) / $micron}] [expr {double([$die yMax]) / $micron}]]
   set file [open $lef]
   set text [read $file]
   close $file
@@ -135,7 +240,13 @@ if {$corner eq "slow"} {
   }
   set section "\n  OBS"
   foreach layer $layers {
-    append section "\n    $layer\n     $box"
+    set name [lindex $layer 1]
+    if {![dict exists $::occupied $name]} {
+      error "views: the writer obstructs $name, where the layout has no shape"
+    }
+    set box [lmap value [dict get $::occupied $name] {expr {double($value) / $micron}}]
+    append section "\n    $layer\n     [format "RECT %g %g %g %g ;" {*}$box]"
+    puts [format "views: %s obstructed over %g %g %g %g" $name {*}$box]
   }
   set file [open $lef w]
   puts -nonewline $file [string replace $text $start [expr {$end - 1}] $section]
