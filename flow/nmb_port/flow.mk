@@ -7,7 +7,7 @@ NMB_PORT_RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/common/*.sv)) $(sort 
 NMB_PORT_SDC := constraints/nmb_port.func.sdc constraints/nmb_port.shift.sdc
 NMB_PORT_CONFIG := flow/lib/orfs.mk flow/nmb_port/config.mk
 
-.PHONY: nmb_port-synth nmb_port-floorplan nmb_port-gp nmb_port-place nmb_port-cts nmb_port-grt nmb_port-route nmb_port-eco-hold \
+.PHONY: nmb_port-synth nmb_port-floorplan nmb_port-gp nmb_port-place nmb_port-cts nmb_port-grt nmb_port-detail nmb_port-route nmb_port-eco-hold \
 	nmb_port-final nmb_port-gds nmb_port-views nmb_port-ci nmb_port-clean
 
 nmb_port-synth: $(NMB_PORT_RESULTS)/1_synth.odb
@@ -16,6 +16,7 @@ nmb_port-gp: $(NMB_PORT_RESULTS)/3_3_place_gp.odb
 nmb_port-place: $(NMB_PORT_REPORTS)/placed_timing.rpt
 nmb_port-cts: $(NMB_PORT_RESULTS)/4_cts.odb
 nmb_port-grt: $(NMB_PORT_RESULTS)/5_1_grt.odb
+nmb_port-detail: $(NMB_PORT_RESULTS)/5_2_detail.odb
 nmb_port-route: $(NMB_PORT_RESULTS)/5_route.odb
 nmb_port-final: $(NMB_PORT_RESULTS)/6_final.odb
 nmb_port-gds: $(NMB_PORT_RESULTS)/6_final.gds
@@ -83,8 +84,33 @@ $(NMB_PORT_RESULTS)/5_1_grt.odb: $(NMB_PORT_RESULTS)/4_cts.odb
 $(NMB_PORT_STAMPS)/eco_hold.sum: $(NMB_PORT_STAMPS)/cts.sum flow-always
 	$(call content_stamp,$< flow/nmb_port/eco_hold.tcl flow/nmb_port/eco_hold_apply.tcl flow/nmb_port/eco_timing.tcl)
 
-$(NMB_PORT_RESULTS)/5_route.odb: $(NMB_PORT_RESULTS)/5_1_grt.odb
-	$(call orfs_port_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+# Receive lane ECO
+# The first detailed route is kept as 5_2_detail.odb. lane_eco.tcl times it
+# with its wires extracted at the three corners and plans each receive bit's
+# matched delays. lane_eco_apply.tcl makes the changes in the global route,
+# legalizes them and routes the block again into 5_2_route.odb, since an
+# incremental detailed route of this block stops on untouched pins
+# (DRT-1231). lane_check.tcl then stops the build if any bit is still beyond
+# the limit, and the fill follows.
+$(NMB_PORT_STAMPS)/lane_eco.sum: $(NMB_PORT_STAMPS)/cts.sum flow-always
+	$(call content_stamp,$< flow/nmb_port/lane_timing.tcl flow/nmb_port/lane_eco.tcl flow/nmb_port/lane_eco_apply.tcl \
+		flow/nmb_port/lane_check.tcl flow/nmb_port/eco_timing.tcl)
+
+$(NMB_PORT_RESULTS)/5_2_detail.odb: $(NMB_PORT_RESULTS)/5_1_grt.odb
+	$(call orfs_port_backend,do-5_2_route)
+	mv $(NMB_PORT_RESULTS)/5_2_route.odb $@
+
+$(NMB_PORT_RESULTS)/lane_plan.txt: $(NMB_PORT_RESULTS)/5_2_detail.odb $(NMB_PORT_STAMPS)/lane_eco.sum
+	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/lane_eco.tcl RUN_LOG_NAME_STEM=lane_eco \
+		FLOW_ODB=5_2_detail.odb ECO_SDC=5_1_grt.sdc LANE_PLAN=$@.new CORNERS='slow typ fast')
+	mv $@.new $@
+
+$(NMB_PORT_RESULTS)/5_route.odb: $(NMB_PORT_RESULTS)/lane_plan.txt
+	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/lane_eco_apply.tcl RUN_LOG_NAME_STEM=lane_eco_apply \
+		FLOW_ODB=5_1_grt.odb ECO_SDC=5_1_grt.sdc LANE_PLAN=$< LANE_OUTPUT=5_2_route.odb)
+	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/lane_check.tcl RUN_LOG_NAME_STEM=lane_check \
+		FLOW_ODB=5_2_route.odb ECO_SDC=5_1_grt.sdc LANE_REPORT=$(NMB_PORT_REPORTS)/5_2_lane_after.rpt CORNERS='slow typ fast')
+	$(call orfs_port_backend,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The hold cells on the present detailed route, then the fill. This stage
 # is not part of the partition's build yet: its first run (r18) stopped in
