@@ -2,10 +2,10 @@
 
 LANE_SKEW_SAVED_GOAL := $(.DEFAULT_GOAL)
 
-LANE_SKEW_RUN ?= r25
-LANE_SKEW_COMMIT ?= c3baa99
+LANE_SKEW_RUN ?= r27l
+LANE_SKEW_COMMIT ?= 6313753
 LANE_SKEW_DIR ?= runs/lane_skew_$(LANE_SKEW_RUN)
-LANE_SKEW_PARTITION ?= the routed partition of run r21 as rebuilt in run r23
+LANE_SKEW_PARTITION ?= the routed partition of run r27l (commit 3a092a2, receive lane ECO)
 LANE_SKEW_TABLE ?= doc/lane_skew.rst
 
 .PHONY: lane-skew-table

@@ -310,3 +310,13 @@ the column says so.
      - 615 units (M6 582)
      - 82 router violations after twelve passes, 70 in x 220 to 230 um, y 70 to 90 um; static drop 16.6% on VDD along one strip rail
      - 51.1% placed (cells 3,818 um2)
+   * - :doc:`r27_rebuild_lane_eco` (r27l)
+     - 995c4e7 (RTL), partition 3a092a2, top flow 6313753
+     - nmb_port and nmb
+     - the partition's receive lane ECO, fabric hold budget and abstract true to the layout; the top on it to GDS; full sign-off of both levels (partition SIGNOFF FAIL, 25 checks passed; top SIGNOFF FAIL, 19 checks passed)
+     - +5.3 (global route, after its repairs), -106.4 routed and -15.9 after the ECO (flow and sign-off, SS); partition +4.5
+     - 0.0 (global route, after its repairs, endpoint TNS)
+     - -28.9 (flow, after the ECO); sign-off -28.8 at FF on 352 fabric inputs, shift -105.8 at SS; partition -0.98 at FF
+     - 144 units
+     - 60 router violations after twelve passes, 41 of them M3 spacing at the partitions' edges; static drop 20.3% on VDD along one strip rail
+     - 51.1% placed, 53.3% routed (cells 3,819 um2 placed); receive lanes within 37.4 ps at every corner

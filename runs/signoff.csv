@@ -5,35 +5,35 @@ nmb,bench_random_beats_per_kcycle,466
 nmb,bench_read_latency_cycles,12
 nmb,bench_workload_window_end_ns,2684
 nmb,bench_workload_window_start_ns,684
-nmb,cell_area_um2,4180.25
+nmb,cell_area_um2,4177.56
 nmb,core_area_um2,86725.5
 nmb,die_area_um2,86958
 nmb,excepted_endpoints,949
 nmb,exceptions,16
-nmb,hold_slack_ns,-0.160101
+nmb,hold_slack_ns,-0.105845
 nmb,max_delays_ns,1
 nmb,period_ns,1
-nmb,power_mw,127.111
-nmb,setup_slack_ns,-0.074453
+nmb,power_mw,177.754
+nmb,setup_slack_ns,-0.015939
 nmb,synth_cells,20306
 nmb,timed_endpoints,22406
-nmb,wire_length_um,1.10895e+06
+nmb,wire_length_um,1.11065e+06
 nmb_port,bench_fabric_beats_per_kcycle,499
 nmb_port,bench_port_beats_per_kcycle,500
 nmb_port,bench_random_beats_per_kcycle,466
 nmb_port,bench_read_latency_cycles,12
 nmb_port,bench_workload_window_end_ns,2684
 nmb_port,bench_workload_window_start_ns,684
-nmb_port,cell_area_um2,4912.91
+nmb_port,cell_area_um2,4927.66
 nmb_port,core_area_um2,6791.13
 nmb_port,die_area_um2,7155.71
 nmb_port,excepted_endpoints,2014
 nmb_port,exceptions,17
-nmb_port,hold_slack_ns,0.000845
+nmb_port,hold_slack_ns,-0.000979
 nmb_port,max_delays_ns,1
 nmb_port,period_ns,1
-nmb_port,power_mw,6.29483
-nmb_port,setup_slack_ns,0.005267
+nmb_port,power_mw,6.31992
+nmb_port,setup_slack_ns,0.00452
 nmb_port,synth_cells,19823
 nmb_port,timed_endpoints,30784
-nmb_port,wire_length_um,147894
+nmb_port,wire_length_um,148134

@@ -8,18 +8,47 @@ configuration registers, and a 2 x 288-bit NoC pass-through. It is built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 `nmb_port`, hardened once and placed eight times, and the top `nmb`.
 
-![The routed top nmb with its eight partitions (run r25), drawn from its GDS without the M8 and M9 grid by scripts/gds_picture.py](runs/nmb_r25_routed.png)
+![The routed top nmb with its eight partitions (run r27l), drawn from its GDS without the M8 and M9 grid and the boundary layer by scripts/gds_picture.py (hide=80,85,90,235); the partitions and channels show as one dense layer in the default colours](runs/nmb_r27_routed.png)
 
-**Status: the partition is signed off; the top is not.** The RTL was frozen
-at commit 75fe9d7; one change since, with its reason, is listed in
-doc/plan.rst (the request bus as a chain of column taps, commit 995c4e7).
-The partition `nmb_port` is routed with no router violation and has its
-GDS, abstract and timing views, and its full `signoff run` is `SIGNOFF
-PASS` with 26 checks (run r21: the routed partition of run r16, whose last
-three hold misses of 0.44 ps at the fast corner were mended by hold buffers
-of one footprint, without moving a cell). The partition was rebuilt from committed files on a new machine in run r23, repeated r21 step for step, and its full `signoff run` is again `SIGNOFF PASS` with 26 checks (runs/r23_port_signoff.txt).
-The top `nmb` is routed and has its final database and GDS (run r25, runs/r25_top_density_noc_mux.rst), but it is not signed off. Run r25 padded the global placement (one site at a 0.65 target), added M5 pairs to the grid, and put one noc_clk mux at its pin so that func and shift share the noc_clk tree. Its detailed route left 270 violations (r24: 2,307, not finished), 247 of them in one 10 um square at the bottom of bank 2's first channel. Its full `signoff run` is `SIGNOFF FAIL` with 21 checks passed (r23: 19): the static drop now passes (1.39% VDD, 1.36% VSS) and so do the crossings; routed setup misses by 192.7 ps at SS on the grant loop (r23: 391.7 ps), and hold by 89.3 ps at SS and 113.5 ps at FF at the fabric inputs, which reach the partitions by abutment, so no repair at the top can reach them. The H-tree's long nets are routed 1.5 to 2.5 times their spans, which the tree's balance did not foresee. Flat, core_clk insertion (477.0 to 544.1 ps at the slow corner) and skew over both levels (67.1 ps) now meet their limits; the crossbar skew (up to 67.7 ps against 30) does not. There is no timing ECO on the routed top yet (`make nmb-eco NMB_ECO=1` did not route its changes cleanly on r20's top and is off by default).
-Three rows of `signoff/pending` give reasons that begin with 'tool:', where the `signoff` command cannot serve this design, and say which of the project's own checks stands in: sign-off takes one Liberty view a corner for the partition in every mode, so in shift mode its receive clock pins have no clock and 24 scan outputs are untimed (the flat shift-mode timing of `make nmb-flat` stands in), and its parasitics check counts the 4,536 nets joined by abutment as unextracted (the detailed route's hook `flow/nmb/detail_route_post.tcl`, which fails on any other net without a wire, stands in).
+**Status: neither level is signed off.** The figures below come from run
+r27 (runs/r27_rebuild_lane_eco.rst), which rebuilt both levels from
+committed files on a new machine: the partition of commit 3a092a2 and the
+top of commit 6313753 (run r27l). The RTL was frozen at commit 75fe9d7;
+one change since, with its reason, is listed in doc/plan.rst (the request
+bus as a chain of column taps, commit 995c4e7).
+
+The partition `nmb_port` now has a receive lane ECO in its build: its first
+detailed route is timed at the three corners, each `rx_link` bit's matched
+delays are sized again, the block is routed once more, and a check stops
+the build on any bit beyond 40 ps. In run r27l its receive bits lie within
+25.9 ps at every corner (58.9 ps before the ECO). Its fabric inputs carry a
+hold budget 40 ps ahead of the mean `fab_clk` arrival, and its abstract
+obstructs each layer only over the bounding box of its own shapes. Its full
+`signoff run` is `SIGNOFF FAIL` with 25 checks passed and one failed: hold
+at the fast corner misses by 0.98 ps on four crossbar response inputs
+(runs/r27_port_signoff.txt). The partition of runs r21 and r23, without
+these changes, was `SIGNOFF PASS`; it was built again in run r27p but not
+signed off there.
+
+The top `nmb` has a 428.28 x 203.04 um outline (86,958 um2, inside the
+die-area goal), 6.0 um strips of cell rows on either side of the macro row,
+and a threshold-voltage ECO on its routed database. In run r27l it placed
+at 51.1% (target 52%), its global route left 144 units of overflow and met
+setup after its repairs (+5.3 ps), its detailed route left 60 violations
+after twelve passes (41 of them M3 spacing between the top's wires and the
+partitions' edges, where the abstract now lets the top route), and the ECO
+took the routed worst setup from -106.4 to -15.9 ps. Its full `signoff
+run` is `SIGNOFF FAIL` (runs/r27l_top_signoff.txt): setup -15.9 ps at SS
+on 7 endpoints of the grant loop (r25: -192.7 ps on 205), func hold -28.8
+ps at FF on 352 fabric inputs (r25: -113.5 ps), shift hold -105.8 ps, 555
+slew misses at SS on the response crossbar, 87.0 ps of clock slew on
+registers that the tree stage moves onto SRAM channel buffers, 20.3% of
+static drop on one strip rail, and the router's leftovers in the routing,
+LVS and DRC checks. The drop's cause, the strip rail next to the partitions
+without via stacks, is mended in the grid of commit eb58548, which the
+floorplan check's new rail-stacks item holds, but no routed run has used it
+yet.
+Three rows of `signoff/pending` give reasons that begin with 'tool:', where the `signoff` command cannot serve this design (tried again in the top's sign-off of run r27l, with the same result), and say which of the project's own checks stands in: sign-off takes one Liberty view a corner for the partition in every mode, so in shift mode its receive clock pins have no clock and 24 scan outputs are untimed (the flat shift-mode timing of `make nmb-flat` stands in), and its parasitics check counts the 4,536 nets joined by abutment as unextracted (the detailed route's hook `flow/nmb/detail_route_post.tcl`, which fails on any other net without a wire, stands in).
 `signoff/pending` lists every known miss with its figure.
 
 Known weaknesses: in the runs of `signoff run signoff/nmb.toml --only
@@ -57,9 +86,7 @@ reaches their output pin where the hold buffer has no metal. The
 partition's timing views do not repeat on one arc: the falling-edge table
 of the forwarded clock output `tx_fclk` against itself read -1,000.7 ps in
 one session and `INF` or 5.1e34 in another (runs/r21_port_hold_buffers.rst).
-The top of run r23 was synthesized and placed first against views written from the partition's tree stage, while the partition routed, and was then placed again against the routed partition's views before its tree, so the final top is the one that a clean `make` builds. `test_mode` is held constant in both modes, so no repair buffered it and sign-off's slew check failed on it in r23 (2 ns); from r24 the tree stage's repair lifts its case analysis and buffers it, and r25's sign-off finds no slew miss on it. The partition's abstract blocks its
-layers over the whole block, 1.08 um wider on the west and east sides than
-its cells and wires, so the top cannot route in that strip. The top's
+The top of run r23 was synthesized and placed first against views written from the partition's tree stage, while the partition routed, and was then placed again against the routed partition's views before its tree, so the final top is the one that a clean `make` builds. `test_mode` is held constant in both modes, so no repair buffered it and sign-off's slew check failed on it in r23 (2 ns); from r24 the tree stage's repair lifts its case analysis and buffers it, and r25's sign-off finds no slew miss on it. The partition's abstract obstructs each layer over the bounding box of its own shapes (run r27l), without a spacing margin: the top's detailed route then left 41 M3 spacing faults against the partitions' edges (y = 74.49 and 128.53 um), which the router of r27p, with the whole block obstructed, did not make. The top's
 global placement returned to an earlier state at an overflow of 0.25 once
 its regions converged in run r19 (it converged to 0.0994 in run r20), and
 without regions it puts the inverters behind the pass-through flops far
@@ -91,22 +118,22 @@ r25), close to the estimates, and the size check passes at both levels.
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 20 of 20 (top); 30 of 30 and 20 of 20 in the partition's draw | `signoff run signoff/nmb.toml --only bench,coverage,mutants` and the same for `signoff/nmb_port.toml` on the tree of commit b0365da (runs/bench_rx_window.rst) |
 | No control output unknown after reset | four-state simulation | pass, 131 outputs | `make xcheck`, runs/xcheck.rst, commit a500775 |
 | Scan chains flush | every chain | 7 of 7 on the routed partition's final netlist; 59 of 59 on the routed top's final netlist with its partitions | `make nmb_port-scan-flush`, run r21; `make nmb-scan-flush`, run r25 (runs/r25_top_density_noc_mux.rst; run r23 in runs/scan_flush.rst) |
-| Clock-domain crossings | every crossing listed and of its scheme | pass at both levels (446 crossings at the top) | the partition's full sign-off runs of runs r21 and r23; the top's full sign-off run of run r25 |
+| Clock-domain crossings | every crossing listed and of its scheme | pass at both levels (446 crossings at the top in r25; 11 of 11 items at the top and 8 of 8 in the partition in r27l) | the full sign-off runs of run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst) (runs/r27l_top_signoff.txt, runs/r27_port_signoff.txt) |
 | Placed WNS, partition | no worse than -50 ps at placement | -4.2 ps, TNS -68.4 ps | runs/r03_port_place_response_register.rst, RTL 150d242 |
 | Partition after global route | setup and hold met | setup +5.0 ps, hold +3.9 ps (5 ps margins) | runs/r06_port_clock_tree.rst, commit 162dfac |
-| Partition routed, sign-off timing | setup and hold met in every mode and corner | met: worst setup +5.3 ps (output setup at SS), worst hold +0.85 ps (FF); shift met at every corner | the partition's full sign-off run of run r21 (runs/r21_port_signoff.txt) |
+| Partition routed, sign-off timing | setup and hold met in every mode and corner | r27l: setup +4.5 ps, hold -0.98 ps at FF on 4 crossbar response inputs (open); runs r21 and r23, without the receive lane ECO: met, worst setup +5.3 ps, hold +0.85 ps | the partition's full sign-off run of run r27l (runs/r27_port_signoff.txt); run r21 (runs/r21_port_signoff.txt) |
 | Placed WNS, top alone | no worse than -50 ps at placement | 0.0 ps | runs/r07_top_global_route.rst, r03 partition views |
 | Flat grant loop at placement | met | +13.3 to +69.9 ps | runs/flat_timing.rst, commit b9b6693 |
-| Flat timing, every mode and corner | met | func slow: core_clk setup -238.8 ps, noc_clk setup -108.2 ps, path delays -273.4 ps; fab_clk hold -49.4 ps slow, -60.8 typical, -62.3 fast; core_clk hold -14.3 ps fast; shift setup met, test_clk hold -204.8 ps slow, -189.9 typical, -189.8 fast (receive-to-core crossings inside the partitions); open | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` (and `make -k -j3 nmb-clock-skew FLAT_STAGE=final`), both levels routed in run r25 (commit c3baa99, runs/r25_top_density_noc_mux.rst, runs/r25_flat_excerpts.txt) |
-| Partition utilization | 58% | 58.1% placed; 72.7% routed (27,847 cells, after the tree, hold repair and matched delays) | `scripts/cell_figures.tcl` on the partition of commit 162dfac and on the routed partition of run r21 |
-| Top utilization | 52% | 55.6% routed (r23: 55.1%); open | `make cell-share`, run r25 |
-| SLVT share | at most 35% of cells | block 14.2% (36,289 of 255,977 cells, the eight partitions and the top); routed partition 16.0% (4,452 of 27,847); routed top 2.0% (673 of 33,201) | `make cell-share` on the final databases of run r25 (partition of run r21 as rebuilt in r23) |
-| RX lane skew | within 40 ps of rx_fclk insertion | -20.0 to +63.9 ps at the slow corner (bit 81 of every port, 50 bits over), -15.6 to +36.7 typical, -14.2 to +21.9 fast; open | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` (and `make -k -j3 nmb-clock-skew FLAT_STAGE=final`), both levels routed in run r25 (commit c3baa99, runs/r25_top_density_noc_mux.rst, runs/r25_flat_excerpts.txt), runs/lane_skew_r25/ |
-| TX lane skew | within 60 ps of tx_fclk's falling edge | -1.8 to +21.0 ps at the slow corner, +1.9 to +20.2 typical, +3.1 to +19.3 fast, all 1,152 bits | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` (and `make -k -j3 nmb-clock-skew FLAT_STAGE=final`), both levels routed in run r25 (commit c3baa99, runs/r25_top_density_noc_mux.rst, runs/r25_flat_excerpts.txt), runs/lane_skew_r25/ |
-| rx_fclk insertion | at most 350 ps | 256.5 ps at the slow corner (capture flops 119.9 ps) | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` (and `make -k -j3 nmb-clock-skew FLAT_STAGE=final`), both levels routed in run r25 (commit c3baa99, runs/r25_top_density_noc_mux.rst, runs/r25_flat_excerpts.txt) |
-| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 477.0 to 544.1 ps at the slow corner, 383.8 to 450.7 typical, 328.3 to 402.6 fast; skew over both levels 67.1 ps slow, 66.9 typical, 74.3 fast; crossbar paths up to 52.8 ps slow and 67.7 ps fast (limit 30); open | `make -k -j6 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` (and `make -k -j3 nmb-clock-skew FLAT_STAGE=final`), both levels routed in run r25 (commit c3baa99, runs/r25_top_density_noc_mux.rst, runs/r25_flat_excerpts.txt) |
-| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | partition 0.33% (2.3 mV, fed at its pins); top 1.39% VDD (9.71 mV), 1.36% VSS (r23: 2.34% and 2.36%) | the partition's full sign-off run of run r21; the top's full sign-off run of run r25 |
-| Both levels signed off | SIGNOFF PASS | partition SIGNOFF PASS (26 checks); top SIGNOFF FAIL (21 checks pass; routing, drc, lvs, slack, clocks and electrical fail; parasitics and constrained open under rows whose reasons begin with 'tool:'); open | the partition's full sign-off runs of runs r21 and r23; the top's full sign-off run of run r25 (runs/r25_top_signoff.txt) |
+| Flat timing, every mode and corner | met | func slow: core_clk setup -92.6 ps, noc_clk setup -9.4 ps, path delays -277.6 ps (a func-mode scan-input bound); func typical met; func fast: core_clk hold -10.8 ps, fab_clk hold -1.1 ps; shift setup met, test_clk hold -93.9 ps slow, -71.9 typical, -79.0 fast; open | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst), runs/r27l_flat_excerpts.txt |
+| Partition utilization | 58% | 58.1% placed; 73.0% routed (27,954 cells, after the tree, hold repair, matched delays and the receive lane ECO) | `make cell-share` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst) |
+| Top utilization | 52% | 51.1% placed (the placement check, within 1.5 points); 53.3% routed; open while routed | the placement check and `make cell-share` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst) |
+| SLVT share | at most 35% of cells | block 14.5% (37,187 of 256,270 cells, the eight partitions and the top); routed partition 16.0% (4,467 of 27,954); routed top 4.4% (1,451 of 32,638, after the threshold-voltage ECO) | `make cell-share` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst) |
+| RX lane skew | within 40 ps of rx_fclk insertion | -15.1 to +37.4 ps at the slow corner (bit 130 the latest), -12.8 to +19.3 typical, -12.6 to +9.7 fast, every bit of every port; met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst), runs/r27l_flat_excerpts.txt, runs/lane_skew_r27l/, doc/lane_skew.rst |
+| TX lane skew | within 60 ps of tx_fclk's falling edge | -2.0 to +23.1 ps at the slow corner, +2.0 to +20.4 typical, +2.7 to +18.1 fast, all 1,152 bits; met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst), runs/r27l_flat_excerpts.txt, runs/lane_skew_r27l/ |
+| rx_fclk insertion | at most 350 ps | 257.1 ps at the slow corner (capture flops 120.4 ps); met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst), runs/r27l_flat_excerpts.txt |
+| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 470.2 to 550.6 ps at the slow corner, 380.0 to 448.1 typical, 331.2 to 399.4 fast; skew over both levels 80.5 ps slow, 68.1 typical, 68.1 fast (met); crossbar paths up to 54.7 ps slow, 48.4 typical and 52.0 fast (limit 30); open | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst), runs/r27l_flat_excerpts.txt |
+| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | partition passes; top 20.3% on VDD along one strip rail without via stacks (VSS passes), mended in the grid of commit eb58548, not yet routed; open | the full sign-off runs of run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst) |
+| Both levels signed off | SIGNOFF PASS | partition SIGNOFF FAIL (25 checks pass, slack fails by 0.98 ps of hold); top SIGNOFF FAIL (19 checks pass; ir and levels fail, and drc fails only because nothing was left under its pending row, now removed: the deck ran on 181 of the die's 903 windows and judged no fault; routing, lvs, slack, clocks and electrical open; parasitics and constrained open under rows whose reasons begin with 'tool:'); open | the full sign-off runs of run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst) (runs/r27l_top_signoff.txt, runs/r27_port_signoff.txt) |
 
 ## Layout of the repository
 
