@@ -279,8 +279,9 @@ The functional pins toggle during shift, so they get the same 3.5 ns.
      - Result
      - Source
    * - ``rx_link<n>``, ``tx_link<n>``
-     - lane skew met at every corner except receive at the slow corner
-       (216 bits over 40 ps, up to 63.9 ps)
+     - lane skew met on every bit at every corner in run r27l, with the
+       partition's receive lane ECO (receive -15.1 to +37.4 ps at SS; r25:
+       216 bits over 40 ps, up to 63.9 ps)
      - Lane skew per port
    * - fabric inputs
      - hold -89.3, -105.2 and -113.5 ps at SS, TT and FF (1,069 to 1,291
@@ -661,10 +662,12 @@ list of open items, where there is one.
    * - Item
      - Figure
      - Effect on integration
-   * - ``lane-skew-rx``
+   * - ``lane-skew-rx`` (closed in run r27l)
      - slow corner -20.3 to +63.9 ps, 216 bits over 40 ps (27 in every
-       port, worst bit 81), inside the partition (r25)
-     - receive eye narrower than specified at SS
+       port, worst bit 81), inside the partition (r25); with the receive
+       lane ECO of run r27l, -15.1 to +37.4 ps, every bit within 40 ps
+     - none with the partition of run r27l; the block of r25 had a receive
+       eye narrower than specified at SS
    * - ``core-clk-skew``
      - crossbar skew up to 52.8, 62.2 and 67.7 ps against 30 ps (r25 flat)
      - none outside the block
