@@ -172,8 +172,8 @@ endpoints and 1.5 ps in all. Setup is met (+4.5 ps). These are crossbar
 response inputs, where the flow's extraction reads hold about 4.5 ps worse
 than sign-off (README), and the partition's ECO treats only endpoints
 within 4 ps of a miss; the second route of the lane ECO moved their wires.
-This run's worktree had no lock beside it, so its lock check did not run
-('there is no ../shared/lock, so nothing was compared'); a run of the
+This run's worktree had no lock beside it, so its lock check compared
+nothing and reported not applicable; a run of the
 lock check alone (``--only lock``) in the same worktree with the lock
 beside it passed (2 of 2 items).
 
