@@ -256,6 +256,77 @@ set skews [lane_measure $bits]
 set over [lane_write $skews $::env(REPORTS_DIR)/5_2_lane_plan.rpt \
   "Receive lane skew as planned, before placement and routing (new and rejoined nets with pin loads only) (ps)"]
 
+# Hold at the crossbar response inputs
+# The block is routed again after this plan, and the flavour swaps of
+# eco.tcl come after that route, where a hold buffer can take a buffer's
+# place only if the routing still lands on its pins. In run r27l four
+# crossbar response inputs kept their RVT BUFx2 that way (eco.log: "keeps
+# BUFx2_ASAP7_75t_R"), and sign-off read hold 0.98 ps short at FF on
+# xbar_rsp_rdata[2]. Since the route is redone anyway, each input buffer
+# on a path from a port that this timing reads less than hold_target short
+# of hold, with setup room, becomes the RVT hold buffer of its width here
+# (about 9 ps more at the fast corner), before any wire is drawn. The
+# session's derates were taken off for the lane skew, which is measured
+# nominally, and go back on as the SDC sets them.
+set hold_target 6.0
+set hold_setup_room 40.0
+set hold_limit 200
+array set hold_buffer_of {BUFx2 HB2xp67 BUFx3 HB3xp67 BUFx4 HB4xp67}
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
+  set pins [[$path_end path] pins]
+  set start [lindex $pins end]
+  if {[string first / [get_full_name $start]] >= 0} {
+    continue
+  }
+  set buffer ""
+  foreach pin [lrange $pins 0 end-1] {
+    set inst [$pin instance]
+    if {$inst ne "NULL" && $inst ne "" && [get_property $inst ref_name] ne $::env(DESIGN_NAME)} {
+      set buffer [get_full_name $inst]
+    }
+  }
+  lappend hold_ends [list [get_full_name [$path_end pin]] [get_full_name $start] $buffer [$path_end slack]]
+}
+set hold_resized 0
+foreach end $hold_ends {
+  lassign $end pin port buffer slack
+  if {$buffer eq ""} {
+    continue
+  }
+  # Setup room on every path through the buffer
+  set setup [get_property [get_pins $buffer/Y] slack_max]
+  if {![string is double -strict $setup] || $setup < $hold_setup_room} {
+    continue
+  }
+  set inst [$block findInst $buffer]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $buffer]]
+  }
+  if {$inst eq "NULL"} {
+    error "lane: no instance $buffer"
+  }
+  if {![regexp {^(BUFx[0-9]+)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> base]
+      || ![info exists hold_buffer_of($base)] || [dict exists $resized [$inst getName]]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster $hold_buffer_of($base)_ASAP7_75t_R]
+  $inst swapMaster $master
+  dict set resized [$inst getName] [$master getName]
+  incr hold_resized
+  puts [format "lane: hold at %s from %s reads %.2f ps, setup %.2f ps: %s becomes %s" $pin $port \
+    [sta::time_sta_ui $slack] $setup [$inst getName] [$master getName]]
+}
+if {$hold_resized > $hold_limit} {
+  error "lane: $hold_resized input buffers for hold, more than $hold_limit"
+}
+puts "lane: $hold_resized input buffers become hold buffers"
+report_worst_slack -min -digits 2
+
 set out [open $::env(LANE_PLAN) w]
 puts $out "# Lane ECO, written by flow/nmb_port/lane_eco.tcl: remove INSTANCE, resize INSTANCE CELL, add BIT CELL"
 set counts {0 0 0}
