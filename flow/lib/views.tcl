@@ -238,13 +238,42 @@ if {$corner eq "slow"} {
   if {[llength $layers] == 0} {
     error "views: no obstructed layer in $lef"
   }
+  # A box that ends within reach of the outline is carried out to it. On
+  # run r27l's abstract M3 ended 31 nm inside the inner edge (wires to the
+  # M5 pins there), and the top's router left 41 M3 wire ends 17 nm beyond
+  # that box, 1 nm short of M3's spacing, in the gap that it could not use.
+  # With the box on the outline, the top keeps its spacing from the edge.
+  # The pin layer keeps its box, since the pins themselves reach the edge.
+  set die [$block getDieArea]
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set reach [expr {round(0.1 * $micron)}]
+  set pin_layers {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        lappend pin_layers [[$pin_box getTechLayer] getName]
+      }
+    }
+  }
+  set pin_layers [lsort -unique $pin_layers]
   set section "\n  OBS"
   foreach layer $layers {
     set name [lindex $layer 1]
     if {![dict exists $::occupied $name]} {
       error "views: the writer obstructs $name, where the layout has no shape"
     }
-    set box [lmap value [dict get $::occupied $name] {expr {double($value) / $micron}}]
+    set box [dict get $::occupied $name]
+    if {$name ni $pin_layers && [[$block getTech] findLayer $name] ne "NULL"
+        && [[[$block getTech] findLayer $name] getType] eq "ROUTING"} {
+      lassign $box x0 y0 x1 y1
+      lassign $outline ox0 oy0 ox1 oy1
+      if {$x0 - $ox0 <= $reach} { set x0 $ox0 }
+      if {$y0 - $oy0 <= $reach} { set y0 $oy0 }
+      if {$ox1 - $x1 <= $reach} { set x1 $ox1 }
+      if {$oy1 - $y1 <= $reach} { set y1 $oy1 }
+      set box [list $x0 $y0 $x1 $y1]
+    }
+    set box [lmap value $box {expr {double($value) / $micron}}]
     append section "\n    $layer\n     [format "RECT %g %g %g %g ;" {*}$box]"
     puts [format "views: %s obstructed over %g %g %g %g" $name {*}$box]
   }
