@@ -60,15 +60,21 @@ set fabric_outputs [get_ports {fabric_req_ready fabric_rsp_valid fabric_rsp_writ
 set_input_delay {*}$fabric -max 850 $fabric_inputs
 # The fabric pins meet the top's by abutment, so no top cell can mend their
 # hold, and the top budgets them from its own fab_clk registers. Our hold
-# budget therefore starts 40 ps ahead of our mean arrival, to cover the
-# offset between the two levels' registers: 30 ps for the balance that the
-# top's tree keeps after routing, and 10 ps because the latency that our
-# views give that tree (nmb_port_clock_*.txt, the mean of the latest
-# arrivals) ran up to 6.2 ps ahead of the register that this budget counts
-# from (run r21, slow corner). The fabric registers themselves lie up to
-# 11 ps after the mean, but each one's hold is checked against that
-# reference with its own clock, so their spread needs nothing more.
-set_input_delay {*}$fabric -min -40 $fabric_inputs
+# budget therefore starts ahead of our mean arrival by the offset between
+# the two levels' registers. A budget of 40 ps (30 ps for the balance that
+# the top's tree keeps after routing, 10 ps for the gap between the latency
+# that our views give that tree and the register that this budget counts
+# from) left the top's routed sign-off of run r27l 28.8 ps short at these
+# pins at FF in func and 55.8 ps short in shift: after routing, the top's
+# H-tree brought our fab_clk pins 85 ps later than the tree stage had
+# estimated, while the top's own registers came 28 ps earlier. The budget
+# is now 110 ps, the larger of the two misses plus 40 ps and 15 ps more for
+# another routing of the trunks. Setup has room: at SS these inputs had at
+# least 499.5 ps of setup slack in run r27l's partition sign-off. The
+# fabric registers themselves lie up to 11 ps after the mean, but each
+# one's hold is checked against that reference with its own clock, so
+# their spread needs nothing more.
+set_input_delay {*}$fabric -min -110 $fabric_inputs
 set_output_delay {*}$fabric -max 950 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 

@@ -48,9 +48,9 @@ set_output_delay {*}$test -min 0 $outputs
 # no sooner than 30 ps after the mean clock edge here too (func SDC).
 set_input_delay {*}$test -min 30 [get_ports {xbar_rsp_valid xbar_rsp_tag* xbar_rsp_rdata*}]
 # In shift test_clk runs through the same trees of both levels as fab_clk
-# does in func, so the fabric inputs keep the 40 ps of hold budget that the
+# does in func, so the fabric inputs keep the 110 ps of hold budget that the
 # func SDC derives.
-set_input_delay {*}$test -min -40 [get_ports {fabric_req_valid fabric_req_write fabric_req_addr* fabric_req_hen* fabric_req_wdata* fabric_rsp_ready}]
+set_input_delay {*}$test -min -110 [get_ports {fabric_req_valid fabric_req_write fabric_req_addr* fabric_req_hen* fabric_req_wdata* fabric_rsp_ready}]
 
 # Resets
 set_input_delay {*}$test 0 [get_ports {core_rst_n fab_rst_n}]

@@ -38,7 +38,7 @@ against = "pin"
 [[timing.port]]
 name = "fabric*"
 modes = ["func"]
-input_ns = [-0.04, 0.85]
+input_ns = [-0.11, 0.85]
 output_ns = [0.0, 0.95]
 
 [[timing.port]]
@@ -85,7 +85,7 @@ input_ns = [0.03, 4.0]
 [[timing.port]]
 name = "fabric*"
 modes = ["shift"]
-input_ns = [-0.04, 4.0]
+input_ns = [-0.11, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
