@@ -461,12 +461,22 @@ dict for {key channels} $sram_banks {
 # The tree builder left u_bank3/rsp_upper_q on a net of its register tree
 # whose driver stood 143 um away, and sign-off found 397.3 ps of clock slew
 # there (run r23). A core_clk register more than 60 um from its clock driver
-# moves to the nearest SRAM channel buffer, which arrives with the SRAMs.
+# is a stray. Moving every stray to the nearest SRAM channel buffer, which
+# arrives with the SRAMs, served while there was one (r25), but with the
+# band's rows of runs r27p and r27l it moved 20 registers of the AHB-Lite
+# block, the banks and column 0's arbiter and tap onto channel buffers 25 to
+# 60 um away, and sign-off read 87.0 ps of clock slew on them at TT (limit
+# 60) and hold 10.8 ps short at FF from a channel buffer that drove 11 of
+# them over about 55 um (r27l). A stray now moves to a channel buffer only
+# if that buffer stands within 20 um of it. The others keep their net, and
+# the strays of one net get a buffer of the tree's own cell at their
+# centroid, which the net's driver reaches over one wire.
 set channel_nets {}
 foreach item $sram_channel_items {
   set name [lindex $item 0]
   lappend channel_nets [[[$block findInst $name] findITerm Y] getNet]
 }
+set stray_groups [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock]} {
@@ -497,9 +507,35 @@ foreach inst [$block getInsts] {
       set best_distance $distance
     }
   }
-  $clock_pin disconnect
-  $clock_pin connect $best
-  puts [format "clock: %s from %s, %.1f um away, instead of %s" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}] [$net getName]]
+  if {$best_distance <= 20000} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "clock: %s from %s, %.1f um away, instead of %s" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}] [$net getName]]
+  } else {
+    dict lappend stray_groups [$net getName] [list $inst $x $y]
+  }
+}
+set stray_buffers 0
+dict for {net_name strays} $stray_groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  foreach stray $strays {
+    lassign $stray inst x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "clock: no pin [$inst getName]/CLK"
+    }
+    lappend pins $pin
+  }
+  set x [expr {$sum_x / [llength $strays] / 1000.0}]
+  set y [expr {$sum_y / [llength $strays] / 1000.0}]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+    -buffer_name core_stray_buffer$stray_buffers -net_name core_stray_net$stray_buffers
+  puts [format "clock: %d strays of %s behind core_stray_buffer%d at (%.1f, %.1f) um" [llength $strays] $net_name $stray_buffers $x $y]
+  incr stray_buffers
 }
 
 set core_pairs [get_pins {core_htree_pair0/A core_htree_pair1/A}]
@@ -913,6 +949,58 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -max_wire_length 170
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement {*}$::env(NMB_DISPLACEMENT_LIMITS)
+estimate_parasitics -placement
+
+# Scan inputs in shift
+# The shift budgets of the scan inputs count from the mean test_clk arrival
+# at the top's registers, which the core_clk tree's registers set, while
+# registers on the fab_clk tree and the partitions' chains take test_clk
+# later. Run r27l's sign-off read shift hold 82.5 ps short at FF on
+# scan_in[57] into an AHB-Lite register on the fab_clk tree, and on
+# scan_in[4] and scan_in[32] into partitions, with ten scan inputs short in
+# all; the scan inputs met their loads over bare wires. This session times
+# func only, where scan_in has a 1 ns crossing bound and no hold check, so
+# no repair sees those paths. Each scan input gets up to two RVT HB4xp67
+# delay cells at its loads (47 ps each at FF in that sign-off, about 110 ps
+# at SS), as many as keep 150 ps of its func bound's slack after 120 ps a
+# cell: those ten inputs had 385 to 528 ps of it, while the inputs to the
+# partitions' far chains had 40 ps and get none.
+set scan_delay_cell HB4xp67_ASAP7_75t_R
+set scan_delays 0
+foreach port [get_ports scan_in*] {
+  set slack [get_property $port slack_max]
+  if {![string is double -strict $slack] || $slack > 1e6} {
+    continue
+  }
+  set count [expr {min(2, int(floor(($slack - 150.0) / 120.0)))}]
+  set name [get_full_name $port]
+  for {set index 0} {$index < $count} {incr index} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$bterm eq "NULL"} {
+      error "clock: no block pin for $name"
+    }
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads] == 0} {
+      break
+    }
+    lassign [clock_centre [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]] x y
+    regsub -all {[^A-Za-z0-9]+} $name _ label
+    insert_buffer -buffer_cell $scan_delay_cell -load_pins $loads \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name "scan_delay_${label}_$index" -net_name "scan_delay_${label}_$index"
+    incr scan_delays
+  }
+}
+puts "clock: $scan_delays scan input delay cells"
 detailed_placement {*}$::env(NMB_DISPLACEMENT_LIMITS)
 estimate_parasitics -placement
 
