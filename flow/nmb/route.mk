@@ -22,6 +22,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # stage's timing repair to setup; hold is the tree stage's repair's, and the
 # routed top's is read at sign-off.
 export SKIP_INCREMENTAL_REPAIR = 0
+# The stage's repair_design aims 25% under the slew limit and 15% under the
+# capacitance limit. In run r27l it mended 273 slew misses with 500 buffers
+# on global-route wires, and the routed top still had 555 pins over the
+# 320 ps limit at SS in sign-off (worst 532.7 ps), on the banks' read data
+# nets from their 2:1 selects (AO21x2, five to eight loads) to the ports'
+# response selects across the south strip, whose detailed routes came out
+# longer than the global route's.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 15
 # Thirty congestion iterations took 1 h 37 min on this top and still left
 # 5 gcells over capacity, against 14 min and 421 gcells with ten, so the
 # top routes with ten and leaves the rest to the detailed router.
