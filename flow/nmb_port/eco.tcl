@@ -349,6 +349,35 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     break
   }
 }
+# Transmit outputs in shift
+# This session times func only. In shift the transmit flops take test_clk
+# from the launch tree about 40 ps before the core registers that the
+# outputs' shift budget counts from, and run r28's partition sign-off read
+# output hold at FF in shift 0.8 ps short on tx_link[142] and by less on
+# three more bits, where each bit leaves its flop through an inverter and
+# the port's LVT BUFx2. Every transmit bit's port buffer goes one flavour
+# slower (about 3 ps at FF), all bits alike, so that the lanes keep their
+# skew; func setup at these outputs had at least 18.4 ps at SS in that
+# sign-off.
+set eco_tx_swaps 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match {tx_link\[*} [$bterm getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: no driver on [$bterm getName]"
+  }
+  if {[eco_swap [$driver getName] {L} R] || [eco_swap [$driver getName] {SL} L]} {
+    incr eco_tx_swaps
+  }
+}
+puts "eco: $eco_tx_swaps transmit port buffers one flavour slower"
 puts "eco: $eco_setup_swaps swaps for setup, $eco_hold_swaps for hold ($eco_hold_buffers of them to hold buffers)"
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
