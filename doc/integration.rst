@@ -515,6 +515,15 @@ data changes no earlier than 113.5 ps after the block's mean ``fab_clk``
 edge at FF (89.3 ps at SS). In shift the same holds with 153.3 ps after the
 mean ``test_clk`` edge.
 
+They are now mended inside the partition. Its fabric inputs carry a hold
+budget ahead of its own mean ``fab_clk`` arrival, in func and shift: 40 ps
+in run r27l, whose top still missed them by 28.8 ps at FF in func and
+55.8 ps in shift, and 110 ps since run r28, which the partition's flow
+meets (the partition's sign-off of r28 passes). The chip's fabric data may
+then change as early as the block's own budget at the pins allows; the
+top's sign-off of a run on this partition is what states it, and run r28's
+top had not been signed off when this was written.
+
 Sign-off's parasitics check counts these nets as unextracted. The detailed
 route's hook lists every net whose terminals all share one box, fails on
 any other net without a wire, and found the 4,536 nets and no other on the

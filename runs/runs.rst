@@ -320,3 +320,24 @@ the column says so.
      - 144 units
      - 60 router violations after twelve passes, 41 of them M3 spacing at the partitions' edges; static drop 20.3% on VDD along one strip rail
      - 51.1% placed, 53.3% routed (cells 3,819 um2 placed); receive lanes within 37.4 ps at every corner
+   * - :doc:`r28_fabric_budget` (r28 partition)
+     - 995c4e7 (RTL), partition ed85c1f
+     - nmb_port
+     - fabric hold budget 110 ps, hold buffers before the lane ECO's second route, abstract boxes to the outline, transmit port buffers one flavour slower; full sign-off SIGNOFF PASS (27 checks)
+     - +5.4 (sign-off, func SS); +5.16 in the flow after the ECO
+     - 0.0 (sign-off)
+     - +1.55 (sign-off, shift FF); +3.54 in the flow after the ECO
+     - none left after routing
+     - 0 router violations; receive bits within 28.6 ps at every corner (partition check)
+     - not recorded
+   * - :doc:`r28_fabric_budget` (t28 trial top)
+     - 995c4e7 (RTL), top flow 22407a9, r27l's partition with the abstract of 4e6633d
+     - nmb
+     - stray registers behind their own buffers, scan input delay cells, repair margins at global route; partial sign-off (slack, clocks, electrical, routing, lvs, ir)
+     - +2.9 (global route, after its repairs), -63.2 routed and -88.6 after the ECO (flow and sign-off, SS)
+     - not recorded
+     - -136.1 routed and -122.4 after the ECO (flow); sign-off -119.9 at FF on 2,269 endpoints (core_clk H-tree pair buffer behind its routed input wire)
+     - 141 units in the first pass
+     - 20 router violations after twelve passes; static drop passes; 153 slew misses at SS; clock slew 68.8 ps
+     - not recorded
+

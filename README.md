@@ -10,44 +10,47 @@ ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 
 ![The routed top nmb with its eight partitions (run r27l), drawn from its GDS without the M8 and M9 grid and the boundary layer by scripts/gds_picture.py (hide=80,85,90,235); the partitions and channels show as one dense layer in the default colours](runs/nmb_r27_routed.png)
 
-**Status: neither level is signed off.** The figures below come from run
-r27 (runs/r27_rebuild_lane_eco.rst), which rebuilt both levels from
-committed files on a new machine: the partition of commit 3a092a2 and the
-top of commit 6313753 (run r27l). The RTL was frozen at commit 75fe9d7;
+**Status: the top is not signed off.** Run r28 (runs/r28_fabric_budget.rst)
+rebuilt the partition from commit ed85c1f, and its full `signoff run` is
+`SIGNOFF PASS` (runs/r28_port_signoff.txt). The top built on it (commit
+22407a9) was still being routed when this status was written; the top's
+figures below come from run r27 (runs/r27_rebuild_lane_eco.rst: the
+partition of commit 3a092a2 and the top of commit 6313753, run r27l) and
+from run r28's trial top t28 (the top's changes of commit 22407a9 on r27l's
+partition). The RTL was frozen at commit 75fe9d7;
 one change since, with its reason, is listed in doc/plan.rst (the request
 bus as a chain of column taps, commit 995c4e7).
 
-The partition `nmb_port` now has a receive lane ECO in its build: its first
+The partition `nmb_port` has a receive lane ECO in its build: its first
 detailed route is timed at the three corners, each `rx_link` bit's matched
-delays are sized again, the block is routed once more, and a check stops
-the build on any bit beyond 40 ps. In run r27l its receive bits lie within
-25.9 ps at every corner (58.9 ps before the ECO). Its fabric inputs carry a
-hold budget 40 ps ahead of the mean `fab_clk` arrival, and its abstract
-obstructs each layer only over the bounding box of its own shapes. Its full
-`signoff run` is `SIGNOFF FAIL` with 25 checks passed and one failed: hold
-at the fast corner misses by 0.98 ps on four crossbar response inputs
-(runs/r27_port_signoff.txt). The partition of runs r21 and r23, without
-these changes, was `SIGNOFF PASS`; it was built again in run r27p but not
-signed off there.
+delays are sized again, input buffers that the same timing reads within
+6 ps of a hold miss become hold buffers, the block is routed once more, and
+a check stops the build on any bit beyond 40 ps. In run r28 its receive
+bits lie within 28.6 ps at every corner (60.8 ps before the ECO). Its
+fabric inputs carry a hold budget 110 ps ahead of the mean `fab_clk`
+arrival (40 ps in r27l, whose top missed them by 28.8 ps at FF in func and
+55.8 ps in shift), its threshold-voltage ECO puts every transmit bit's port
+buffer one flavour slower for shift-mode output hold, and its abstract
+obstructs each layer over the bounding box of its own shapes, carried out
+to the outline where it ends within 0.1 um of it.
 
 The top `nmb` has a 428.28 x 203.04 um outline (86,958 um2, inside the
 die-area goal), 6.0 um strips of cell rows on either side of the macro row,
-and a threshold-voltage ECO on its routed database. In run r27l it placed
-at 51.1% (target 52%), its global route left 144 units of overflow and met
-setup after its repairs (+5.3 ps), its detailed route left 60 violations
-after twelve passes (41 of them M3 spacing between the top's wires and the
-partitions' edges, where the abstract now lets the top route), and the ECO
-took the routed worst setup from -106.4 to -15.9 ps. Its full `signoff
-run` is `SIGNOFF FAIL` (runs/r27l_top_signoff.txt): setup -15.9 ps at SS
-on 7 endpoints of the grant loop (r25: -192.7 ps on 205), func hold -28.8
-ps at FF on 352 fabric inputs (r25: -113.5 ps), shift hold -105.8 ps, 555
-slew misses at SS on the response crossbar, 87.0 ps of clock slew on
-registers that the tree stage moves onto SRAM channel buffers, 20.3% of
-static drop on one strip rail, and the router's leftovers in the routing,
-LVS and DRC checks. The drop's cause, the strip rail next to the partitions
-without via stacks, is mended in the grid of commit eb58548, which the
-floorplan check's new rail-stacks item holds, but no routed run has used it
-yet.
+and a threshold-voltage ECO on its routed database. Its full `signoff run`
+of run r27l is `SIGNOFF FAIL` (runs/r27l_top_signoff.txt): setup -15.9 ps
+at SS on 7 endpoints of the grant loop, func hold -28.8 ps at FF on 352
+fabric inputs, shift hold -105.8 ps, 555 slew misses at SS, 87.0 ps of
+clock slew, 20.3% of static drop on one strip rail, and the router's
+leftovers in the routing and LVS checks. The trial top t28 of run r28
+(a sign-off of the checks slack, clocks, electrical, routing, lvs and ir
+only) shows the changes since: the static drop passes with the grid of
+commit eb58548, the router leaves 20 violations (none against the
+partitions' edges), slew misses fall to 153 and clock slew to 68.8 ps, but
+the core_clk H-tree's pair buffer `core_htree_pair1` sees 566.7 ps of slew
+from its routed input wire and clocks bank 2's SRAMs 200 ps after the
+top's registers at FF, so hold misses by 119.9 ps at FF and setup by
+88.6 ps at SS. The H-tree trunks are routed with the signals and without a
+non-default rule; routing them first is the open work.
 Three rows of `signoff/pending` give reasons that begin with 'tool:', where the `signoff` command cannot serve this design (tried again in the top's sign-off of run r27l, with the same result), and say which of the project's own checks stands in: sign-off takes one Liberty view a corner for the partition in every mode, so in shift mode its receive clock pins have no clock and 24 scan outputs are untimed (the flat shift-mode timing of `make nmb-flat` stands in), and its parasitics check counts the 4,536 nets joined by abutment as unextracted (the detailed route's hook `flow/nmb/detail_route_post.tcl`, which fails on any other net without a wire, stands in).
 `signoff/pending` lists every known miss with its figure.
 
@@ -80,13 +83,17 @@ them. The partition's flow times func only, so shift-mode hold at the scan
 inputs is met by a fixed rule (two delay cells behind each scan input whose
 chain starts on a receive-clock flop), which only sign-off checks. The
 flow's extraction reads the crossbar response inputs' hold about 4.5 ps
-worse than sign-off, and the partition's hold margin at the fast corner is
-0.85 ps; four response inputs keep their buffers because the routing
-reaches their output pin where the hold buffer has no metal. The
+worse than sign-off. The partition's hold margin at the fast corner is
+1.55 ps in run r28 (0.85 ps in r21, -0.98 ps in r27l); since r28 the lane
+ECO turns those inputs' buffers into hold buffers before the second route,
+because after it the routing of four of them did not land on a hold
+buffer's pins. The partition's ECO session times func only, so shift-mode
+output hold at the transmit pins rests on a fixed rule (every transmit port
+buffer one flavour slower, run r28), which only sign-off checks. The
 partition's timing views do not repeat on one arc: the falling-edge table
 of the forwarded clock output `tx_fclk` against itself read -1,000.7 ps in
 one session and `INF` or 5.1e34 in another (runs/r21_port_hold_buffers.rst).
-The top of run r23 was synthesized and placed first against views written from the partition's tree stage, while the partition routed, and was then placed again against the routed partition's views before its tree, so the final top is the one that a clean `make` builds. `test_mode` is held constant in both modes, so no repair buffered it and sign-off's slew check failed on it in r23 (2 ns); from r24 the tree stage's repair lifts its case analysis and buffers it, and r25's sign-off finds no slew miss on it. The partition's abstract obstructs each layer over the bounding box of its own shapes (run r27l), without a spacing margin: the top's detailed route then left 41 M3 spacing faults against the partitions' edges (y = 74.49 and 128.53 um), which the router of r27p, with the whole block obstructed, did not make. The top's
+The top of run r23 was synthesized and placed first against views written from the partition's tree stage, while the partition routed, and was then placed again against the routed partition's views before its tree, so the final top is the one that a clean `make` builds. `test_mode` is held constant in both modes, so no repair buffered it and sign-off's slew check failed on it in r23 (2 ns); from r24 the tree stage's repair lifts its case analysis and buffers it, and r25's sign-off finds no slew miss on it. The partition's abstract obstructs each layer over the bounding box of its own shapes (run r27l); where a routing layer's box ended 31 nm inside the inner edge, the top's detailed route left 41 M3 spacing faults against it, and since commit 4e6633d such a box is carried out to the outline (none left in run r28's trial top t28). The top's
 global placement returned to an earlier state at an overflow of 0.25 once
 its regions converged in run r19 (it converged to 0.0994 in run r20), and
 without regions it puts the inverters behind the pass-through flops far
@@ -121,7 +128,7 @@ r25), close to the estimates, and the size check passes at both levels.
 | Clock-domain crossings | every crossing listed and of its scheme | pass at both levels (446 crossings at the top in r25; 11 of 11 items at the top and 8 of 8 in the partition in r27l) | the full sign-off runs of run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst) (runs/r27l_top_signoff.txt, runs/r27_port_signoff.txt) |
 | Placed WNS, partition | no worse than -50 ps at placement | -4.2 ps, TNS -68.4 ps | runs/r03_port_place_response_register.rst, RTL 150d242 |
 | Partition after global route | setup and hold met | setup +5.0 ps, hold +3.9 ps (5 ps margins) | runs/r06_port_clock_tree.rst, commit 162dfac |
-| Partition routed, sign-off timing | setup and hold met in every mode and corner | r27l: setup +4.5 ps, hold -0.98 ps at FF on 4 crossbar response inputs (open); runs r21 and r23, without the receive lane ECO: met, worst setup +5.3 ps, hold +0.85 ps | the partition's full sign-off run of run r27l (runs/r27_port_signoff.txt); run r21 (runs/r21_port_signoff.txt) |
+| Partition routed, sign-off timing | setup and hold met in every mode and corner | r28: met, worst setup +5.4 ps (func SS), worst hold +1.55 ps (shift FF, `tx_link[142]`); r27l: hold -0.98 ps at FF on 4 crossbar response inputs | the partition's full sign-off run of run r28 (commit ed85c1f; runs/r28_port_signoff.txt, runs/r28_fabric_budget.rst); run r27l (runs/r27_port_signoff.txt) |
 | Placed WNS, top alone | no worse than -50 ps at placement | 0.0 ps | runs/r07_top_global_route.rst, r03 partition views |
 | Flat grant loop at placement | met | +13.3 to +69.9 ps | runs/flat_timing.rst, commit b9b6693 |
 | Flat timing, every mode and corner | met | func slow: core_clk setup -92.6 ps, noc_clk setup -9.4 ps, path delays -277.6 ps (a func-mode scan-input bound); func typical met; func fast: core_clk hold -10.8 ps, fab_clk hold -1.1 ps; shift setup met, test_clk hold -93.9 ps slow, -71.9 typical, -79.0 fast; open | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst), runs/r27l_flat_excerpts.txt |
@@ -132,8 +139,8 @@ r25), close to the estimates, and the size check passes at both levels.
 | TX lane skew | within 60 ps of tx_fclk's falling edge | -2.0 to +23.1 ps at the slow corner, +2.0 to +20.4 typical, +2.7 to +18.1 fast, all 1,152 bits; met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst), runs/r27l_flat_excerpts.txt, runs/lane_skew_r27l/ |
 | rx_fclk insertion | at most 350 ps | 257.1 ps at the slow corner (capture flops 120.4 ps); met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst), runs/r27l_flat_excerpts.txt |
 | core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 470.2 to 550.6 ps at the slow corner, 380.0 to 448.1 typical, 331.2 to 399.4 fast; skew over both levels 80.5 ps slow, 68.1 typical, 68.1 fast (met); crossbar paths up to 54.7 ps slow, 48.4 typical and 52.0 fast (limit 30); open | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst), runs/r27l_flat_excerpts.txt |
-| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | partition passes; top 20.3% on VDD along one strip rail without via stacks (VSS passes), mended in the grid of commit eb58548, not yet routed; open | the full sign-off runs of run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst) |
-| Both levels signed off | SIGNOFF PASS | partition SIGNOFF FAIL (25 checks pass, slack fails by 0.98 ps of hold); top SIGNOFF FAIL (19 checks pass; ir and levels fail, and drc fails only because nothing was left under its pending row, now removed: the deck ran on 181 of the die's 903 windows and judged no fault; routing, lvs, slack, clocks and electrical open; parasitics and constrained open under rows whose reasons begin with 'tool:'); open | the full sign-off runs of run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst) (runs/r27l_top_signoff.txt, runs/r27_port_signoff.txt) |
+| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | partition passes (r28); top: r27l 20.3% on VDD along one strip rail without via stacks; run r28's trial top t28, with the grid of commit eb58548, passes (the ir check's drop items); open until a full top sign-off | the partition's full sign-off of run r28; the top's full sign-off of run r27l; `signoff run signoff/nmb.toml --only slack,clocks,electrical,routing,lvs,ir` on t28 (runs/r28_fabric_budget.rst) |
+| Both levels signed off | SIGNOFF PASS | partition SIGNOFF PASS (run r28, 27 checks passed); top SIGNOFF FAIL in run r27l (19 checks pass; ir and levels failed, routing, lvs, slack, clocks and electrical open; parasitics and constrained open under rows whose reasons begin with 'tool:'); the top of run r28 not yet signed off; open | the partition's full sign-off run of run r28 (commit ed85c1f; runs/r28_port_signoff.txt); the top's of run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27l_top_signoff.txt) |
 
 ## Layout of the repository
 
