@@ -149,9 +149,9 @@ The top's changes, judged on r27l's partition:
   SRAM address. The path report shows the cause: ``core_htree_pair1``
   takes 211 ps at FF behind its slow input, so bank 2's SRAMs get core_clk
   at 546 ps while the tap's register gets it at 347 ps. The routed wire
-  from the H-tree root to the pair buffer is the trunk fault that the
-  clock-trunk work of this milestone names (route the trunks first, with a
-  rule, and check their latency before the signals).
+  from the H-tree root to the pair buffer is a trunk fault: the trunks are
+  routed with the signals and without a non-default rule, and their
+  latency is not checked before the signals are routed in detail.
 - **routing:** 23 violations in sign-off's count: 16 at the south-strip
   spot (x 190 to 225 um), one M5 spacing against ``u_port6`` at y = 74.516
   um, and 6 M1 faults of the rule NS_Metal on nets at the west and east
