@@ -158,6 +158,56 @@ The top's changes, judged on r27l's partition:
   die edges (x = 0.371 and 427.511 um); **lvs:** 9 shorts at the
   south-strip spot.
 
+The top r28
+-----------
+
+``make nmb-gds`` from commit 22407a9 on the r28 partition, with the
+partition's views written before its transmit swaps (the abstract is the
+same file; the Liberty models changed by the swaps). The build ran with
+the top's pinned thread counts (eight to the tree, fourteen in the
+detailed route).
+
+- **tree:** the same stray and scan changes as t28 (one register to a
+  channel buffer, 19 strays behind three buffers, 49 scan input delay
+  cells); the levels' balance read core_clk 538.9 ps at the top's registers
+  against 540.4 ps at the partitions' (slow, late) and fab_clk 341.7 ps
+  against 347.8 ps (fast, early).
+- **global route:** 112 units of overflow; repair_design with the margins
+  found 814 slew misses and put in 1,468 buffers in 652 nets; the setup
+  repair ended at -12.3 ps on ``u_port4/xbar_req_grant``.
+- **detailed route:** 25,767 violations after the first pass and 55 after
+  twelve: 23 shorts, 15 end-of-line keep-outs, 8 metal spacings, 5
+  end-of-line spacings, 3 cut shorts and 1 cut spacing, 53 of them in the
+  south strip at x 180 to 300 um, y 70 to 80 um.
+- **ECO:** routed setup -81.7 ps and hold -65.7 ps (flow's extraction);
+  758 swaps for setup and 690 for hold; after them setup -54.7 ps and hold
+  -52.2 ps.
+
+``signoff run signoff/nmb.toml --record -j 14`` on the r28 top, with the
+partition's signed-off views and GDS, gave ``SIGNOFF FAIL`` with 21 checks
+passed (runs/r28_top_signoff.txt; r27l: 19). ir and levels now pass (the
+grid of commit eb58548; the partition's SIGNOFF PASS). Open or failed:
+
+- **slack:** setup -54.7 ps at SS on 12 endpoints, the grant loop from
+  ``u_port3/xbar_req_bank[0]`` to ``u_port4/xbar_req_grant``; func hold
+  -49.6 ps at FF on 163 endpoints, the worst from
+  ``u_column2_tap2/grant_q[1]`` to bank 2's SRAM address (the H-tree pair
+  net, as in t28, milder here); no fabric input among the misses; shift
+  hold -168.4 ps at SS inside the AHB-Lite block's core reset bridge,
+  whose registers now hang on a stray buffer of their own.
+- **clocks:** 92.4 ps of clock slew at TT at
+  ``u_column0_arbiter2/mask_q[4]`` (9 pins), behind the new stray buffers;
+  noc_clk port skew 52.2 ps (limit 50).
+- **electrical:** 72 slew misses at SS (r27l: 555), the worst
+  ``test_htree_pair1/A`` at 432.8 ps; one capacitance miss.
+- **routing, lvs, drc:** the router's 55 violations, 12 shorts and 12 DRC
+  faults at the south-strip spot, and M1 faults by the west die edge.
+- parasitics and constrained stay open under their rows with 'tool:'
+  reasons (unchanged).
+
+runs/nmb_r28_routed.png is this top's routed picture, drawn from its GDS
+by scripts/gds_picture.py (hide=80,85,90,235, width 1000).
+
 Not done in this run
 --------------------
 
@@ -166,3 +216,5 @@ Not done in this run
   slew.
 - The top ECO's hold swaps are not checked against the setup of the other
   paths through the swapped cell.
+- Flat timing, the lane-skew and clock-skew scripts, cell share and the
+  hand-off views were not run on r28's levels.

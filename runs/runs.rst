@@ -340,4 +340,13 @@ the column says so.
      - 141 units in the first pass
      - 20 router violations after twelve passes; static drop passes; 153 slew misses at SS; clock slew 68.8 ps
      - not recorded
-
+   * - :doc:`r28_fabric_budget` (r28 top)
+     - 995c4e7 (RTL), top flow 22407a9, partition ed85c1f
+     - nmb
+     - the top's changes of t28 on the signed-off r28 partition; full sign-off SIGNOFF FAIL (21 checks passed; ir and levels pass)
+     - -12.3 (global route, after its repairs), -81.7 routed and -54.7 after the ECO (flow and sign-off, SS)
+     - not recorded
+     - -65.7 routed and -52.2 after the ECO (flow); sign-off -49.6 at FF, shift -168.4 at SS
+     - 112 units
+     - 55 router violations after twelve passes, 12 shorts, 12 DRC faults; static drop passes; 72 slew misses at SS; clock slew 92.4 ps
+     - not recorded

@@ -8,16 +8,16 @@ configuration registers, and a 2 x 288-bit NoC pass-through. It is built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 `nmb_port`, hardened once and placed eight times, and the top `nmb`.
 
-![The routed top nmb with its eight partitions (run r27l), drawn from its GDS without the M8 and M9 grid and the boundary layer by scripts/gds_picture.py (hide=80,85,90,235); the partitions and channels show as one dense layer in the default colours](runs/nmb_r27_routed.png)
+![The routed top nmb with its eight partitions (run r28), drawn from its GDS without the M8 and M9 grid and the boundary layer by scripts/gds_picture.py (hide=80,85,90,235); the partitions and channels show as one dense layer in the default colours](runs/nmb_r28_routed.png)
 
-**Status: the top is not signed off.** Run r28 (runs/r28_fabric_budget.rst)
-rebuilt the partition from commit ed85c1f, and its full `signoff run` is
-`SIGNOFF PASS` (runs/r28_port_signoff.txt). The top built on it (commit
-22407a9) was still being routed when this status was written; the top's
-figures below come from run r27 (runs/r27_rebuild_lane_eco.rst: the
-partition of commit 3a092a2 and the top of commit 6313753, run r27l) and
-from run r28's trial top t28 (the top's changes of commit 22407a9 on r27l's
-partition). The RTL was frozen at commit 75fe9d7;
+**Status: the partition is signed off; the top is not.** Run r28
+(runs/r28_fabric_budget.rst) rebuilt the partition from commit ed85c1f,
+whose full `signoff run` is `SIGNOFF PASS` (runs/r28_port_signoff.txt),
+and the top of commit 22407a9 on it, whose full `signoff run` is
+`SIGNOFF FAIL` with 21 checks passed (runs/r28_top_signoff.txt). Flat
+timing and the skew scripts were not run on r28; their figures below come
+from run r27l (runs/r27_rebuild_lane_eco.rst: partition of commit 3a092a2,
+top of commit 6313753). The RTL was frozen at commit 75fe9d7;
 one change since, with its reason, is listed in doc/plan.rst (the request
 bus as a chain of column taps, commit 995c4e7).
 
@@ -36,21 +36,16 @@ to the outline where it ends within 0.1 um of it.
 
 The top `nmb` has a 428.28 x 203.04 um outline (86,958 um2, inside the
 die-area goal), 6.0 um strips of cell rows on either side of the macro row,
-and a threshold-voltage ECO on its routed database. Its full `signoff run`
-of run r27l is `SIGNOFF FAIL` (runs/r27l_top_signoff.txt): setup -15.9 ps
-at SS on 7 endpoints of the grant loop, func hold -28.8 ps at FF on 352
-fabric inputs, shift hold -105.8 ps, 555 slew misses at SS, 87.0 ps of
-clock slew, 20.3% of static drop on one strip rail, and the router's
-leftovers in the routing and LVS checks. The trial top t28 of run r28
-(a sign-off of the checks slack, clocks, electrical, routing, lvs and ir
-only) shows the changes since: the static drop passes with the grid of
-commit eb58548, the router leaves 20 violations (none against the
-partitions' edges), slew misses fall to 153 and clock slew to 68.8 ps, but
-the core_clk H-tree's pair buffer `core_htree_pair1` sees 566.7 ps of slew
-from its routed input wire and clocks bank 2's SRAMs 200 ps after the
-top's registers at FF, so hold misses by 119.9 ps at FF and setup by
-88.6 ps at SS. The H-tree trunks are routed with the signals and without a
-non-default rule; routing them first is the open work.
+and a threshold-voltage ECO on its routed database. In run r28 its static
+drop and the levels check pass, and no fabric input misses hold any more.
+It misses setup by 54.7 ps at SS on the grant loop and hold by 49.6 ps at
+FF between the column taps and bank 2's SRAMs, whose clock comes late
+through the core_clk H-tree's routed pair net (the H-tree trunks are
+routed with the signals and without a non-default rule); shift hold misses
+by 168.4 ps inside the AHB-Lite block's core reset bridge; 72 slew misses
+and 92.4 ps of clock slew remain, the latter behind the tree stage's new
+stray buffers; and the detailed route leaves 55 violations (12 shorts) in
+the south strip, where the global route's repair buffers crowd it.
 Three rows of `signoff/pending` give reasons that begin with 'tool:', where the `signoff` command cannot serve this design (tried again in the top's sign-off of run r27l, with the same result), and say which of the project's own checks stands in: sign-off takes one Liberty view a corner for the partition in every mode, so in shift mode its receive clock pins have no clock and 24 scan outputs are untimed (the flat shift-mode timing of `make nmb-flat` stands in), and its parasitics check counts the 4,536 nets joined by abutment as unextracted (the detailed route's hook `flow/nmb/detail_route_post.tcl`, which fails on any other net without a wire, stands in).
 `signoff/pending` lists every known miss with its figure.
 
@@ -139,8 +134,8 @@ r25), close to the estimates, and the size check passes at both levels.
 | TX lane skew | within 60 ps of tx_fclk's falling edge | -2.0 to +23.1 ps at the slow corner, +2.0 to +20.4 typical, +2.7 to +18.1 fast, all 1,152 bits; met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst), runs/r27l_flat_excerpts.txt, runs/lane_skew_r27l/ |
 | rx_fclk insertion | at most 350 ps | 257.1 ps at the slow corner (capture flops 120.4 ps); met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst), runs/r27l_flat_excerpts.txt |
 | core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 470.2 to 550.6 ps at the slow corner, 380.0 to 448.1 typical, 331.2 to 399.4 fast; skew over both levels 80.5 ps slow, 68.1 typical, 68.1 fast (met); crossbar paths up to 54.7 ps slow, 48.4 typical and 52.0 fast (limit 30); open | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst), runs/r27l_flat_excerpts.txt |
-| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | partition passes (r28); top: r27l 20.3% on VDD along one strip rail without via stacks; run r28's trial top t28, with the grid of commit eb58548, passes (the ir check's drop items); open until a full top sign-off | the partition's full sign-off of run r28; the top's full sign-off of run r27l; `signoff run signoff/nmb.toml --only slack,clocks,electrical,routing,lvs,ir` on t28 (runs/r28_fabric_budget.rst) |
-| Both levels signed off | SIGNOFF PASS | partition SIGNOFF PASS (run r28, 27 checks passed); top SIGNOFF FAIL in run r27l (19 checks pass; ir and levels failed, routing, lvs, slack, clocks and electrical open; parasitics and constrained open under rows whose reasons begin with 'tool:'); the top of run r28 not yet signed off; open | the partition's full sign-off run of run r28 (commit ed85c1f; runs/r28_port_signoff.txt); the top's of run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27l_top_signoff.txt) |
+| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | pass at both levels (r28; r27l's top read 20.3% on one strip rail before the grid of commit eb58548) | the full sign-off runs of run r28 (runs/r28_port_signoff.txt, runs/r28_top_signoff.txt) |
+| Both levels signed off | SIGNOFF PASS | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL (21 checks pass; drc fails; routing, lvs, slack, clocks and electrical open; parasitics and constrained open under rows whose reasons begin with 'tool:'); open | the full sign-off runs of run r28 (partition of commit ed85c1f, top of commit 22407a9; runs/r28_port_signoff.txt, runs/r28_top_signoff.txt) |
 
 ## Layout of the repository
 
