@@ -26,3 +26,4 @@ include mk/signoff.mk
 include mk/scan_flush.mk
 include mk/handoff.mk
 include mk/lane_skew.mk
+include mk/port_buffers.mk

@@ -31,7 +31,7 @@ named in its heading.
      - Value
      - Source
    * - die
-     - 428.28 x 203.04 um (86,958 um2)
+     - 428.28 x 205.20 um (87,883 um2)
      - ``DIE_AREA``, sign-off figure ``die_area_um2``
    * - partition outline
      - 96.024 x 74.52 um
@@ -40,14 +40,14 @@ named in its heading.
      - x = 10.032, 114.096, 218.16 and 322.224 um (pitch 104.064 um)
      - ``PORT_MARGIN``, ``PORT_CHANNEL``
    * - north row (ports 0 to 3, placed N)
-     - y = 128.52 to 203.04 um
+     - y = 130.68 to 205.20 um
      - floorplan script
    * - south row (ports 4 to 7, placed FS)
      - y = 0 to 74.52 um
      - floorplan script
    * - macro band
-     - y = 74.52 to 128.52 um, macros at y = 80.52 to 122.52 um, a strip
-       of cell rows 6.0 um high on either side
+     - y = 74.52 to 130.68 um, macros at y = 81.60 to 123.60 um, a strip
+       of cell rows 7.08 um high on either side
      - ``SRAM_BAND_GAP``
    * - M8 supply straps
      - 1.6 um wide, 9.6 um pitch, east-west, a pair centred on each strip

@@ -725,6 +725,11 @@ the 52% target's floor of 50.5%. Two rows fewer in each strip brought run
 r27's placed top to 51.1% (cells 3,818 um2 and the 16 SRAMs' 11,236 um2 on
 29,480 um2), and its first global route left 615 units of overflow (M6
 582), against r26's 498.
+Cells have grown since r27 (scan insertion, hold cells and the global
+route's repairs), and routed run r29 filled 53.8% of the 6.0 um strips'
+outline, over the 53.5% ceiling. The strips are now 7.08 um, so the die is
+428.28 x 205.20 um (87,883 um2), still inside the die-area goal, and the
+same cells fill about 52.1% of its 30,406 um2.
 
 The pass-through flops sit in the west and east margins. The AHB-Lite
 registers, the shadows and the clock muxes sit in the west margin.
@@ -802,8 +807,8 @@ is now 96.024 x 74.52 um at 58% (its run r21). The outline follows from it.
      - 4 x 96.024 partitions, 3 x 8.04 channels, 2 x 10.032 margins
      - 428.28 um
    * - die height
-     - 2 x 74.52 partitions, 42 um macro row, 6.0 um strip on either side
-     - 203.04 um (752 rows)
+     - 2 x 74.52 partitions, 42 um macro row, 7.08 um strip on either side
+     - 205.20 um (760 rows)
    * - macro row
      - 4 banks at the 104.064 um column pitch, each 2 x (2 x 16.72 + 12)
      - 402.9 um of the 408.2 um between the margins

@@ -75,6 +75,8 @@ $(HANDOFF_CHECKS)/nmb_model_%.rpt: $(HANDOFF)/nmb/SHA256SUMS $(HANDOFF)/nmb_port
 	ln -sf $(HANDOFF)/nmb/nmb_$*.spef $(HANDOFF_CHECKS)/flat_$*/nmb.spef
 	ln -sf $(HANDOFF)/nmb_port/nmb_port.v $(HANDOFF_CHECKS)/flat_$*/nmb_port.v
 	ln -sf $(HANDOFF)/nmb_port/nmb_port_$*.spef $(HANDOFF_CHECKS)/flat_$*/nmb_port.spef
+	python3 scripts/flat_abutted_spef.py $(NMB_REPORTS)/5_route_unrouted.rpt $(HANDOFF_CHECKS)/flat_$*/nmb.v \
+		$(HANDOFF_CHECKS)/flat_$*/nmb_port.v $(HANDOFF_CHECKS)/flat_$*/nmb_port.spef $(HANDOFF_CHECKS)/flat_$*/nmb_abutted.spef
 	$(call orfs,nmb,run OPENROAD_CMD='sta -no_init -exit -threads $(HANDOFF_THREADS)' \
 		RUN_SCRIPT=$(CURDIR)/scripts/model_check.tcl RUN_LOG_NAME_STEM=model_check_$* \
 		FLAT_DIR=$(HANDOFF_CHECKS)/flat_$* FLAT_MODE=func FLAT_CORNER=$(if $(filter typ,$*),typical,$*) \

@@ -16,7 +16,19 @@ foreach name {FLAT_DIR FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_CLOCKS SRAM_LIB} {
 set flat_dir $::env(FLAT_DIR)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-foreach name {nmb.v nmb.spef nmb_port.v nmb_port.spef} {
+# Nets joined by abutment
+# A partition pin that lies on a block pin of the same name is joined to it
+# without a wire, so the top's SPEF has no entry for that net, and the
+# partition's wire on it is not used because the flat net is named at the
+# top. The routed top's list of such nets (FLAT_ABUTTED, written after its
+# detailed route) comes with nmb_abutted.spef, which holds those wires under
+# the top's net names.
+set abutted [expr {[info exists ::env(FLAT_ABUTTED)] && $::env(FLAT_ABUTTED) ne ""}]
+set inputs {nmb.v nmb.spef nmb_port.v nmb_port.spef}
+if {$abutted} {
+  lappend inputs nmb_abutted.spef
+}
+foreach name $inputs {
   if {![file exists $flat_dir/$name]} {
     fail "missing $flat_dir/$name"
   }
@@ -93,6 +105,9 @@ read_spef $flat_dir/nmb.spef
 foreach partition $partitions {
   read_spef -path $partition $flat_dir/nmb_port.spef
 }
+if {$abutted} {
+  read_spef $flat_dir/nmb_abutted.spef
+}
 set spef_messages [sta::redirect_string_end]
 puts -nonewline $spef_messages
 append messages $spef_messages
@@ -135,13 +150,11 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
 }
 sta::worst_slack_cmd max
 
-# Nets joined by abutment
-# A partition pin that lies on a block pin of the same name is joined to it
-# without a wire, so the top's SPEF has no entry for that net. The routed
-# top's list of such nets (FLAT_ABUTTED, written after its detailed route)
-# exempts their drivers, which the timer then sees with pin loads only.
+# Drivers of the abutted nets
+# They are checked on their own, because a clock driver without parasitics
+# fails only the full flat run and the lane skew would pass with it.
 set abutted_drivers [dict create]
-if {[info exists ::env(FLAT_ABUTTED)] && $::env(FLAT_ABUTTED) ne ""} {
+if {$abutted} {
   if {![file exists $::env(FLAT_ABUTTED)]} {
     fail "missing $::env(FLAT_ABUTTED)"
   }
@@ -157,24 +170,28 @@ if {[info exists ::env(FLAT_ABUTTED)] && $::env(FLAT_ABUTTED) ne ""} {
     }
     incr abutted_nets
     if {[get_property $port direction] eq "input"} {
-      dict set abutted_drivers [get_full_name $port] 1
+      dict set abutted_drivers [get_full_name $port] $name
       continue
     }
+    set drivers [dict size $abutted_drivers]
     foreach pin [get_fanin -to $port -flat -pin_levels 1] {
       if {[get_property $pin direction] eq "output"} {
-        dict set abutted_drivers [get_full_name $pin] 1
+        dict set abutted_drivers [get_full_name $pin] $name
       }
+    }
+    if {[dict size $abutted_drivers] == $drivers} {
+      fail "abutted net $name has no driver"
     }
   }
   close $file
   if {$abutted_nets == 0} {
     fail "no abutted net in $::env(FLAT_ABUTTED)"
   }
-  puts "$::flat_task: $abutted_nets nets joined by abutment, [dict size $abutted_drivers] drivers without a top-level wire"
 }
 
 set unannotated_clocks {}
 set unannotated_signals {}
+set unannotated_abutted {}
 set listed 0
 foreach line [split $annotation \n] {
   if {![regexp {^ (\S+)$} $line -> name]} {
@@ -185,7 +202,11 @@ foreach line [split $annotation \n] {
   if {$pin eq "NULL"} {
     fail "unannotated driver $name is not a pin of the design"
   }
-  if {![loaded $pin] || [dict exists $abutted_drivers $name]} {
+  if {[dict exists $abutted_drivers $name]} {
+    lappend unannotated_abutted [dict get $abutted_drivers $name]
+    continue
+  }
+  if {![loaded $pin]} {
     continue
   }
   if {[sta::is_clock $pin]} {
@@ -199,6 +220,13 @@ if {$listed != $unannotated + $partial} {
 }
 if {[llength $unannotated_signals] > 0} {
   fail "[llength $unannotated_signals] signal drivers have no parasitics, first [lrange $unannotated_signals 0 4]"
+}
+set unannotated_abutted [lsort -unique $unannotated_abutted]
+if {[llength $unannotated_abutted] > 0} {
+  fail "[llength $unannotated_abutted] nets joined by abutment have no parasitics, first [lrange $unannotated_abutted 0 4]"
+}
+if {$abutted} {
+  puts "$::flat_task: $abutted_nets nets joined by abutment, all [dict size $abutted_drivers] drivers with parasitics"
 }
 
 # Clock latency

@@ -472,6 +472,80 @@ dict for {key channels} $sram_banks {
   lappend sram_bank_items [list core_sram_bank$key core_sram_bank$key/A $bank_sinks]
 }
 
+# Registers far from their leaf
+# The tree builder's clusters of the top's own registers span the band: in
+# run r29 clknet_leaf_10_core_clk_root_regs, driven from (143.9, 87.9) um,
+# took registers of column 0's arbiters 32 um west and two bank registers
+# 70 and 97 um east, with 64.7 fF on the net, and sign-off read 107.2 ps of
+# clock slew at TT on column 0's arbiter registers (limit 60). Leaf nets of
+# one tree stand at one depth, so a register more than 30 um from its leaf
+# driver moves to the nearest leaf driver of the same tree that stands
+# within 20 um of it (and nearer than its own), while that leaf drives at
+# most 24 registers.
+proc register_tree_leaves {block} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[string match clknet_leaf_*_core_clk_root_regs [$net getName]]} {
+      lassign [net_driver_location $net] x y
+      lappend leaves [list $net $x $y]
+    }
+  }
+  return $leaves
+}
+proc nearest_leaf {leaves x y} {
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+set register_leaves [register_tree_leaves $block]
+set leaf_moves [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {![string match clknet_leaf_*_core_clk_root_regs [$net getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [net_driver_location $net] driver_x driver_y
+  set own [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  if {$own <= 30000} {
+    continue
+  }
+  lassign [nearest_leaf $register_leaves $x $y] leaf distance
+  if {$leaf eq "" || $leaf eq $net || $distance > 20000 || $distance >= $own} {
+    continue
+  }
+  set leaf_name [$leaf getName]
+  if {![dict exists $leaf_moves $leaf_name]} {
+    dict set leaf_moves $leaf_name [expr {[llength [$leaf getITerms]] - 1}]
+  }
+  if {[dict get $leaf_moves $leaf_name] >= 24} {
+    continue
+  }
+  dict incr leaf_moves $leaf_name
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  puts [format "clock: %s from %s, %.1f um away, instead of %s, %.1f um away" [$inst getName] $leaf_name \
+    [expr {$distance / 1000.0}] [$net getName] [expr {$own / 1000.0}]]
+}
+
 # Stray registers
 # The tree builder left u_bank3/rsp_upper_q on a net of its register tree
 # whose driver stood 143 um away, and sign-off found 397.3 ps of clock slew
@@ -537,6 +611,14 @@ foreach inst [$block getInsts] {
 # of a net are therefore clustered first: a stray joins the first cluster
 # whose seed stands within 25 um of it (Manhattan), and each cluster gets
 # a buffer at its centroid.
+# A cluster's buffer takes its clock from the leaf driver of the register
+# tree nearest to the cluster, which may be another leaf than the strays'
+# own. A lone stray's buffer stands beside that driver, 2 um toward the
+# register, and drives the long wire itself: in run r29 core_stray_buffer3
+# stood at its one register, u_bank2/rsp_upper_q, 97 um from its leaf
+# driver, whose net then carried that wire to the buffer, and the flat
+# check read 598.4 ps of insertion there (limit 590), 108 ps through the
+# buffer at FF, and a shift hold miss of 34.2 ps at FF.
 set stray_reach 25000
 set stray_buffers 0
 dict for {net_name strays} $stray_groups {
@@ -574,9 +656,45 @@ dict for {net_name strays} $stray_groups {
     }
     set x [expr {$sum_x / [llength $members] / 1000.0}]
     set y [expr {$sum_y / [llength $members] / 1000.0}]
+    set source $net_name
+    if {[string match clknet_leaf_*_core_clk_root_regs $net_name]} {
+      lassign [nearest_leaf $register_leaves [expr {$x * 1000}] [expr {$y * 1000}]] leaf distance
+      if {$leaf ne ""} {
+        set source [$leaf getName]
+      }
+    }
+    lassign [net_driver_location [$block findNet $source]] source_x source_y
+    set source_x [expr {$source_x / 1000.0}]
+    set source_y [expr {$source_y / 1000.0}]
+    if {[llength $members] == 1} {
+      set span [expr {abs($x - $source_x) + abs($y - $source_y)}]
+      if {$span > 2.0} {
+        set x [expr {$source_x + 2.0 * ($x - $source_x) / $span}]
+        set y [expr {$source_y + 2.0 * ($y - $source_y) / $span}]
+      }
+    }
+    set buffer_name core_stray_buffer$stray_buffers
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
-      -buffer_name core_stray_buffer$stray_buffers -net_name core_stray_net$stray_buffers
-    puts [format "clock: %d strays of %s behind core_stray_buffer%d at (%.1f, %.1f) um" [llength $members] $net_name $stray_buffers $x $y]
+      -buffer_name $buffer_name -net_name core_stray_net$stray_buffers
+    # The command appends a number to the name; the buffer is the driver of
+    # the strays' new net
+    set buffer ""
+    set first [lindex [lindex $members 0] 0]
+    foreach iterm [[[$first findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
+      error "clock: no buffer $buffer_name after its insertion"
+    }
+    if {$source ne $net_name} {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [$block findNet $source]
+    }
+    puts [format "clock: %d strays of %s behind %s at (%.1f, %.1f) um, clocked from %s at (%.1f, %.1f) um" \
+      [llength $members] $net_name [$buffer getName] $x $y $source $source_x $source_y]
     incr stray_buffers
   }
 }
@@ -598,7 +716,11 @@ estimate_parasitics -placement
 # A partition's registers see core_clk at the pin's arrival plus the
 # partition's own insertion, from its run at the slow corner. The top's
 # registers are compared with that, and the earlier side gets buffers ahead
-# of its first branch until the means are within 10 ps.
+# of its first branch until the means are within 12 ps, or until the side
+# that is earlier changes. One buffer moves a side by about 22 ps, so a
+# bound of 10 ps made the loop of run r30's tree trial overshoot from
+# 10.9 ps early to 11.0 ps late and buffer both sides in turn, five
+# buffers that delayed every core_clk register by 33 ps.
 set port_clock_file $::env(PORT_VIEWS)/nmb_port_clock_slow.txt
 if {![file exists $port_clock_file]} {
   error "missing $port_clock_file"
@@ -634,13 +756,16 @@ proc partition_core_latency {partitions port_insertion} {
 # hold missed by as much (run r23's tree trial).
 set delay_cell BUFx4_ASAP7_75t_SL
 set added 0
+set last_gap 0.0
 for {set round 0} {$round < 12} {incr round} {
   set top [top_core_latency]
   set ports [partition_core_latency $partitions $port_insertion]
   puts [format "clock: core_clk mean latency, top registers %.1f ps, partition registers %.1f ps" $top $ports]
-  if {abs($top - $ports) <= 10.0} {
+  set gap [expr {$top - $ports}]
+  if {abs($gap) <= 12.0 || $gap * $last_gap < 0} {
     break
   }
+  set last_gap $gap
   if {$top < $ports} {
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $core_regs_input] \
       -buffer_name "core_top_delay$added" -net_name "core_top_delay$added"

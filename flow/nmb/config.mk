@@ -41,20 +41,23 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_VIEWS)/nmb_port_
 # Width: 2 x 10.032 um margins + 4 x 96.024 um partitions + 3 x 8.04 um
 # channels = 428.28 um. The column pitch of 104.064 um is a whole number of
 # M5 pitches, so every partition's pins land on the top's M5 tracks.
-# Height: 2 x 74.52 um partitions + 54.0 um band (42 um macros and a
-# 6.0 um strip on either side) = 203.04 um, a whole number of rows. The
-# outline is 86,958 um2, inside the die-area goal of 86,700 to 88,000 um2.
+# Height: 2 x 74.52 um partitions + 56.16 um band (42 um macros and a
+# 7.08 um strip on either side) = 205.20 um, a whole number of rows. The
+# outline is 87,883 um2, inside the die-area goal of 86,700 to 88,000 um2.
 # Run r26's outline of 87,420 um2 (6.54 um strips) left the placed top at
-# 50.3% (cells 3,822 um2 and SRAMs over the core less the partitions),
-# under the 52% target's floor of 50.5%; two rows fewer in each strip give
-# about 51.1% for the same cells. The core rows stop one row short of the
+# 50.3%, under the 52% target's floor of 50.5%, so runs r27 to r29 had
+# 6.0 um strips. Since then scan insertion, hold cells and the global
+# route's repair have added cells, and routed run r29 filled 53.8% of that
+# outline (cells, taps and SRAMs, 15,852 um2, over 29,481 um2 of core less
+# the partitions), over the 53.5% ceiling. Two more rows in each strip give
+# about 52.1% for the same cells. The core rows stop one row short of the
 # north and south edges, where the partitions sit, so that no rail lies on
 # the die edge.
-export DIE_AREA = 0 0 428.28 203.04
-export CORE_AREA = 0 0.27 428.28 202.77
+export DIE_AREA = 0 0 428.28 205.20
+export CORE_AREA = 0 0.27 428.28 204.93
 export PORT_MARGIN = 10.032
 export PORT_CHANNEL = 8.04
-export SRAM_BAND_GAP = 6.0
+export SRAM_BAND_GAP = 7.08
 export SRAM_CHANNEL = 12.0
 
 # Pins, macros, regions and power grid

@@ -116,24 +116,30 @@ $(NMB_RESULTS)/eco_swaps.tcl: $(NMB_RESULTS)/5_route.odb $(NMB_STAMPS)/vt_eco.su
 		NUM_CORES=$(NMB_ROUTE_THREADS) FLOW_ODB=5_route.odb ECO_SWAPS=$@.new ECO_CELL_SETUP_ROOM=1)
 	mv $@.new $@
 
-# The repair ECO (route_eco.tcl) repairs with the extracted wires, places
-# and routes what it changed and fills the rows again. It is off by default
-# (NMB_ECO=1 runs it in place of the swaps): on run r20's routed top its
-# incremental global route was still running after 20 minutes, and on run
-# r25's its incremental detailed route rerouted about 35,000 nets and still
-# had 25,000 violations after 19 minutes.
-$(NMB_STAMPS)/eco.sum: $(NMB_STAMPS)/drt.sum flow-always
-	$(call content_stamp,$< flow/nmb/route_eco.tcl flow/nmb/global_route_pre.tcl flow/nmb/fastroute.tcl)
+# The swaps go into the routed database as 5_5_vt_eco.odb
+$(NMB_RESULTS)/5_5_vt_eco.odb: $(NMB_RESULTS)/5_route.odb $(NMB_RESULTS)/eco_swaps.tcl
+	$(call orfs_backend,nmb,run RUN_SCRIPT=$(CURDIR)/flow/nmb/vt_eco_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_eco_apply \
+		FLOW_ODB=5_route.odb ECO_SWAPS=$(NMB_RESULTS)/eco_swaps.tcl ECO_ODB=5_5_vt_eco.odb)
+
+# The repair ECO (route_eco.tcl) then repairs slew, capacitance, setup and
+# hold on the extracted wires of the swapped database, with bounded
+# repairs, places and routes what it changed and fills the rows again
+# It is off by default (NMB_ECO=1 runs it): on run r30's top its repairs
+# met func hold and left setup at -7.1 ps estimated, and its detailed route
+# ended with 2 violations, but 18 of the nets it changed came out with no
+# wire and the stage stopped. With it off the final report reads the
+# swapped database, as in runs r27 to r29.
+$(NMB_STAMPS)/eco.sum: $(NMB_STAMPS)/vt_eco.sum flow-always
+	$(call content_stamp,$< flow/nmb/route_eco.tcl flow/nmb/global_route_pre.tcl flow/nmb/fastroute.tcl flow/nmb/detail_place_pre.tcl,$(NMB_ROUTE_THREADS) $(NMB_ROUTE_PASSES) $(NMB_ECO))
 
 NMB_ECO ?= 0
 ifeq ($(NMB_ECO),1)
-$(NMB_RESULTS)/6_1_fill.odb: $(NMB_RESULTS)/5_route.odb $(NMB_STAMPS)/eco.sum
-	$(call orfs_backend,nmb,run RUN_SCRIPT=$(CURDIR)/flow/nmb/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		NUM_CORES=$(NMB_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(NMB_ROUTE_PASSES) FLOW_ODB=5_route.odb ECO_ODB=6_1_fill.odb)
+$(NMB_RESULTS)/6_1_fill.odb: $(NMB_RESULTS)/5_5_vt_eco.odb $(NMB_STAMPS)/eco.sum
+	$(call orfs_backend,nmb,run RUN_SCRIPT=$(CURDIR)/flow/nmb/route_eco.tcl RUN_LOG_NAME_STEM=5_6_eco \
+		NUM_CORES=$(NMB_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(NMB_ROUTE_PASSES) FLOW_ODB=5_5_vt_eco.odb ECO_ODB=6_1_fill.odb)
 else
-$(NMB_RESULTS)/6_1_fill.odb: $(NMB_RESULTS)/5_route.odb $(NMB_RESULTS)/eco_swaps.tcl
-	$(call orfs_backend,nmb,run RUN_SCRIPT=$(CURDIR)/flow/nmb/vt_eco_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_eco_apply \
-		FLOW_ODB=5_route.odb ECO_SWAPS=$(NMB_RESULTS)/eco_swaps.tcl ECO_ODB=6_1_fill.odb)
+$(NMB_RESULTS)/6_1_fill.odb: $(NMB_RESULTS)/5_5_vt_eco.odb $(NMB_STAMPS)/eco.sum
+	cp $< $@
 endif
 
 $(NMB_RESULTS)/6_final.odb: $(NMB_RESULTS)/6_1_fill.odb
@@ -219,6 +225,16 @@ $(eval $(call flat_level,nmb_port,$(NMB_PORT_FLAT_FROM)))
 
 # The routed top's nets joined by abutment, listed after its detailed route
 NMB_FLAT_ABUTTED := $(if $(filter 6_final,$(NMB_FLAT_FROM)),$(NMB_REPORTS)/5_route_unrouted.rpt)
+
+# The partition's wires on those nets, renamed to the top's nets
+ifneq ($(NMB_FLAT_ABUTTED),)
+FLAT_INPUTS += $(NMB_FLAT_RUN)/nmb_abutted.spef
+
+$(NMB_FLAT_RUN)/nmb_abutted.spef: $(NMB_FLAT_ABUTTED) $(addprefix $(NMB_FLAT_RUN)/,nmb.v nmb_port.v nmb_port.spef) \
+		scripts/flat_abutted_spef.py scripts/abutted_port_buffers.py
+	python3 scripts/flat_abutted_spef.py $(wordlist 1,4,$^) $@.new
+	mv $@.new $@
+endif
 
 # $(call flat_sta,SCRIPT,MODE,CORNER,VARIABLE=VALUE ...)
 flat_sta = $(call orfs,nmb,run OPENROAD_CMD='sta -no_init -exit -threads $(FLAT_THREADS)' \

@@ -1,10 +1,24 @@
-# Timing ECO on the routed top, before the final report
+# Repair ECO on the routed top, after the threshold-voltage swaps
 #
-# The top's last timing repair is at the tree, with estimated wires, and
-# the routed top of run r20 missed setup by 472 ps and hold by 283 ps at
-# sign-off. Here the repairs run again on the extracted wires. A net that
-# they change is estimated from placement until the final report extracts
-# the block again.
+# The top's last repairs of buffers and sizes run at the global route, on
+# its estimated wires, and the routed top of run r29 still missed at
+# sign-off: 121 slew misses at SS on response crossbar nets (up to 627 ps,
+# limit 320), setup by 38.5 ps on cfg_ready's broadcast to the ports, and
+# func hold by up to 55.7 ps at FF on scan links into the west margin's
+# pass-through registers. A flavour swap reaches none of them. Here the
+# repairs run again on the extracted wires of the routed database, in three
+# bounded steps: repair_design for slew and capacitance, then setup and hold
+# repair with at most 1% new buffers each. What they add or resize is
+# legalized in place of the fillers, the global route gives its nets new
+# guides, the whole top is routed again in detail on the guides, and the
+# rows are filled again. The repairs see the func mode only; the shift
+# mode is read at sign-off.
+#
+# Runs r20 and r25 tried the same on crowded tops with the stage's wide
+# repairs: the incremental global route of r20 was still running after
+# 20 minutes, and r25's detailed route, run over the old wires, still had
+# 25,000 violations after 19 minutes. The bounded repairs here change a
+# few hundred nets, and the old wires go before the detailed route.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(FLOW_ODB) 5_route.sdc
@@ -63,9 +77,9 @@ remove_fillers
 foreach inst [$block getInsts] {
   dict set instances_before [$inst getName] [[$inst getMaster] getName]
 }
-repair_design
-repair_timing -setup -setup_margin 0 -max_buffer_percent 5 -verbose
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+repair_timing -setup -setup_margin 0 -max_buffer_percent 1 -verbose
+repair_timing -hold -hold_margin 2 -max_buffer_percent 1 -verbose
 eco_report "after the repair, changed nets estimated"
 
 # New cells and cells of another master
@@ -121,8 +135,28 @@ foreach net $touched {
   $term disconnect
   $term connect $net
 }
-puts "route_eco: [llength $touched] nets routed again"
+puts "route_eco: [llength $touched] nets with new guides"
 global_route -end_incremental
+
+# The detailed router routes every net that has guides and takes no
+# account of the wires already in the database: on run r29's top it
+# assigned tracks to all 436,461 wires again over the old ones and had
+# 3.45 million violations after its first pass. Every signal and clock wire
+# therefore goes, and the whole top is routed again on its guides, with the
+# clock trunks' own guides (trunk_guides.tcl).
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "route_eco: wires of $cleared nets cleared"
+source [file join [file dirname [info script]] trunk_guides.tcl]
 # The detailed route's options as the flow's route stage sets them
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -133,7 +167,7 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_args
 
 set wireless_after [wireless_nets $block]
 set new_wireless {}

@@ -38,6 +38,49 @@ proc trunk_guide {net layer via_layer gx0 gy0 gx1 gy1 pitch term} {
   }
 }
 
+# The noc_clk tree's trunk: the tree builder's buffers from the mux at the
+# west pin to the middle of the band and out to the branch buffers in both
+# margins (noc_clock_branch0 and 1), about 420 um each way. In run r29 the
+# west margin's pass-through registers took noc_clk 526 to 568 ps after the
+# pin at the slow corner and the east margin's 467 to 495 ps, though both
+# branches are as long: the west branch's last two nets came 51 ps slower
+# than the east's, and sign-off read 60.1 ps of port skew on noc_clk (limit
+# 50) and hold misses of up to 55.7 ps at FF into the west margin. Its nets
+# get the same guides as the H-trees' trunks: every net from the mux's
+# output through buffers with one load each or the tree builder's first
+# levels, up to the branch buffers' inputs.
+proc noc_trunk_drivers {block} {
+  set mux [$block findInst noc_clock_pin_mux]
+  if {$mux eq "NULL"} {
+    error "trunk guides: no noc_clock_pin_mux"
+  }
+  set drivers {}
+  set todo [list $mux]
+  while {[llength $todo] > 0} {
+    set inst [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    lappend drivers $inst
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match noc_clock_branch* [$load getName]]} {
+        continue
+      }
+      if {![string match BUF* [[$load getMaster] getName]]} {
+        error "trunk guides: [$load getName] on the noc_clk trunk is no buffer"
+      }
+      lappend todo $load
+    }
+    if {[llength $drivers] > 12} {
+      error "trunk guides: the noc_clk trunk reaches more than 12 buffers before the branch buffers"
+    }
+  }
+  return $drivers
+}
+
 proc trunk_guides {} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
@@ -50,11 +93,15 @@ proc trunk_guides {} {
   set rows [expr {[llength $ys] - 1}]
   set columns [expr {[llength $xs] - 1}]
   set nets 0
+  set drivers {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^(core|fab|test)_(clock_source\d*|htree_trunk\d+|htree_root|htree_mid\d|htree_pair\d)$} $name]} {
-      continue
+    if {[regexp {^(core|fab|test)_(clock_source\d*|htree_trunk\d+|htree_root|htree_mid\d|htree_pair\d)$} [$inst getName]]} {
+      lappend drivers $inst
     }
+  }
+  lappend drivers {*}[noc_trunk_drivers $block]
+  foreach inst $drivers {
+    set name [$inst getName]
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       error "trunk guides: $name drives no net"

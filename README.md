@@ -36,8 +36,9 @@ port buffer one flavour slower for shift-mode output hold, and its
 abstract obstructs each layer over the bounding box of its own shapes,
 carried out to the outline where it ends within 0.1 um of it.
 
-The top `nmb` has a 428.28 x 203.04 um outline (86,958 um2, inside the
-die-area goal), 6.0 um strips of cell rows on either side of the macro row,
+The top `nmb` has a 428.28 x 205.20 um outline (87,883 um2, inside the
+die-area goal; runs r27 to r29, whose figures this file gives, had
+428.28 x 203.04 um and 6.0 um strips), 7.08 um strips of cell rows on either side of the macro row,
 and a threshold-voltage ECO on its routed database. Since run r29 its
 H-trees' trunk nets get their own route guides (an M6 spine along each
 driver's row) before the detailed route, each root branch has a repeater,
