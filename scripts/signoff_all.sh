@@ -18,6 +18,7 @@ steps=(
     "lane-skew|make --no-print-directory -k -j4 FLAT_STAGE=final nmb-lane-skew"
     "clock-skew|make --no-print-directory -k -j4 FLAT_STAGE=final nmb-clock-skew"
     "cell-share|make --no-print-directory cell-share"
+    "port-buffers|make --no-print-directory abutted-port-buffers"
 )
 
 passed=0

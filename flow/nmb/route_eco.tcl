@@ -9,9 +9,8 @@
 # repairs run again on the extracted wires of the routed database, in three
 # bounded steps: repair_design for slew and capacitance, then setup and hold
 # repair with at most 1% new buffers each. What they add or resize is
-# legalized in place of the fillers, the global route gives its nets new
-# guides, the whole top is routed again in detail on the guides, and the
-# rows are filled again. The repairs see the func mode only; the shift
+# legalized in place of the fillers, every wire goes, the whole top is
+# routed again, globally and in detail, and the rows are filled again. The repairs see the func mode only; the shift
 # mode is read at sign-off.
 #
 # Runs r20 and r25 tried the same on crowded tops with the stage's wide
@@ -92,12 +91,6 @@ foreach inst [$block getInsts] {
 }
 puts "route_eco: [llength $changed] new or resized cells"
 
-# The incremental route starts after the repair: with it open, the resizer
-# asked the router for the wires of the nets that it changed and stopped on
-# GRT-0703 (no segment at a pin). Reconnecting a pin of each net that the
-# ECO touched marks the net for the router instead.
-global_route -start_incremental
-
 # Only they move in the legalization
 set locked {}
 foreach inst [$block getInsts] {
@@ -115,35 +108,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Their nets are routed again
-set touched {}
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      lappend touched $net
-    }
-  }
-}
-set touched [lsort -unique $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  set term [lindex [$net getITerms] 0]
-  $term disconnect
-  $term connect $net
-}
-puts "route_eco: [llength $touched] nets with new guides"
-global_route -end_incremental
-
 # The detailed router routes every net that has guides and takes no
 # account of the wires already in the database: on run r29's top it
 # assigned tracks to all 436,461 wires again over the old ones and had
 # 3.45 million violations after its first pass. Every signal and clock wire
-# therefore goes, and the whole top is routed again on its guides, with the
-# clock trunks' own guides (trunk_guides.tcl).
+# therefore goes, and the whole top is routed again.
+#
+# The guides come from a global route of the whole top with the stage's
+# own options (route.mk), not from an incremental one. On run r30's top an
+# incremental route, opened after the repairs and given each touched net by
+# reconnecting one of its pins, was followed by a detailed route that left
+# 18 of those nets without a wire, and the stage stopped. The cause was not
+# found (the 18 match the number of repair_design's new buffers, which
+# suggests nets that the incremental router did not know); a route of the
+# whole top gives every net a guide whatever the cause.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -156,6 +134,15 @@ foreach net [$block getNets] {
   }
 }
 puts "route_eco: wires of $cleared nets cleared"
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+if {![info exists ::env(GLOBAL_ROUTE_ARGS)] || $::env(GLOBAL_ROUTE_ARGS) eq ""} {
+  error "route_eco: GLOBAL_ROUTE_ARGS is not set"
+}
+global_route_stock -congestion_report_file $::env(REPORTS_DIR)/5_6_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 source [file join [file dirname [info script]] trunk_guides.tcl]
 # The detailed route's options as the flow's route stage sets them
 set route_args {}
