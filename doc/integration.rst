@@ -279,9 +279,9 @@ The functional pins toggle during shift, so they get the same 3.5 ns.
      - Result
      - Source
    * - ``rx_link<n>``, ``tx_link<n>``
-     - lane skew met on every bit at every corner in run r27l, with the
-       partition's receive lane ECO (receive -15.1 to +37.4 ps at SS; r25:
-       216 bits over 40 ps, up to 63.9 ps)
+     - lane skew met on every bit at every corner in run r31, with the
+       partition's receive lane ECO (receive -19.9 to +28.6 ps and transmit
+       +3.3 to +31.7 ps at SS; r25: 216 bits over 40 ps, up to 63.9 ps)
      - Lane skew per port
    * - fabric inputs
      - hold -89.3, -105.2 and -113.5 ps at SS, TT and FF (1,069 to 1,291
@@ -660,7 +660,7 @@ are estimates:
 Known weaknesses and open items
 -------------------------------
 
-The partition is signed off (``SIGNOFF PASS``, 26 checks, runs r21 and r23).
+The partition is signed off (``SIGNOFF PASS``, 27 checks, runs r28, r29 and r31).
 The top is not, and these items stand open. Keys are those of the project's
 list of open items, where there is one.
 
@@ -678,42 +678,47 @@ list of open items, where there is one.
      - none with the partition of run r27l; the block of r25 had a receive
        eye narrower than specified at SS
    * - ``core-clk-skew``
-     - insertion up to 598.4 ps (limit 590), skew 184.9 ps and crossbar
-       skew up to 152.5 ps at SS, all at one register behind a stray
-       buffer of its own (r29 flat)
+     - insertion 435.8 to 575.3 ps at SS (limit 590, met), skew over both
+       levels 139.5 ps at SS (limit 100), crossbar skew up to 115.9 ps at
+       SS, all to or from one lone stray register (r31 flat)
      - none outside the block
    * - ``nmb:slack``
-     - func setup -38.5 ps at SS on 8 endpoints, func hold -55.7 ps at FF
-       on a scan link from a ``fab_clk`` lockup latch to a pass-through
-       register, shift hold -34.2 ps at FF, shift output hold -5.1 ps at
-       FF at ``tx_fclk7`` (r29 sign-off)
-     - the block does not yet run at 1.0 GHz at SS; the shift output hold
-       at ``tx_fclk7`` concerns the chip's scan timing
+     - func setup -51.7 ps at SS on 6 endpoints (the grant loop); func
+       hold met at every corner; shift hold -45.5 ps at FF at the AHB-Lite
+       inputs; shift output hold -0.3 ps at FF at ``pt_east_out[51]`` (r31
+       sign-off)
+     - the block does not yet run at 1.0 GHz at SS; the shift hold at the
+       AHB-Lite inputs rests on the shift budget of those pins
    * - ``flat-timing``
-     - func slow ``core_clk`` setup -95.9 ps, ``noc_clk`` setup -53.4 ps,
-       path delays -217.3 ps; func hold down to -55.7 ps at fast; shift
-       ``test_clk`` hold -11.7 to -41.8 ps (r29)
+     - func slow ``core_clk`` setup -102.2 ps, path delays -234.8 ps; func
+       ``fab_clk`` hold -28.0 ps at fast (AHB-Lite inputs); ``noc_clk`` met;
+       shift ``test_clk`` hold -21.7 to -43.3 ps (r31)
      - as above
-   * - ``lane-skew-rx``
-     - bit 28 of every port 41.0 ps at SS in flat timing (limit 40), while
-       the partition's own check reads 28.6 ps; typical and fast pass (r29)
-     - the receive eye at SS is 1 ps narrower than specified on that bit
-   * - ``nmb:routing``, ``nmb:drc``, ``nmb:lvs``
-     - 20 router violations by the south strip, 2 M4.AUX.3 faults, 3
-       shorts (r29)
+   * - ``lane-skew-rx`` (closed in run r31)
+     - every bit within 28.6 ps at every corner in flat timing with the
+       partition's wires on the abutted nets (r31; r29's 41.0 ps lacked
+       them)
+     - none
+   * - ``nmb:routing``
+     - 3 M3 spacing faults between VDD and response crossbar nets by the
+       south strip (r31); no short, and LVS and DRC pass
      - the GDS is not clean and must not be merged for tape-out
    * - ``nmb:electrical``
-     - 121 response crossbar pins over the 320 ps slew limit at SS, no
-       capacitance miss; the ``port_buffers`` item fails on the 4,528
-       abutted ports, cause not found (r29)
+     - 73 response crossbar pins over the 320 ps slew limit at SS (worst
+       466.6 ps), no capacitance miss (r31)
      - none outside the block
+   * - ``nmb:electrical:port_buffers``
+     - sign-off finds no buffer on the 4,528 abutted ports (their buffers
+       stand inside the partition); the project's own check passes them
+       but fails on ``scan_out[58]``, which has a second load at the top
+       (r31)
+     - ``scan_out[58]`` carries one extra load inside the block
    * - ``nmb:clocks``
-     - 107.2 ps of clock slew at TT on column 0's arbiters (limit 60);
-       ``noc_clk`` port skew 60.1 ps at SS (limit 50) (r29)
-     - the pass-through registers' launch spread is 10 ps wider than
-       specified
+     - 63.2 ps of clock slew at TT on 18 pass-through registers (limit
+       60); ``noc_clk`` port skew passes (r31)
+     - none outside the block
    * - ``top-utilization``
-     - 53.8% routed against 52% (r29); the outline of 86,958 um2 is inside
+     - 52.1% routed against 52% (r31); the outline of 87,883 um2 is inside
        the die-area goal
      - none
    * - ``limits-planned-cells``
@@ -731,12 +736,12 @@ list of open items, where there is one.
      - none, see `Abutted pins`_
    * - timing ECO
      - the routed top's threshold-voltage ECO swaps flavours only; it
-       leaves clock cells alone and cannot buffer a net (r29: setup
-       -98.3 ps to -38.5 ps)
+       leaves clock cells alone and cannot buffer a net (r31: setup
+       -91.7 ps to -51.7 ps); the repair ECO that can is off by default
      - none
    * - top views
      - ``make handoff`` writes the top's abstract and a Liberty model per
-       corner from run r29; see the model-check row of ``signoff/pending``
+       corner from run r31; see the model-check row of ``signoff/pending``
      - the models' arcs carry the partition models' ideal-edge assumption
    * - partition timing views
      - the falling-edge table of ``tx_fclk`` against itself read

@@ -2,10 +2,10 @@
 
 LANE_SKEW_SAVED_GOAL := $(.DEFAULT_GOAL)
 
-LANE_SKEW_RUN ?= r27l
-LANE_SKEW_COMMIT ?= 6313753
+LANE_SKEW_RUN ?= r31
+LANE_SKEW_COMMIT ?= 2d12041
 LANE_SKEW_DIR ?= runs/lane_skew_$(LANE_SKEW_RUN)
-LANE_SKEW_PARTITION ?= the routed partition of run r27l (commit 3a092a2, receive lane ECO)
+LANE_SKEW_PARTITION ?= the routed partition of run r31 (commit 2d12041, whose partition files are those of commit 0ca24fd; receive lane ECO)
 LANE_SKEW_TABLE ?= doc/lane_skew.rst
 
 .PHONY: lane-skew-table

@@ -380,3 +380,23 @@ the column says so.
      - 141 units
      - 20 router violations after twelve passes, 3 shorts, 2 DRC faults; 121 slew misses at SS; clock slew 107.2 ps; routed pair-buffer inputs 46 to 53 ps of slew
      - not recorded
+   * - :doc:`r31_rebuild` (r31 partition)
+     - 995c4e7 (RTL), partition 2d12041 (partition files of 0ca24fd)
+     - nmb_port
+     - rebuilt from synthesis on a new machine; full sign-off SIGNOFF PASS (27 checks)
+     - +5.4 (sign-off, func SS)
+     - not recorded
+     - +1.55 (sign-off, shift FF)
+     - not recorded
+     - 0 (sign-off passes)
+     - 28,220 cells, 73.4% routed
+   * - :doc:`r31_rebuild` (r31 top)
+     - 995c4e7 (RTL), top and partition 2d12041
+     - nmb
+     - run r30's top flow rebuilt to GDS; full sign-off SIGNOFF FAIL (21 checks passed; drc and lvs pass once their emptied pending rows are removed)
+     - -91.7 routed and -51.7 after the ECO (flow); -51.7 sign-off, SS
+     - -172.5 after the ECO (the repair ECO trial's reading of the swapped database)
+     - -4.0 routed and +0.7 after the ECO (flow); sign-off func hold met, shift -45.5 at FF
+     - 51 units
+     - 3 router violations (3 M3 spacing faults at sign-off), 0 shorts, 0 DRC faults; 73 slew misses at SS; clock slew 63.2 ps
+     - 33,624 cells, 52.1% routed

@@ -8,18 +8,24 @@ configuration registers, and a 2 x 288-bit NoC pass-through. It is built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 `nmb_port`, hardened once and placed eight times, and the top `nmb`.
 
-![The routed top nmb with its eight partitions (run r29), drawn from its GDS without the M8 and M9 grid and the boundary layer by scripts/gds_picture.py (hide=80,85,90,235); the partitions and channels show as one dense layer in the default colours](runs/nmb_r29_routed.png)
+![The routed top nmb with its eight partitions (run r31), drawn from its GDS without the M8 and M9 grid and the boundary layer by scripts/gds_picture.py (hide=80,85,90,235); the partitions and channels show as one dense layer in the default colours](runs/nmb_r31_routed.png)
 
-**Status: the partition is signed off; the top is not.** Run r29
-(runs/r29_trunk_guides.rst) rebuilt both levels from synthesis on a new
-machine. The partition of commit 0ca24fd repeats run r28's exactly, and its
-full `signoff run` is `SIGNOFF PASS` (runs/r29_port_signoff.txt). The top
-of commit ea14bde on it gives `SIGNOFF FAIL` with 20 checks passed
-(runs/r29_top_signoff.txt; 21 with the levels item run again after the
-partition's sign-off was repeated on its rewritten GDS). `make handoff`
-built both levels' views from r29; the top's LEF check passes and its
-model check fails at every corner (signoff/pending, model-check). Flat timing, the skew scripts and cell share
-were run on r29 (runs/r29_flat_excerpts.txt). The RTL was frozen at
+**Status: the partition is signed off; the top is not.** Run r31
+(runs/r31_rebuild.rst) rebuilt both levels from synthesis on a new machine,
+with the top flow of commit 2d12041 (run r30's changes). The partition
+repeats runs r28 and r29, and its full `signoff run` is `SIGNOFF PASS`
+(runs/r31_port_signoff.txt). The top gives `SIGNOFF FAIL` with 21 checks
+passed (runs/r31_top_signoff.txt): its drc and lvs items failed only
+because their pending rows had nothing under them any more, and a second
+run of those two items after the rows were removed is in
+runs/r31_top_signoff.txt too. What is open at the top: setup by 51.7 ps
+at SS on the grant loop, shift hold by 45.5 ps at FF at the AHB-Lite
+inputs, 73 slew misses on the response crossbar, 63.2 ps of clock slew at
+18 pass-through registers, 3 router spacing faults, and the rows whose
+reasons begin with 'tool:' (signoff/pending). Flat timing, the skew
+scripts, cell share and the port-buffer check were run on r31
+(runs/r31_flat_excerpts.txt); `make handoff` built both levels' views from
+r31 (runs/r31_rebuild.rst gives its checks). The RTL was frozen at
 commit 75fe9d7; one change since, with its reason, is listed in
 doc/plan.rst (the request bus as a chain of column taps, commit 995c4e7).
 
@@ -27,33 +33,39 @@ The partition `nmb_port` has a receive lane ECO in its build: its first
 detailed route is timed at the three corners, each `rx_link` bit's matched
 delays are sized again, input buffers that the same timing reads within
 6 ps of a hold miss become hold buffers, the block is routed once more, and
-a check stops the build on any bit beyond 40 ps. In run r29 its receive
+a check stops the build on any bit beyond 40 ps. In runs r29 and r31 its receive
 bits lie within 28.6 ps at every corner by that check (60.8 ps before the
-ECO); flat timing of both levels reads bit 28 of every port 41.0 ps late
-at SS. Its fabric inputs carry a hold budget 110 ps ahead of the mean
+ECO), and flat timing of both levels, which since run r31 reads the
+partition's wires on the abutted nets, reads the same 28.6 ps (run r29's
+flat reading of 41.0 ps lacked those wires). Its fabric inputs carry a hold budget 110 ps ahead of the mean
 `fab_clk` arrival, its threshold-voltage ECO puts every transmit bit's
 port buffer one flavour slower for shift-mode output hold, and its
 abstract obstructs each layer over the bounding box of its own shapes,
 carried out to the outline where it ends within 0.1 um of it.
 
 The top `nmb` has a 428.28 x 205.20 um outline (87,883 um2, inside the
-die-area goal; runs r27 to r29, whose figures this file gives, had
-428.28 x 203.04 um and 6.0 um strips), 7.08 um strips of cell rows on either side of the macro row,
-and a threshold-voltage ECO on its routed database. Since run r29 its
-H-trees' trunk nets get their own route guides (an M6 spine along each
+die-area goal), 7.08 um strips of cell rows on either side of the macro
+row, and a threshold-voltage ECO on its routed database. Its H-trees' and
+noc_clk's trunk nets get their own route guides (an M6 spine along each
 driver's row) before the detailed route, each root branch has a repeater,
-the tree stage adds shift-mode hold delay cells, and the ECO leaves clock
-cells alone and swaps for hold only where every path through the cell has
-setup room. In r29 the H-trees' pair buffers see about 50 ps of slew
-(0.40 to 0.43 ns in r28), bank 2's SRAMs no longer miss hold, and shift
-hold went from -168.4 ps to -34.2 ps. It still misses setup by 38.5 ps at
-SS (8 endpoints), func hold by 55.7 ps at FF on a scan link from a
-`fab_clk` lockup latch to a pass-through register, shift hold by 34.2 ps
-at FF; 121 response crossbar pins are over the slew limit; 107.2 ps of
-clock slew remains on column 0's arbiters; a lone stray register behind a
-buffer of its own takes core_clk insertion to 598.4 ps (limit 590); and
-the detailed route leaves 20 violations (3 shorts) by the south strip.
-Three rows of `signoff/pending` give reasons that begin with 'tool:', where the `signoff` command cannot serve this design (tried again in the top's sign-off of run r27l, with the same result), and say which of the project's own checks stands in: sign-off takes one Liberty view a corner for the partition in every mode, so in shift mode its receive clock pins have no clock and 24 scan outputs are untimed (the flat shift-mode timing of `make nmb-flat` stands in), and its parasitics check counts the 4,536 nets joined by abutment as unextracted (the detailed route's hook `flow/nmb/detail_route_post.tcl`, which fails on any other net without a wire, stands in).
+the tree stage adds shift-mode hold delay cells and moves registers far
+from their leaf to a nearer one, and the ECO leaves clock cells alone and
+swaps for hold only where every path through the cell has setup room. In
+run r31 func hold is met at every corner, the noc_clk port skew and
+column 0's clock slew pass, core_clk insertion is within 590 ps, and LVS
+and DRC pass. It still misses setup by 51.7 ps at SS (6 endpoints, the
+grant loop), shift hold by 45.5 ps at FF at the AHB-Lite inputs, whose
+shift budget starts at a noc_clk register's clock pin while the register
+file captures on the fab_clk tree; 73 response crossbar pins are over the
+slew limit (466.6 ps, limit 320); 18 pass-through registers see up to
+63.2 ps of clock slew at TT; core_clk skew over both levels is 139.5 ps
+(limit 100); and the detailed route leaves 3 M3 spacing faults by the
+south strip. A repair ECO on the routed database (`NMB_ECO=1`,
+flow/nmb/route_eco.tcl) is written for the setup and slew misses and is
+off by default: in run r30 its route left 18 repaired nets without a wire,
+and commit 2d12041 routes the whole top again instead, which no finished
+run has yet judged.
+Four rows of `signoff/pending` give reasons that begin with 'tool:', where the `signoff` command cannot serve this design (tried again in the top's sign-off of run r31, with the same result), and say which of the project's own checks stands in: sign-off takes one Liberty view a corner for the partition in every mode, so in shift mode its receive clock pins have no clock and 24 scan outputs are untimed (the flat shift-mode timing of `make nmb-flat` stands in), and its parasitics check counts the 4,536 nets joined by abutment as unextracted (the detailed route's hook `flow/nmb/detail_route_post.tcl`, which fails on any other net without a wire, stands in), and its port_buffers item finds no buffer on the 4,528 ports that are partition pins by abutment, whose buffers stand inside the partition (`make abutted-port-buffers` stands in; in run r31 it fails on one port, `scan_out[58]`, which has a second load at the top).
 `signoff/pending` lists every known miss with its figure.
 
 Known weaknesses: in the runs of `signoff run signoff/nmb.toml --only
@@ -99,7 +111,7 @@ The top of run r23 was synthesized and placed first against views written from t
 global placement returned to an earlier state at an overflow of 0.25 once
 its regions converged in run r19 (it converged to 0.0994 in run r20), and
 without regions it puts the inverters behind the pass-through flops far
-from their margins (run r19). Run r29 found these weaknesses in the top's flow: a stray register alone in its cluster gets a buffer at its own place, so its leaf driver still reaches it over the long wire and the buffer adds its delay (core_clk insertion 598.4 ps at `u_bank2/rsp_upper_q`); the shift-mode hold cells are sized at the tree stage on estimated wires, and the routed clocks leave 34.2 ps of shift hold at FF; func mode times the scan links' hold with `scan_en` at 0, and no stage after the tree mends the one from a `fab_clk` lockup latch to a pass-through register (-55.7 ps at FF); flat timing reads receive bit 28 at 41.0 ps at SS where the partition's own check reads 28.6 ps, a difference not yet explained; and sign-off's `port_buffers` item fails on the 4,528 abutted ports in r29, which r28's sign-off excerpt does not list, cause not found. The ECO session's own last report is not trusted: in r29's trial it read setup at -1,437 ps while a session of its own on the same database read -49.4 ps. The flat timing script restates the partition's crossing exceptions on the flat
+from their margins (run r19). Run r31 shows these weaknesses in the top's flow: a lone stray register (`u_bank2/rsp_upper_q`) is now clocked through a buffer at its leaf driver, but the long wire remains and it still arrives last (575.2 ps at SS), so the crossbar paths to and from it miss the 30 ps skew limit; the tree stage's shift hold repair times register-to-register paths only, so the shift budget of the AHB-Lite inputs, which starts at a noc_clk register's clock pin, goes unrepaired (-45.5 ps at FF); the global route's repair put a second load on the top port `scan_out[58]` (`make abutted-port-buffers` fails on it); the top's power in sign-off rose from 128.1 mW (r29) to 178.2 mW (r31), cause not examined; and sign-off's `port_buffers` item fails on the 4,528 abutted ports, which r28's sign-off excerpt does not list, cause not found. The ECO session's own last report is not trusted: in r29's trial it read setup at -1,437 ps while a session of its own on the same database read -49.4 ps. The flat timing script restates the partition's crossing exceptions on the flat
 clocks by hand; a change to those exceptions has to be made in both places. The top's Liberty models
 miss flat timing by more than 10 ps on 1,567 of 17,618 arcs at SS (run r25's
 model check): fabric input hold by up to 36.0 ps, `core_rst_n` at the receive
@@ -130,19 +142,19 @@ r25), close to the estimates, and the size check passes at both levels.
 | Clock-domain crossings | every crossing listed and of its scheme | pass at both levels (446 crossings at the top in r25; 11 of 11 items at the top and 8 of 8 in the partition in r27l) | the full sign-off runs of run r27l (top of commit 6313753, partition of commit 3a092a2; runs/r27_rebuild_lane_eco.rst) (runs/r27l_top_signoff.txt, runs/r27_port_signoff.txt) |
 | Placed WNS, partition | no worse than -50 ps at placement | -4.2 ps, TNS -68.4 ps | runs/r03_port_place_response_register.rst, RTL 150d242 |
 | Partition after global route | setup and hold met | setup +5.0 ps, hold +3.9 ps (5 ps margins) | runs/r06_port_clock_tree.rst, commit 162dfac |
-| Partition routed, sign-off timing | setup and hold met in every mode and corner | met, worst setup +5.4 ps (func SS), worst hold +1.55 ps (shift FF, `tx_link[142]`), in r29 as in r28 | the partition's full sign-off run of run r29 (commit 0ca24fd; runs/r29_port_signoff.txt, runs/r29_trunk_guides.rst); run r28 (runs/r28_port_signoff.txt) |
+| Partition routed, sign-off timing | setup and hold met in every mode and corner | met, worst setup +5.4 ps (func SS), worst hold +1.55 ps (shift FF, `tx_link[142]`), in r31 as in r28 and r29 | the partition's full sign-off run of run r31 (commit 2d12041; runs/r31_port_signoff.txt, runs/r31_rebuild.rst) |
 | Placed WNS, top alone | no worse than -50 ps at placement | 0.0 ps | runs/r07_top_global_route.rst, r03 partition views |
 | Flat grant loop at placement | met | +13.3 to +69.9 ps | runs/flat_timing.rst, commit b9b6693 |
-| Flat timing, every mode and corner | met | func slow: core_clk setup -95.9 ps, noc_clk setup -53.4 ps, path delays -217.3 ps, noc_clk hold -36.5 ps; func typical: core_clk hold -10.0 ps, noc_clk hold -45.9 ps; func fast: core_clk hold -34.2 ps, fab_clk hold -6.2 ps, noc_clk hold -55.7 ps; shift setup met, test_clk hold -11.7 ps slow, -27.7 typical, -41.8 fast; open | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r29 (top of commit ea14bde, partition of commit 0ca24fd; runs/r29_trunk_guides.rst), runs/r29_flat_excerpts.txt |
-| Partition utilization | 58% | 58.1% placed; 73.4% routed (28,220 cells, after the tree, hold repair, matched delays and the receive lane ECO) | `make cell-share` on run r29 (top of commit ea14bde, partition of commit 0ca24fd; runs/r29_trunk_guides.rst) |
-| Top utilization | 52% | 51.1% placed (the placement check, within 1.5 points; run r27l); 53.8% routed (33,791 cells); open while routed | `make cell-share` on run r29 (top of commit ea14bde, partition of commit 0ca24fd; runs/r29_trunk_guides.rst); the placement check of run r27l |
-| SLVT share | at most 35% of cells | block 14.4% (37,299 of 259,551 cells, the eight partitions and the top); routed partition 15.8% (4,459 of 28,220); routed top 4.8% (1,627 of 33,791, after the threshold-voltage ECO) | `make cell-share` on run r29 (top of commit ea14bde, partition of commit 0ca24fd; runs/r29_trunk_guides.rst) |
-| RX lane skew | within 40 ps of rx_fclk insertion | -12.4 to +41.0 ps at the slow corner (bit 28 of every port 41.0 ps), -10.6 to +22.4 typical, -10.5 to +12.6 fast; the partition's own check reads every bit within 28.6 ps; open at the slow corner by 1.0 ps | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r29 (top of commit ea14bde, partition of commit 0ca24fd; runs/r29_trunk_guides.rst), runs/r29_flat_excerpts.txt; the per-bit tables of doc/lane_skew.rst are still those of run r27l (runs/lane_skew_r27l/) |
-| TX lane skew | within 60 ps of tx_fclk's falling edge | +5.5 to +33.3 ps at the slow corner, +6.0 to +26.1 typical, +5.4 to +21.9 fast, every port; met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r29 (top of commit ea14bde, partition of commit 0ca24fd; runs/r29_trunk_guides.rst), runs/r29_flat_excerpts.txt |
-| rx_fclk insertion | at most 350 ps | 258.1 ps at the slow corner (capture flops 120.1 ps); met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r29 (top of commit ea14bde, partition of commit 0ca24fd; runs/r29_trunk_guides.rst), runs/r29_flat_excerpts.txt |
-| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 413.5 to 598.4 ps at the slow corner and skew over both levels 184.9 ps, both set by one register, `u_bank2/rsp_upper_q`, behind a stray buffer of its own; crossbar paths up to 152.5 ps slow and 108.3 ps fast, all to or from that register (limit 30); open (r27l: 550.6 ps, 80.5 ps, crossbar 54.7 ps) | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r29 (top of commit ea14bde, partition of commit 0ca24fd; runs/r29_trunk_guides.rst), runs/r29_flat_excerpts.txt |
-| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | pass at both levels (r29, as in r28) | the full sign-off runs of run r29 (runs/r29_port_signoff.txt, runs/r29_top_signoff.txt) |
-| Both levels signed off | SIGNOFF PASS | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL (20 checks pass in the full run; its levels item failed because the partition's GDS was written again after its sign-off, and passes on a second run of the item after the partition's sign-off was repeated on that GDS, see runs/r29_trunk_guides.rst; routing, drc, lvs, slack, clocks and electrical open; parasitics and constrained open under rows whose reasons begin with 'tool:'); open | the full sign-off runs of run r29 (top of commit ea14bde, partition of commit 0ca24fd; runs/r29_trunk_guides.rst) (runs/r29_port_signoff.txt, runs/r29_top_signoff.txt) |
+| Flat timing, every mode and corner | met | func slow: core_clk setup -102.2 ps, path delays -234.8 ps; func typical: fab_clk hold -5.6 ps; func fast: fab_clk hold -28.0 ps (the AHB-Lite inputs); noc_clk met at every corner; shift setup met, test_clk hold -21.7 ps slow, -29.1 typical, -43.3 fast; open | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r31 (top and partition of commit 2d12041; runs/r31_rebuild.rst), runs/r31_flat_excerpts.txt |
+| Partition utilization | 58% | 58.1% placed; 73.4% routed (28,220 cells, after the tree, hold repair, matched delays and the receive lane ECO) | `make cell-share` on run r31 (top and partition of commit 2d12041; runs/r31_rebuild.rst) |
+| Top utilization | 52% | 51.1% placed (the placement check, within 1.5 points; run r27l); 52.1% routed (33,624 cells), 0.1 point over; open while routed | `make cell-share` on run r31 (top and partition of commit 2d12041; runs/r31_rebuild.rst); the placement check of run r27l |
+| SLVT share | at most 35% of cells | block 14.4% (37,269 of 259,384 cells, the eight partitions and the top); routed partition 15.8% (4,459 of 28,220); routed top 4.7% (1,597 of 33,624, after the threshold-voltage ECO) | `make cell-share` on run r31 (top and partition of commit 2d12041; runs/r31_rebuild.rst) |
+| RX lane skew | within 40 ps of rx_fclk insertion | -19.9 to +28.6 ps at the slow corner (bit 28 the latest), -16.3 to +14.2 typical, -15.5 to +6.3 fast, every port; met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r31 (top and partition of commit 2d12041; runs/r31_rebuild.rst), runs/r31_flat_excerpts.txt; doc/lane_skew.rst (runs/lane_skew_r31/) |
+| TX lane skew | within 60 ps of tx_fclk's falling edge | +3.3 to +31.7 ps at the slow corner, +4.1 to +24.9 typical, +3.7 to +20.4 fast, every port; met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r31 (top and partition of commit 2d12041; runs/r31_rebuild.rst), runs/r31_flat_excerpts.txt; doc/lane_skew.rst |
+| rx_fclk insertion | at most 350 ps | 273.5 ps at the slow corner (capture flops 135.6 ps); met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r31 (top and partition of commit 2d12041; runs/r31_rebuild.rst), runs/r31_flat_excerpts.txt |
+| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 435.8 to 575.3 ps at the slow corner (met); skew over both levels 139.5 ps slow, 117.4 typical, 108.0 fast, between AHB-Lite registers; crossbar paths up to 115.9 ps slow and 84.8 ps fast (limit 30), all to or from `u_bank2/rsp_upper_q`; open (r29: 598.4 ps, 184.9 ps, crossbar 152.5 ps) | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r31 (top and partition of commit 2d12041; runs/r31_rebuild.rst), runs/r31_flat_excerpts.txt |
+| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | pass at both levels (r31, as in r28 and r29) | the full sign-off runs of run r31 (runs/r31_port_signoff.txt, runs/r31_top_signoff.txt) |
+| Both levels signed off | SIGNOFF PASS | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL (21 checks pass in the full run; drc and lvs failed only on their emptied pending rows and pass in a second run of those items with the rows removed; routing, slack, clocks and electrical open; parasitics, constrained and electrical's port_buffers open under rows whose reasons begin with 'tool:'); open | the full sign-off runs of run r31 (top and partition of commit 2d12041; runs/r31_rebuild.rst, runs/r31_port_signoff.txt, runs/r31_top_signoff.txt) |
 
 ## Layout of the repository
 
