@@ -76,8 +76,14 @@ repeats r30.
 - **routing:** 3 M3 spacing faults between VDD and response crossbar nets
   at x 286.4 um, y 78.8 to 79.9 um, by the south strip (r29: 20 router
   violations).
-- **lvs: passes** (r29: 3 shorts). The pending row ``nmb:lvs`` was then
-  left with nothing under it, which sign-off fails; it is removed.
+- **lvs and drc:** nothing failed under their pending rows ``nmb:lvs``
+  (r29: 3 shorts) and ``nmb:drc`` (r29: 2 M4.AUX.3 faults), which sign-off
+  fails; the rows are removed, and ``signoff run signoff/nmb.toml --only
+  lvs,drc`` on the same database then gives ``PASS lvs 7 of 7`` and ``PASS
+  drc 3 of 3`` (the deck on 181 of the die's 903 windows; appended to
+  runs/r31_top_signoff.txt). With them, 23 of the top's checks pass.
+- **power** passes at 178.2 mW (r29: 128.1 mW); the cause of the rise was
+  not examined.
 - **parasitics, constrained:** unchanged, under their 'tool:' rows, which
   this run tried again.
 
@@ -131,3 +137,16 @@ What this run shows
   ``scan_out[58]``. The first two are what the repair ECO on the routed
   database is for; on r30 its repairs reached -7.1 ps of setup (estimated),
   but its route did not finish (commit 2d12041 changes it).
+
+Hand-off views
+--------------
+
+``make -k handoff`` wrote both levels' views from r31 into build/handoff
+with their checksums: GDS, abstract LEF, Liberty and SPEF for each corner,
+netlist and the two SDC files. The top's LEF check passes. The model check,
+whose flat side now reads the partition's wires on the abutted nets, fails
+at every corner: 1,843 of 17,618 arcs past its 10 ps tolerance at SS, 357 at
+TT and 50 at FF (r29: 1,798, 126 and 82). The worst group is again the scan
+inputs' func-mode setup (``scan_in[23]`` at SS: model -71.1 ps, flat
+10.2 ps), then ``core_rst_n`` setup and the fabric inputs (up to 14.4 ps),
+which rest on the partition models' ideal edge at its pins.
