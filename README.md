@@ -17,8 +17,8 @@ repeats runs r28 and r29, and its full `signoff run` is `SIGNOFF PASS`
 (runs/r31_port_signoff.txt). The top gives `SIGNOFF FAIL` with 21 checks
 passed (runs/r31_top_signoff.txt): its drc and lvs items failed only
 because their pending rows had nothing under them any more, and a second
-run of those two items after the rows were removed is in
-runs/r31_top_signoff.txt too. What is open at the top: setup by 51.7 ps
+run of those two items after the rows were removed passes both (23
+checks pass; runs/r31_top_signoff.txt). What is open at the top: setup by 51.7 ps
 at SS on the grant loop, shift hold by 45.5 ps at FF at the AHB-Lite
 inputs, 73 slew misses on the response crossbar, 63.2 ps of clock slew at
 18 pass-through registers, 3 router spacing faults, and the rows whose
