@@ -150,3 +150,19 @@ TT and 50 at FF (r29: 1,798, 126 and 82). The worst group is again the scan
 inputs' func-mode setup (``scan_in[23]`` at SS: model -71.1 ps, flat
 10.2 ps), then ``core_rst_n`` setup and the fabric inputs (up to 14.4 ps),
 which rest on the partition models' ideal edge at its pins.
+
+The repair ECO of commit 2d12041, tried on r31
+----------------------------------------------
+
+On a copy of r31's build folder (``make nmb-eco NMB_ECO=1``, its fourteen
+route threads run at low priority beside the sign-off), the repair ECO ran on
+the swapped database. Its repairs were r30's: 18 slew buffers, 35 setup
+buffers and 1 hold buffer, 125 new or resized cells, estimated setup
+-51.7 ps before and -7.1 ps after, hold +0.7 ps before and +2.3 ps after.
+Every wire of 36,655 nets was then cleared. The global route of the whole
+top took 9.5 minutes and left 71 units of overflow (the stage's first pass:
+51). The detailed route then ended with **0 violations** after 57 minutes,
+and no net other than the 4,536 abutted ones was left without a wire, where
+r30's incremental version had stopped on 18. The stage took 70 minutes in
+all. The result has not been through the final report or sign-off, and the
+stage stays off by default until it has.

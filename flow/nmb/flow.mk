@@ -128,7 +128,9 @@ $(NMB_RESULTS)/5_5_vt_eco.odb: $(NMB_RESULTS)/5_route.odb $(NMB_RESULTS)/eco_swa
 # met func hold and left setup at -7.1 ps estimated, and its detailed route
 # ended with 2 violations, but 18 of the nets it changed came out with no
 # wire and the stage stopped. Its route now starts from a global route of
-# the whole top, which no run has yet finished. With it off the final report reads the
+# the whole top; on run r31's swapped database that ended with 0 router
+# violations and every net wired, but no final report or sign-off has read
+# the result yet. With it off the final report reads the
 # swapped database, as in runs r27 to r29.
 $(NMB_STAMPS)/eco.sum: $(NMB_STAMPS)/vt_eco.sum flow-always
 	$(call content_stamp,$< flow/nmb/route_eco.tcl flow/nmb/route.mk flow/nmb/global_route_pre.tcl flow/nmb/fastroute.tcl flow/nmb/detail_place_pre.tcl,$(NMB_ROUTE_THREADS) $(NMB_ROUTE_PASSES) $(NMB_ECO))

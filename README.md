@@ -63,8 +63,10 @@ slew limit (466.6 ps, limit 320); 18 pass-through registers see up to
 south strip. A repair ECO on the routed database (`NMB_ECO=1`,
 flow/nmb/route_eco.tcl) is written for the setup and slew misses and is
 off by default: in run r30 its route left 18 repaired nets without a wire,
-and commit 2d12041 routes the whole top again instead, which no finished
-run has yet judged.
+and commit 2d12041 routes the whole top again instead. On r31's routed
+top that version ended with 0 router violations and every net wired, and
+its repairs estimated setup at -7.1 ps (runs/r31_rebuild.rst); no final
+report or sign-off has read its result yet.
 Four rows of `signoff/pending` give reasons that begin with 'tool:', where the `signoff` command cannot serve this design (tried again in the top's sign-off of run r31, with the same result), and say which of the project's own checks stands in: sign-off takes one Liberty view a corner for the partition in every mode, so in shift mode its receive clock pins have no clock and 24 scan outputs are untimed (the flat shift-mode timing of `make nmb-flat` stands in), and its parasitics check counts the 4,536 nets joined by abutment as unextracted (the detailed route's hook `flow/nmb/detail_route_post.tcl`, which fails on any other net without a wire, stands in), and its port_buffers item finds no buffer on the 4,528 ports that are partition pins by abutment, whose buffers stand inside the partition (`make abutted-port-buffers` stands in; in run r31 it fails on one port, `scan_out[58]`, which has a second load at the top).
 `signoff/pending` lists every known miss with its figure.
 
