@@ -98,8 +98,11 @@ set_false_path -to [get_ports scan_out*]
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric 0 [get_ports fab_rst_n]
 set_input_delay {*}$noc 0 [get_ports noc_rst_n]
-# The reset pins are asynchronous and reach only reset synchronizers, here
-# and in the partitions, so they are bounded by the 1.0 ns crossing limit.
+# The reset pins are asynchronous. Here and in the partitions each reaches
+# the reset synchronizers of the domains that it resets, and through their
+# clears the logic of those domains; a reset enters another, running domain
+# only through a synchronizer (the reset bridges, and the partitions' core
+# reset into fab_clk). They are bounded by the 1.0 ns crossing limit.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n noc_rst_n}]
 # The synchronizers take the release on their own clock, so an asynchronous
 # pin has no hold requirement.

@@ -120,8 +120,11 @@ set_output_delay {*}$receive -min 0 [get_ports stat_rx_errors*]
 # Resets
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric 0 [get_ports fab_rst_n]
-# Both resets are asynchronous pins that reach only the reset synchronizers,
-# so they are bounded by the 1.0 ns crossing limit instead of a clock cycle.
+# Both resets are asynchronous pins. Each reaches the reset synchronizers of
+# the domains that it resets, and through their clears the logic of those
+# domains; the core reset enters the running fab_clk domain only through a
+# two-flop synchronizer behind its reset synchronizer. They are bounded by
+# the 1.0 ns crossing limit instead of a clock cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 # The synchronizers take the release on their own clock, so an asynchronous
 # pin has no hold requirement.

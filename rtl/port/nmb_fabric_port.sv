@@ -4,7 +4,9 @@
 // window and allocates a fabric ring entry for every request it takes.
 // A reset of either domain closes both sides, clears the pointers of both
 // halves and reopens the port once each side sees the other's pointers at
-// zero.
+// zero. The fabric side takes a core reset only at fab_clk edges, so on a
+// core reset alone the core side keeps its pointers until it sees the
+// fabric side closed.
 module nmb_fabric_port (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -74,6 +76,7 @@ module nmb_fabric_port (
   localparam logic [3:0] FAB_CLEAR_FROM = 4'd5;
 
   logic       c_own;
+  logic       c_fab_wait;
   logic       c_fab_busy;
   logic       c_clear;
   logic       c_open_wait;
@@ -123,11 +126,20 @@ module nmb_fabric_port (
   );
 
   // Core side
-  // The fabric side is closed while the core reset is asserted, since it has
-  // its own synchronizer on that reset, and while we see f_busy, since it
-  // then waits for c_busy to drop.
-  assign c_clear = c_own | c_fab_busy;
-  assign c_close = c_clear | c_open_wait | c_flush;
+  // The pointers are cleared only while we see f_busy, when the fabric side
+  // is closed and waits for c_busy to drop. The fabric side learns of a core
+  // reset a few fab_clk edges late and may still move its pointers, so after
+  // a core reset we stay closed, pointers kept, until f_busy arrives.
+  always_ff @(posedge core_clk) begin
+    if (c_own) begin
+      c_fab_wait <= 1'b1;
+    end else if (c_fab_busy) begin
+      c_fab_wait <= 1'b0;
+    end
+  end
+
+  assign c_clear = c_fab_busy;
+  assign c_close = c_own | c_fab_wait | c_clear | c_open_wait | c_flush;
 
   always_ff @(posedge core_clk) begin
     if (c_clear) begin
@@ -382,7 +394,8 @@ module nmb_fabric_port (
     {rsp_out_write, rsp_out_err, rsp_out_rdata} <= rsp_entries[rsp_read_index];
   end
 
-  // Valid drops as soon as either reset asserts, ahead of the next edge
+  // Valid drops at once on a fabric reset, and after a fab_clk edge on a
+  // core reset
   assign fabric_rsp_valid = rsp_out_valid & ~f_close;
   // The response register has no reset, so its control bits are masked by
   // valid to keep them known from power-up.

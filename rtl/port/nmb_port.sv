@@ -89,13 +89,28 @@ module nmb_port #(
     .rst_n_out (fab_rst_sync_n)
   );
 
-  // The fabric port closes on the core reset without waiting for a crossing
+  // Core reset into fab_clk
+  // The reset synchronizer catches a pulse of any length, and the two flops
+  // behind it let the fabric side see its assertion only at a fab_clk edge,
+  // because the fabric domain and its masters keep running.
+  logic fab_core_rst_delayed_n;
+  logic fab_core_rst_seen_n;
+
   nmb_reset_sync u_fab_core_reset (
     .clk       (fab_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (fab_core_rst_sync_n)
   );
+
+  nmb_sync u_fab_core_reset_sync (
+    .clk (fab_clk),
+    .d   (fab_core_rst_sync_n),
+    .q   (fab_core_rst_delayed_n)
+  );
+
+  // Scan takes the reset straight from the pin, as the synchronizers do
+  assign fab_core_rst_seen_n = test_mode ? fab_core_rst_sync_n : fab_core_rst_delayed_n;
 
   // NoC receive
   // VC0 carries reads, whose packets are header flits alone, so its FIFO
@@ -242,7 +257,7 @@ module nmb_port #(
     .core_rst_n       (core_rst_sync_n),
     .fab_clk          (fab_clk),
     .fab_rst_n        (fab_rst_sync_n),
-    .fab_core_rst_n   (fab_core_rst_sync_n),
+    .fab_core_rst_n   (fab_core_rst_seen_n),
     .scan_en          (scan_en),
     .cfg_ready        (cfg_ready),
     .cfg_wide         (cfg_wide),

@@ -125,7 +125,8 @@ module nmb_ahb_regs (
   assign register_written = |{ctrl_write, window_write};
 
   // Data phase
-  assign ahb_hreadyout = fab_rst_n & ~(write_phase & in_flight);
+  // HREADYOUT is high throughout reset, as AHB requires of every slave
+  assign ahb_hreadyout = ~fab_rst_n | ~(write_phase & in_flight);
 
   // PORT_CTRL and WINDOW
   always_ff @(posedge fab_clk) begin
