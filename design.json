@@ -129,7 +129,8 @@
       "+test=reset_noc",
       "+test=parity",
       "+test=window",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=reset_edges"
     ],
     "timescale": "1ns/1ps"
   },

@@ -84,7 +84,8 @@
       "+test=reset_noc",
       "+test=parity",
       "+test=window",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=reset_edges"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"

@@ -268,7 +268,12 @@ module nmb_tb;
 
   initial begin
     #(CLOCK_START + fab_offset);
-    forever #(0.5 * fab_period) fab_clk = ~fab_clk;
+    forever begin
+      #(0.5 * fab_period);
+      fab_clk = ~fab_clk;
+      if (fab_clk)
+        fab_rise_time = $realtime;
+    end
   end
 
   initial begin
@@ -1350,6 +1355,144 @@ module nmb_tb;
     check_registers();
   endtask
 
+  // Responses held at the pins: a read on port 1, a write on port 2 and a
+  // window error on port 3
+  task automatic hold_responses();
+    /*verilator no_inline_task*/
+    int waited = 0;
+    set_window(3, 256 * 3, 256 * 3 + 127);
+    for (int port = 1; port <= 3; port++)
+      fabric_ready_mode[port] = 2;
+    fabric_access(1, 0, 256 * 1 + 40, 0, 2'b11, 0);
+    fabric_access(2, 1, 256 * 2 + 40, 0, 2'b11, 0);
+    fabric_access(3, 0, 256 * 3 + 200, 0, 2'b11, 0);
+    while (!(fabric_rsp_valid[1] && fabric_rsp_valid[2] && fabric_rsp_valid[3]) && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (!fabric_rsp_valid[1] || fabric_rsp_write[1] || fabric_rsp_err[1])
+      fail("fabric 1: no read response held at the pins");
+    if (!fabric_rsp_valid[2] || !fabric_rsp_write[2] || fabric_rsp_err[2])
+      fail("fabric 2: no write acknowledgement held at the pins");
+    if (!fabric_rsp_valid[3] || fabric_rsp_write[3] || !fabric_rsp_err[3])
+      fail("fabric 3: no error response held at the pins");
+  endtask
+
+  // Every port must open again, though traffic may fill its request FIFO
+  task automatic wait_all_open();
+    /*verilator no_inline_task*/
+    bit opened [PORTS];
+    bit all = 0;
+    int waited = 0;
+    foreach (opened[port])
+      opened[port] = 0;
+    while (!all && waited < 300) begin
+      @(posedge fab_clk);
+      #0.05;
+      waited++;
+      all = 1;
+      for (int port = 0; port < PORTS; port++) begin
+        opened[port] |= fabric_req_ready[port];
+        all &= opened[port];
+      end
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (!opened[port])
+        fail($sformatf("fabric %0d does not open again after the core reset", port));
+  endtask
+
+  // A core reset alone, phase ns after a fab_clk rising edge. Every fabric
+  // port must be closed once the third rising edge after it has passed.
+  task automatic core_reset_after_edge(real phase, bit idle_port0);
+    int offsets [PORTS];
+    int events;
+    foreach (offsets[port])
+      offsets[port] = 0;
+    @(posedge fab_clk);
+    if (idle_port0 && (!fabric_req_ready[0] || fabric_rsp_valid[0]))
+      fail("fabric 0 is not idle and open before the core reset");
+    events = edge_events;
+
+    // assert_core_reset waits 13 ps of its own
+    #(phase - 0.013);
+    assert_core_reset();
+    repeat (3) @(posedge fab_clk);
+    #0.05;
+    for (int port = 0; port < PORTS; port++)
+      if (fabric_req_ready[port] || fabric_rsp_valid[port])
+        fail($sformatf("fabric %0d: still open after the third fab_clk rising edge in core reset", port));
+    if (edge_events == events)
+      fail("no fabric output moved after core_rst_n fell");
+    for (int port = 0; port < PORTS; port++)
+      fabric_ready_mode[port] = 0;
+
+    cycles(12);
+    release_core(offsets);
+    wait_loaded();
+    wait_all_open();
+  endtask
+
+  // A fabric write and a read of the same beat on every port, each with
+  // exactly one response
+  task automatic write_read_all(int offset);
+    /*verilator no_inline_task*/
+    int earlier [PORTS];
+    for (int port = 0; port < PORTS; port++) begin
+      earlier[port] = fabric_responses[port];
+      fabric_access(port, 1, 256 * port + offset, 0, 2'b11, 0);
+      fabric_access(port, 0, 256 * port + offset, 0, 2'b11, 0);
+    end
+    wait_idle(2000);
+    for (int port = 0; port < PORTS; port++)
+      if (fabric_responses[port] - earlier[port] != 2)
+        fail($sformatf("fabric %0d: %0d responses to a write and a read", port,
+                       fabric_responses[port] - earlier[port]));
+  endtask
+
+  task automatic test_reset_edges();
+    int samples;
+    if (reset_ready_samples < 3)
+      fail($sformatf("ahb_hreadyout sampled at %0d fab_clk edges of the power-up reset", reset_ready_samples));
+    edge_check = 1;
+
+    // Port 0 idle and open, ports 1 to 3 holding a response
+    hold_responses();
+    core_reset_after_edge(0.332, 1);
+    write_read_all(20);
+    set_window(3, 0, 2047);
+
+    // Fabric and NoC traffic across the reset
+    for (int port = 0; port < PORTS; port++)
+      fabric_ready_mode[port] = 1;
+    fork
+      background_traffic(240, 40, 1);
+      begin
+        cycles(80);
+        core_reset_after_edge(1.332, 0);
+      end
+    join
+    wait_idle(4000);
+    write_read_all(24);
+    edge_check = 0;
+
+    // Fabric reset alone, with the AHB master idle throughout. The block
+    // leaves reset on the second fab_clk edge after the release, so the
+    // first transfer waits for the third.
+    samples = reset_ready_samples;
+    @(posedge fab_clk);
+    #0.9;
+    fab_reset(7.0 * fab_period);
+    if (reset_ready_samples - samples != 7)
+      fail($sformatf("ahb_hreadyout sampled at %0d fab_clk edges of a 7-cycle fabric reset",
+                     reset_ready_samples - samples));
+    repeat (3) @(posedge fab_clk);
+    wait_loaded();
+    for (int port = 0; port < PORTS; port++)
+      window_settle(port, $realtime);
+    write_read_all(28);
+    check_registers();
+  endtask
+
   // With test_mode at 1 every clock of the block is test_clk, which we hold
   // low, so no output may move while the other clocks run on. Test mode is
   // entered after a falling edge of core_clk to avoid a rising edge on any
@@ -2003,6 +2146,7 @@ module nmb_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    reset_ready_check = test_name == "reset_edges";
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
     fab_period = 2.0 * core_period;
@@ -2025,6 +2169,7 @@ module nmb_tb;
       "reset_core": test_reset_core();
       "reset_fab": test_reset_fab();
       "reset_noc": test_reset_noc();
+      "reset_edges": test_reset_edges();
       "parity": test_parity();
       "window": test_window();
       "ordering": test_ordering();

@@ -114,8 +114,11 @@ module nmb_tb_ahb
 
     if (hresp !== 1'b0)
       fail("ahb: hresp is not OKAY");
-    if (fab_in_reset && now > fab_reset_time + 0.2 && hreadyout)
-      fail("ahb: hreadyout high in fabric reset");
+    if (reset_ready_check && fab_in_reset) begin
+      reset_ready_samples++;
+      if (hreadyout !== 1'b1)
+        fail($sformatf("ahb: hreadyout %b in fabric reset", hreadyout));
+    end
     if (settled && !(data_busy && ours(data_op)) && !hreadyout)
       fail("ahb: hreadyout low without a transfer");
     if (settled && data_busy && ours(data_op) && !data_op.write && !hreadyout)

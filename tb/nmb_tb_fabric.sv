@@ -132,6 +132,7 @@ module nmb_tb_fabric
     end
     item = pending.pop_front();
     fabric_outstanding[PORT]--;
+    fabric_responses[PORT]++;
     if (trace)
       note($sformatf("fabric %0d responds %0d %0d %h", PORT, rsp_write, rsp_err, rsp_rdata));
     outcomes = window_outcomes(PORT, item.address, 0, item.accepted, now);
@@ -166,6 +167,29 @@ module nmb_tb_fabric
       req_errors_expected[PORT]++;
     count_beats(PORT, 1, 1);
   endfunction
+
+  // Output edges. The clock generator sets fab_rise_time before any
+  // process wakes on the edge, so a change made by that edge compares equal.
+  logic [3:0] outputs_seen = '0;
+
+  function automatic string moves(logic [3:0] was, logic [3:0] now);
+    string names [4] = '{"rsp_err", "rsp_write", "rsp_valid", "req_ready"};
+    string text = "";
+    for (int i = 3; i >= 0; i--)
+      if (was[i] !== now[i])
+        text = {text, (text == "") ? "" : ", ", names[i], now[i] ? " rises" : " falls"};
+    return (text == "") ? "rsp_rdata moves" : text;
+  endfunction
+
+  always @(req_ready or rsp_valid or rsp_write or rsp_err or rsp_rdata) begin
+    if (edge_check) begin
+      edge_events++;
+      if ($realtime != fab_rise_time)
+        fail($sformatf("fabric %0d: %s %0.3f ns after a fab_clk rising edge", PORT,
+                       moves(outputs_seen, {req_ready, rsp_valid, rsp_write, rsp_err}), $realtime - fab_rise_time));
+    end
+    outputs_seen = {req_ready, rsp_valid, rsp_write, rsp_err};
+  end
 
   // Drive on the falling edge, sample just before the rising edge
   initial begin
@@ -260,7 +284,10 @@ module nmb_tb_fabric
         accept(now);
         taken = 1;
       end
-      if ((!req_ready && !rsp_valid) || closing_cycles >= 6) begin
+      // A core reset closes the port by the third rising edge, and until
+      // then the port may show a closed moment (a full request FIFO and no
+      // response) and go on. The fourth sample is the first after that edge.
+      if (core_epoch_moved ? closing_cycles >= 4 : (!req_ready && !rsp_valid) || closing_cycles >= 6) begin
         if (req_ready || rsp_valid)
           fail($sformatf("fabric %0d: port still open %0d cycles after a reset", PORT, closing_cycles));
         drop_pending(!core_epoch_moved);

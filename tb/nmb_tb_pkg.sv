@@ -37,6 +37,15 @@ package nmb_tb_pkg;
   int core_reset_epoch = 0;
   int fab_reset_epoch = 0;
 
+  // Pin rules of the reset_edges run. edge_check: the fabric outputs move
+  // only at a fab_clk rising edge. reset_ready_check: ahb_hreadyout is high
+  // at every fab_clk rising edge in fabric reset.
+  bit edge_check = 0;
+  bit reset_ready_check = 0;
+  real fab_rise_time = 0.0;
+  int edge_events = 0;
+  int reset_ready_samples = 0;
+
   // test_mode is 1 and test_clk is held low, so every clock of the block stands
   bit clocks_held = 0;
 
@@ -213,6 +222,7 @@ package nmb_tb_pkg;
   int fabric_take [PORTS];
   bit fabric_wide [PORTS];
   int fabric_outstanding [PORTS];
+  int fabric_responses [PORTS];
 
   // Window history of each port. A setting may be in force from the
   // register write (start) until the next setting has settled.
@@ -520,6 +530,7 @@ package nmb_tb_pkg;
       fabric_take[port] = 0;
       fabric_wide[port] = 1;
       fabric_outstanding[port] = 0;
+      fabric_responses[port] = 0;
     end
   endfunction
 
