@@ -160,8 +160,15 @@ are named by their ``+test`` argument.
        synchronously reset flops of a running domain at any point in the
        cycle.
      - high
-     - A crossed reset is synchronized on both edges, and the source side
-       is held until the other side acknowledges.
+     - A crossed reset is synchronized on both edges. The register block
+       crosses each reset with a reset bridge, whose source side is held
+       until the other side acknowledges. The fabric port takes the core
+       reset into ``fab_clk`` through a reset synchronizer and a two-flop
+       synchronizer, so its outputs change only after ``fab_clk`` edges and
+       it closes two or three edges after the fall. The core side stays
+       closed, pointers kept, until it sees the fabric side closed. The
+       requests that the core side had not executed, those accepted up to
+       the close included, are dropped without a response.
      - ``+test=reset_core``, ``+test=reset_fab``, sign-off's crossings
        check
    * - SR-5
@@ -203,8 +210,9 @@ are named by their ``+test`` argument.
        half is open, which replays requests, and a core reset presents
        stale responses.
      - high
-     - Counted holds: the fabric side closes at once on either reset and
-       holds for eight fab_clk cycles, each side clears its pointers only
+     - Counted holds: the fabric side closes (at once on a fabric reset,
+       two or three fab_clk edges after a core reset falls) and holds for
+       eight fab_clk cycles, each side clears its pointers only
        while the other is known closed, and reopens only when it reads the
        other side's pointers as zero. The crossing model checks a
        four-phase handshake instead, so the counted holds of the RTL rest

@@ -310,9 +310,14 @@ works only if the node keeps to these rules.
      - Reason
    * - The node is reset by the same ``core_rst_n`` as the block, and its
        release is at most four ``core_clk`` cycles from the block's,
-       earlier or later.
+       earlier or later. It is also no earlier than two ``core_clk`` cycles
+       after ``core_rst_n`` falls.
      - Both ends restart with full credits, so neither may run on while the
-       other is cleared.
+       other is cleared. The block sends all-zero idle words from the first
+       rising edge of ``core_clk`` after the fall. After a pulse shorter
+       than half a cycle, a node that left reset at once could capture the
+       last word launched before the reset and take its credit counts as
+       freed entries.
    * - The node sends its first flit no earlier than eight cycles after its
        own reset release.
      - The first flit then reaches the block at least four cycles after the
@@ -331,6 +336,12 @@ works only if the node keeps to these rules.
        at 0.
      - The block finds flits lost on the link from these counts and gives
        their credits back.
+   * - While a flit waits without credit on one VC, the node sends an idle
+       word at least once in every 12 cycles, even if the other VC has
+       flits ready.
+     - A loss is found only from a sound idle word. A node that sent a flit
+       on the other VC in every cycle would leave the VC that lost a flit
+       without credit for as long as the other VC streams.
    * - The node keeps the block's responses in the NoC's response class,
        apart from requests.
      - Read responses share VC0 with read requests, and would otherwise
@@ -344,13 +355,18 @@ reaches the block's pins within four cycles of the block's credit reaching
 the node's pins. A slower node costs throughput, not data.
 
 The fabric port and the AHB-Lite slave are in ``fab_clk``. Fabric requests
-and responses come back in request order, and the port is closed (ready
-low) while either of its domains is in reset. A register write takes effect
-after the shadow load that follows it, and software that must know when a
-new window or width applies reads ``STATUS`` until ``BUSY`` is 0. Reads
-travel on VC0 and writes on VC1, and the block keeps no order between the
-two, so a master that writes an address and then reads it over the other VC
-or another port must wait for the write's acknowledgement first.
+and responses come back in request order, and the port is closed (ready low)
+while either of its domains is in reset. A fabric reset closes it at once. A
+core reset reaches the fabric side only at ``fab_clk`` edges, so the port
+closes on the second or third rising edge of ``fab_clk`` after
+``core_rst_n`` falls. Until then it can still accept requests, which are
+dropped without a response, and deliver responses already in its response
+FIFO. A register write takes effect after the shadow load that follows it,
+and software that must know when a new window or width applies reads
+``STATUS`` until ``BUSY`` is 0. Reads travel on VC0 and writes on VC1, and
+the block keeps no order between the two, so a master that writes an address
+and then reads it over the other VC or another port must wait for the
+write's acknowledgement first.
 
 Pass-through
 ------------
@@ -476,9 +492,14 @@ Reset order
 ``core_rst_n``, ``fab_rst_n`` and ``noc_rst_n`` are active low. At power-up
 all three are asserted together. The clocks must run before any reset is
 released, because every flop outside the synchronizers is reset
-synchronously. Each release passes two flops of its own domain's clock, and
-the receive domains are reset by ``core_rst_n``. The specification sets no
-order between the three releases.
+synchronously. Each domain's logic leaves reset on the second rising edge
+of its own clock after the pin rises, and the receive domains are reset by
+``core_rst_n``. A transfer presented after that edge is handled normally.
+An AHB-Lite master must start no transfer to the block before the third
+rising edge of ``fab_clk`` after ``fab_rst_n`` rises, on every bus wiring,
+because ``ahb_hreadyout`` is high during the reset and even a bus with the
+block as its only slave does not hold the master off. The specification
+sets no order between the three releases.
 
 1. Assert all three resets, with the clocks running.
 2. Release ``core_rst_n``. The NoC nodes, which share it, must release
@@ -488,12 +509,14 @@ order between the three releases.
 4. The block loads its configuration shadows after the later of the core
    and fabric releases. Until the load is done, NoC requests wait in the
    receive FIFOs, fabric requests wait in the request FIFO and AHB-Lite
-   writes wait with ``ahb_hreadyout`` low. ``STATUS.LOADED`` then reads 1.
+   writes that arrive during the load wait with ``ahb_hreadyout`` low.
+   ``STATUS.LOADED`` then reads 1.
 
 Each reset may also be asserted alone at any time, with the effects given in
 the interface specification. NoC and fabric requests in flight at a core
-reset get no response, and the responses of fabric requests in flight at a
-fabric reset are discarded.
+reset get no response, and so do fabric requests accepted after the fall of
+``core_rst_n`` before the port closes. The responses of fabric requests in
+flight at a fabric reset are discarded.
 
 Abutted pins
 ------------

@@ -139,7 +139,7 @@ except ``pt_west_in`` and ``pt_east_out``, which are on the east edge.
      - in
      - 2
      - fab_clk
-     - half enables of a write in 128-bit mode
+     - half enables of a write in 128-bit mode, bit 0 for half 0
    * - ``fabric<n>_req_wdata``
      - in
      - 128
@@ -335,7 +335,8 @@ edge. All crossbar and configuration signals are in ``core_clk``.
    * - ``stat_req_errors``
      - out
      - 8
-     - Gray-coded count of error responses, in ``core_clk``
+     - Gray-coded count of the events of ``REQ_ERRORS``, in ``core_clk``,
+       exact from 256 cycles after the last counted event
 
 The request crossbar works as follows. ``xbar_req_valid`` and
 ``xbar_req_bank`` come from the arbitration register. The bank's arbiter
@@ -384,7 +385,9 @@ Link word
        the sender's sequence count on the flit's VC
 
 An idle word carries the sender's running count of flits sent on VC0 in flit
-bits [3:0] and on VC1 in bits [7:4], modulo 16. Its other flit bits are 0.
+bits [3:0] and on VC1 in bits [7:4], modulo 16. Its other flit bits are 0,
+and it is sent with type and vc at 0. On receipt both are ignored, and its
+check bit must equal vc.
 
 The *sequence count* of a flit is the number, modulo 16, of flits that
 its sender sent on its VC before it, so the first flit on a VC after reset
@@ -400,18 +403,28 @@ the number of flits lost on that VC. The receiver then stores one *loss
 marker* in that VC's FIFO and sets its count to the sent count. The marker
 frees as many entries as flits were lost when it leaves the FIFO, so the
 sender's credits are restored, and it tells the unpacker that flits are
-missing at that place in the stream. A flipped valid or VC bit therefore
-costs no credit for good, no word is ever stored that the sender did not
-send, and a packet never takes a flit of another packet.
+missing at that place in the stream.
+
+The checks catch any single bit error, so a flipped valid or VC bit costs
+no credit for good, no word is stored that the sender did not send, and a
+packet never takes a flit of another packet. Two errors in one parity group
+can pass. They can both be in one word. A flit that follows a lost flit on
+its VC also passes when its sequence count differs from the receiver's count
+in one bit and the word has one more error in that bit's parity group.
 
 For example, a write H0 D0 followed by a write H1 D1 loses D0 to a bit
-error. H1 and D1 then fail the sequence check as well. The next idle word
-shows two more flits sent than accounted, so a marker of 3 follows H0. The
+error. H1 and D1 then fail the sequence check as well. The sender has sent
+four flits and the receiver has accounted one, so the next idle word shows
+three more flits sent than accounted and a marker of 3 follows H0. The
 first write gets a link error response, and the second gets no response.
 
-A sender that holds a flit for a VC without credit sends idle words in the
-meantime. After a loss the receiver frees nothing more on that VC, so the
-sender runs out of credit and sends an idle word within one FIFO depth,
+A sender that holds a flit for a VC without credit sends an idle word at
+least once in every 12 cycles, even if the other VC has flits ready. The
+block sends only idle words while its next response waits for credit,
+because its responses leave in issue order, and the node keeps to this by
+a rule of the integration notes (NoC node). After a loss the receiver frees
+nothing more on that VC, and the sender runs out of credit within one FIFO
+depth of flits. The idle word that follows within 12 cycles shows the loss,
 and the link recovers without a timer.
 
 Credits
@@ -457,11 +470,18 @@ for each beat. Reads travel on VC0 and writes on VC1.
      - beat address of the first beat; beat k uses address + k
    * - [35:28]
      - half enables
-     - two bits for each beat of a write, beat k in bits [29+2k:28+2k];
-       ignored for a read
+     - two bits for each beat of a write. Bit 28 + 2k enables half 0
+       (bits [63:0]) of beat k and bit 29 + 2k its half 1. Ignored for a
+       read.
 
 Other header bits are ignored. Data flit k of a write is the write data of
 beat k.
+
+The opcode alone sets the packet's length. A header with opcode 1 is
+followed by one data flit for each beat on its own VC, whichever VC that
+is, and any other header comes alone. The data flits of a write opcode on
+VC0 are therefore dropped without a count behind its status 3 response, and
+data flits after a read or reserved opcode are orphans (see Request checks).
 
 Response packets
 ~~~~~~~~~~~~~~~~
@@ -507,10 +527,14 @@ bad opcode, window error.
 
 A write is *broken* when a loss marker or a header arrives where one of its
 data flits should be. It gets a link error response, and a header that
-arrives in its place starts the next packet. Data flits that arrive where a
-header is expected belong to a packet whose header was lost. They are
-discarded and counted in ``REQ_ERRORS``, and nothing answers them. A read
-request has no data flit, so a lost read gets no response.
+arrives in its place starts the next packet. Data flits that arrive after
+its loss marker are dropped without a count until they and the flits before
+them, lost flits included, make up its number of beats.
+
+Any other data flit that arrives where a header is expected is an *orphan*,
+usually of a packet whose header was lost. Orphans are discarded and
+counted in ``REQ_ERRORS``, and nothing answers them. A read request has no
+data flit, so a lost read gets no response.
 
 A write issues its first beat only when its last data flit has been checked.
 
@@ -519,6 +543,9 @@ Fabric port
 
 The fabric port is a valid/ready request and response pair in ``fab_clk``.
 Each request is one beat. Its mode comes from the port's ``FAB_WIDE`` bit.
+``fabric_req_valid`` may fall before the request is accepted. A response
+stays unchanged while ``fabric_rsp_valid`` is 1 and ``fabric_rsp_ready`` is
+0.
 
 In 128-bit mode the beat address is ``fabric_req_addr[11:1]``, bit 0 is
 ignored, a write uses ``fabric_req_hen`` and all 128 data bits, and a read
@@ -532,6 +559,18 @@ half and ignores ``fabric_req_hen``. A read returns that half in
 A request outside the window makes no access and gets a response with
 ``fabric_rsp_err`` set. Responses come back in request order. The request
 and response FIFOs hold four entries each.
+
+The port is closed (``fabric_req_ready`` and ``fabric_rsp_valid`` low) while
+either domain is in reset. A fabric reset closes it at once. A core reset
+reaches the fabric side through a synchronizer, so the port closes on the
+second or third rising edge of ``fab_clk`` after ``core_rst_n`` falls, and
+its outputs change only after ``fab_clk`` rising edges. Until it closes it
+can still accept requests and deliver responses that are already in its
+response FIFO. A request that the core side had not executed when
+``core_rst_n`` fell is dropped without a response, whether the port accepted
+it before or after the fall. Once the fabric side is closed, both halves of
+each FIFO are cleared, and the port reopens when each side sees the other's
+pointers at zero.
 
 AHB-Lite registers
 ------------------
@@ -574,7 +613,11 @@ writes. Port ``n`` has its registers at ``0x20 * n``.
      - RO
      - [7:0]
      - 0
-     - error responses and discarded orphan data flits, modulo 256
+     - error responses, the fabric port's included, and orphan data
+       flits, modulo 256. The count steps once a core cycle behind a running
+       total of the events, so after a burst it can trail by up to 255
+       steps. A read is exact from 300 ``core_clk`` cycles after the last
+       counted event.
 
 .. list-table::
    :header-rows: 1
@@ -590,14 +633,17 @@ writes. Port ``n`` has its registers at ``0x20 * n``.
      - RO
      - [0] ``LOADED``, [1] ``BUSY``
      - 0
-     - shadows loaded; a load is in progress
+     - ``LOADED``: the first load after the last reset is done.
+       ``BUSY``: a load is pending or in progress.
 
 The registers live in ``fab_clk``. The core uses copies (shadows) in
 ``core_clk``, which are loaded by a handshake after each register write and
 after every reset. A write that arrives while a load is in progress waits
 with ``ahb_hreadyout`` low until the load is done. Reads never wait. The new
 settings apply to requests that reach the unpacker or the bank arbiter after
-the load. The error counters in ``RX_ERRORS`` and ``REQ_ERRORS`` are
+the load. During a core reset ``STATUS`` reads ``LOADED`` 0 and ``BUSY`` 1,
+and register writes complete without waiting. The load after the release
+takes them. The error counters in ``RX_ERRORS`` and ``REQ_ERRORS`` are
 cleared by the reset of the domain that counts them (``core_rst_n``).
 
 Bank arbitration
@@ -671,12 +717,14 @@ each clock domain. All three are asserted together at power-up.
    * - ``core_rst_n``
      - Clears the receive and transmit links, unpackers, reorder buffers,
        crossbars, bank arbiters, shadows and error counters. Requests in
-       flight are dropped without a response. The transmit links send idle
-       words (all zero), and both link ends restart with full credits. Both
-       halves of every fabric FIFO are cleared, the fabric request port is
-       not ready and the response port not valid. After the release the
-       shadows are loaded again from the AHB registers. The NoC receive
-       FIFOs accept flits, but no request is decoded until the load is done.
+       flight are dropped without a response. From the first rising edge of
+       ``core_clk`` after ``core_rst_n`` falls, the transmit links send
+       all-zero idle words, and both link ends restart with full credits.
+       The fabric ports close on the second or third rising edge of
+       ``fab_clk`` after the fall and drop the requests that the core side
+       had not executed (see Fabric port). After the release the shadows are loaded again from the
+       AHB registers. The NoC receive FIFOs accept flits, but no request is
+       decoded until the load is done.
    * - ``fab_rst_n``
      - Returns the AHB registers to their reset values and clears both
        halves of every fabric FIFO. Fabric requests already issued still
@@ -684,14 +732,23 @@ each clock domain. All three are asserted together at power-up.
        port stays closed until the last of them is gone and both halves are
        out of reset. The shadows are then loaded with the reset values.
        NoC requests wait, without error, until that load is done.
-       ``ahb_hreadyout`` is low while the fabric domain is in reset.
+       ``ahb_hreadyout`` is high while the fabric domain is in reset, and
+       the registers ignore transfers.
    * - ``noc_rst_n``
      - Clears the valid bit [128] and credit bits [139:132] of both 144-bit
        halves of both pass-through stages. The other bits are not reset.
 
-No port accepts a transfer while the logic behind it is in reset, and a
-transfer presented in the first cycle after a reset ends is handled
-normally.
+No port accepts a transfer while the logic behind it is in reset. The one
+exception is a fabric port after ``core_rst_n`` falls, which accepts
+requests until it closes and then drops them.
+
+Each domain's logic leaves reset on the second rising edge of its own clock
+after the pin rises, and a transfer presented after that edge is handled
+normally. An AHB-Lite address phase that the block samples earlier is lost,
+so a master must start no transfer to the block before the third rising
+edge of ``fab_clk`` after ``fab_rst_n`` rises. This applies to every bus
+wiring, a bus on which the block is the only slave included, because
+``ahb_hreadyout`` is high during the reset.
 
 Pass-through
 ------------

@@ -115,9 +115,11 @@ with another packet's data: with parity alone, the losses of D0 and H1 in
 H0 D0 H1 D1 left H0 followed by D1 in the FIFO, and the write ran before any
 idle word showed the loss. The check bit was added because a flipped valid
 or VC bit changes which count the check folds in, and one time in 16 that
-cancels the flip's own parity error. A sender waiting for credit sends idle
-words, and after a loss the receiver frees nothing more on that VC, so an
-idle word follows within one FIFO depth and no timer is needed.
+cancels the flip's own parity error. A sender waiting for credit on one VC
+sends an idle word at least once in every 12 cycles, even while the other
+VC streams. After a loss the receiver frees nothing more on that VC, so an
+idle word follows within one FIFO depth and 12 cycles, and no timer is
+needed.
 
 The receive FIFOs are written in ``rx_fclk`` and read in ``core_clk``. Their
 entries are clock-gated flops, and only the write count crosses, as a Gray
@@ -621,7 +623,8 @@ synchronizers without reset.
      - 8-bit Gray count, one counted event per cycle at most
    * - local resets
      - ``core_clk`` and ``fab_clk``, each to the other
-     - level with acknowledge (see Resets)
+     - reset bridges with acknowledge in the register block, a synchronized
+       level and a busy level back in the fabric port (see Resets)
 
 Every crossing path has a maximum delay of 1.0 ns, which is one period of
 the fastest source clock. The bits of a Gray count then never arrive more
@@ -642,23 +645,43 @@ from a synchronizer output. In ``shift`` the synchronizers are bypassed and
 the pin drives the reset directly.
 
 A reset also crosses between ``core_clk`` and ``fab_clk``, for the fabric
-FIFOs and for the shadow handshake. Each domain's local reset enters the
-other domain as a level through a plain two-flop synchronizer, so its
-assertion and its release are both synchronized. A raw asynchronous
-assertion would otherwise reach synchronously reset flops of a running
-domain at any point in the cycle. The source side holds the level until the
-other side has acknowledged it, so even a one-cycle pulse is never missed.
+FIFOs and for the shadow handshake. A raw asynchronous assertion would reach
+synchronously reset flops of a running domain at any point in the cycle, so
+a reset enters the other domain only through a synchronizer, and both its
+assertion and its release are seen at that domain's clock edges.
 
-In the fabric port a reset of either domain runs one closing sequence. Both
-sides close the port, each half of both FIFOs is held clear while its own
-domain or the other one is in reset, and the port reopens only when each
-side sees the other's pointers at zero. The fabric request port stays not
-ready, and the response port not valid, until then. The RTL closes with
-counted holds: the fabric side closes at once on either reset and holds
-for eight ``fab_clk`` cycles, and each side clears its pointers only while
-it knows the other is closed. The crossing model of ``make model`` checks a
-four-phase request and acknowledge scheme instead, so this sequence rests on
-the bench's reset runs, which replay the model's counterexamples at the
+The top's AHB-Lite register block crosses each domain's reset into the
+other with a reset bridge (``nmb_reset_bridge``). The source side raises a
+flag while in reset and holds it until the flag has come back through a
+two-flop synchronizer in each direction, so even a one-cycle pulse is
+never missed. The source side also stays held until it has seen the flag
+drop on the other side, which flushes both synchronizers before either
+side runs again.
+
+The fabric port takes the core reset into ``fab_clk`` through a reset
+synchronizer followed by a two-flop synchronizer. The reset synchronizer
+catches a pulse of any length, and the two flops behind it let the fabric
+side see the assertion and the release only at ``fab_clk`` rising edges,
+because the fabric domain and its masters keep running. A fabric reset
+closes the fabric side at once, since the fabric domain is then in reset
+itself. Each side also tells the other that it is closed by a registered
+busy level through a two-flop synchronizer.
+
+The closing sequence is the same for either reset. The fabric side closes
+(request port not ready, response port not valid) and stretches the reset
+into a hold of eight ``fab_clk`` cycles, so the core side sees even a short
+pulse. It clears its pointers from the fourth hold cycle on, when the core
+side has seen it busy and stopped, which holds as long as ``fab_clk`` is
+not faster than ``core_clk``. The core side clears its pointers while it
+sees the fabric side busy. On a core reset alone the fabric side closes on
+the second or third rising edge of ``fab_clk`` after the fall and may still
+accept requests and deliver responses until then. The core side therefore
+stays closed with its pointers kept until it sees the fabric side closed,
+and the requests accepted in that time are cleared with the FIFO and get no
+response. The port reopens only when each side sees the other's pointers at
+zero. The crossing model of ``make model`` checks a four-phase request and
+acknowledge scheme instead of these counted holds, so this sequence rests
+on the bench's reset runs, which replay the model's counterexamples at the
 pins.
 
 On a fabric reset alone, the fabric requests that have already issued still
@@ -670,8 +693,8 @@ requests wait for that load.
 
 On a core reset alone, the core side drops every request in flight, both
 links restart with full credits, both halves of every fabric FIFO are
-cleared, and the shadows are reloaded from the registers, which kept their
-values.
+cleared once the fabric side has closed, and the shadows are reloaded from
+the registers, which kept their values.
 
 ``noc_rst_n`` clears only the valid and credit bits of the pass-through.
 

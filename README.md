@@ -86,8 +86,8 @@ partitions' crossbar pins, and a bank arbiter copy that falls out of step
 shows at the block's pins only through the lost or corrupted beat of a
 double grant. `scripts/grant_check.sh` runs every bench run with a monitor of
 those pins (exactly one grant per requested bank in every cycle) on the RTL,
-but it is not in `make` or CI and has not run on a netlist
-(runs/grant_check.rst). The bench holds three reset synchronizers to their exact release
+as `make grant-check` and in CI (`scripts/ci.sh`), but has not run on a
+netlist (runs/grant_check.rst). The bench holds three reset synchronizers to their exact release
 edge (the partition's receive one and its one on `fab_rst_n`, and the
 top's `noc_clk` one). A lost first-stage reset in any of the others could
 survive another draw. The fabric reset
