@@ -22,10 +22,10 @@ nmb_port-final: $(NMB_PORT_RESULTS)/6_final.odb
 nmb_port-gds: $(NMB_PORT_RESULTS)/6_final.gds
 nmb_port-views: $(NMB_PORT_RESULTS)/nmb_port.lef
 
-# The partition's stages from the tree on run beside the top's at eight
-# threads, so they take seven and the machine's fifteen cores stay one
-# thread to each. The count is pinned and part of the tree stamp.
-NMB_PORT_THREADS := 7
+# The partition's stages from the tree on take fourteen threads, since in a
+# rebuild the top waits for the partition's views. The count is pinned and
+# part of the tree stamp.
+NMB_PORT_THREADS := 14
 orfs_port_backend = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/nmb_port/backend.mk WORK_HOME=$(ORFS_WORK) \
 	NUM_CORES=$(NMB_PORT_THREADS) DONT_USE_CELLS='$(ORFS_BACKEND_DONT_USE)' $(1)
