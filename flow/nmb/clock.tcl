@@ -1271,6 +1271,11 @@ proc shift_hold_delays {margin cell rounds} {
   puts "clock: $added shift hold delay cells"
 }
 shift_hold_delays 10.0 HB4xp67_ASAP7_75t_R 4
+
+# Hold in shift at the ports
+source [file join [file dirname [info script]] shift_port_hold.tcl]
+shift_port_hold [ord::get_db_block] $::shift_port_inputs 30.0 HB4xp67_ASAP7_75t_R 4 \
+  {detailed_placement {*}$::env(NMB_DISPLACEMENT_LIMITS); estimate_parasitics -placement}
 report_tns
 report_wns
 report_worst_slack -min

@@ -59,7 +59,7 @@ $(NMB_RESULTS)/3_place.odb: $(NMB_RESULTS)/3_3_place_gp.odb $(NMB_STAMPS)/place.
 
 # Clock tree, routing and GDS
 $(NMB_STAMPS)/cts.sum: $(NMB_STAMPS)/place.sum flow-always
-	$(call content_stamp,$< flow/nmb/backend.mk flow/lib/backend.mk flow/nmb/clock_pre.tcl flow/nmb/detail_place_pre.tcl flow/nmb/clock.tcl flow/nmb/clock_latency.tcl \
+	$(call content_stamp,$< flow/nmb/backend.mk flow/lib/backend.mk flow/nmb/clock_pre.tcl flow/nmb/detail_place_pre.tcl flow/nmb/clock.tcl flow/nmb/clock_latency.tcl flow/nmb/shift_port_hold.tcl \
 		flow/lib/clock.tcl flow/lib/floorplan.tcl flow/nmb/final_rc.tcl \
 		$(NMB_PORT_VIEWS) $(NMB_PORT_VIEW_DIR)/nmb_port_clock_slow.txt $(NMB_PORT_VIEW_DIR)/nmb_port_clock_fast.txt,$(BACKEND_THREADS) $(ORFS_BACKEND_DONT_USE))
 
@@ -133,7 +133,7 @@ $(NMB_RESULTS)/5_5_vt_eco.odb: $(NMB_RESULTS)/5_route.odb $(NMB_RESULTS)/eco_swa
 # the result yet. With it off the final report reads the
 # swapped database, as in runs r27 to r29.
 $(NMB_STAMPS)/eco.sum: $(NMB_STAMPS)/vt_eco.sum flow-always
-	$(call content_stamp,$< flow/nmb/route_eco.tcl flow/nmb/route.mk flow/nmb/global_route_pre.tcl flow/nmb/fastroute.tcl flow/nmb/detail_place_pre.tcl,$(NMB_ROUTE_THREADS) $(NMB_ROUTE_PASSES) $(NMB_ECO))
+	$(call content_stamp,$< flow/nmb/route_eco.tcl flow/nmb/shift_port_hold.tcl flow/nmb/route.mk flow/nmb/global_route_pre.tcl flow/nmb/fastroute.tcl flow/nmb/detail_place_pre.tcl,$(NMB_ROUTE_THREADS) $(NMB_ROUTE_PASSES) $(NMB_ECO))
 
 NMB_ECO ?= 0
 ifeq ($(NMB_ECO),1)
