@@ -400,3 +400,23 @@ the column says so.
      - 51 units
      - 3 router violations (3 M3 spacing faults at sign-off), 0 shorts, 0 DRC faults; 73 slew misses at SS; clock slew 63.2 ps
      - 33,624 cells, 52.1% routed
+   * - :doc:`r32_route_eco` (r31e top)
+     - 995c4e7 (RTL), top 2d12041 on r31's swapped database
+     - nmb
+     - route ECO with a new global route's guides on every net; sign-off without drc and the function checks
+     - -7.1 estimated after the ECO's repairs; -124.9 sign-off, SS
+     - not recorded
+     - sign-off func hold -32.7 at FF, shift -47.4 at FF
+     - 71 units (the ECO's global route)
+     - 0 router violations; 135 slew misses at SS; clock slew 100.3 ps
+     - 125 new or resized cells
+   * - :doc:`r32_route_eco` (r32 top)
+     - 995c4e7 (RTL), top 3f62264 on r31's swapped database
+     - nmb
+     - route ECO keeping the flow's guides on unchanged nets, port shift hold cells, clock leaf upsizing; sign-off without drc and the function checks
+     - -7.1 estimated after the ECO's repairs; -66.3 sign-off, SS
+     - not recorded
+     - sign-off func hold met, shift -25.8 at FF (4 endpoints)
+     - not recorded
+     - 20 router violations, 3 shorts at sign-off; 20 slew misses at SS; clock slew 84.9 ps
+     - 1,185 new or resized cells (1,059 shift hold cells)
