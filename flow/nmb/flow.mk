@@ -123,15 +123,13 @@ $(NMB_RESULTS)/5_5_vt_eco.odb: $(NMB_RESULTS)/5_route.odb $(NMB_RESULTS)/eco_swa
 
 # The repair ECO (route_eco.tcl) then repairs slew, capacitance, setup and
 # hold on the extracted wires of the swapped database, with bounded
-# repairs, places and routes what it changed and fills the rows again
-# It is off by default (NMB_ECO=1 runs it): on run r30's top its repairs
-# met func hold and left setup at -7.1 ps estimated, and its detailed route
-# ended with 2 violations, but 18 of the nets it changed came out with no
-# wire and the stage stopped. Its route now starts from a global route of
-# the whole top; on run r31's swapped database that ended with 0 router
-# violations and every net wired, but no final report or sign-off has read
-# the result yet. With it off the final report reads the
-# swapped database, as in runs r27 to r29.
+# repairs, places and routes what it changed and fills the rows again.
+# It is off by default (NMB_ECO=1 runs it). On run r31's swapped database
+# it kept func hold met and took the slew misses at SS from 73 to 20 and
+# shift hold at the ports from 135 endpoints to 4 (run r32), but setup came
+# out 14.6 ps worse, the clock slew of the leaf that it upsized rose to
+# 84.9 ps, and its detailed route left 3 shorts. With it off the final
+# report reads the swapped database.
 $(NMB_STAMPS)/eco.sum: $(NMB_STAMPS)/vt_eco.sum flow-always
 	$(call content_stamp,$< flow/nmb/route_eco.tcl flow/nmb/shift_port_hold.tcl flow/nmb/route.mk flow/nmb/global_route_pre.tcl flow/nmb/fastroute.tcl flow/nmb/detail_place_pre.tcl,$(NMB_ROUTE_THREADS) $(NMB_ROUTE_PASSES) $(NMB_ECO))
 
