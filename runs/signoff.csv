@@ -24,16 +24,16 @@ nmb_port,bench_random_beats_per_kcycle,466
 nmb_port,bench_read_latency_cycles,12
 nmb_port,bench_workload_window_end_ns,2684
 nmb_port,bench_workload_window_start_ns,684
-nmb_port,cell_area_um2,4956.12
+nmb_port,cell_area_um2,4957.24
 nmb_port,core_area_um2,6791.13
 nmb_port,die_area_um2,7155.71
-nmb_port,excepted_endpoints,2014
+nmb_port,excepted_endpoints,2016
 nmb_port,exceptions,17
-nmb_port,hold_slack_ns,0.001552
+nmb_port,hold_slack_ns,0.004755
 nmb_port,max_delays_ns,1
 nmb_port,period_ns,1
-nmb_port,power_mw,6.34559
-nmb_port,setup_slack_ns,0.005448
-nmb_port,synth_cells,19823
-nmb_port,timed_endpoints,30784
-nmb_port,wire_length_um,148573
+nmb_port,power_mw,6.34546
+nmb_port,setup_slack_ns,0.007664
+nmb_port,synth_cells,19816
+nmb_port,timed_endpoints,30796
+nmb_port,wire_length_um,151382
