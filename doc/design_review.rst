@@ -169,8 +169,10 @@ are named by their ``+test`` argument.
        closed, pointers kept, until it sees the fabric side closed. The
        requests that the core side had not executed, those accepted up to
        the close included, are dropped without a response.
-     - ``+test=reset_core``, ``+test=reset_fab``, sign-off's crossings
-       check
+     - ``+test=reset_core``, ``+test=reset_fab``, ``+test=reset_edges``
+       (the fabric pins move only at ``fab_clk`` edges around a core reset,
+       and ``ahb_hreadyout`` is high in a fabric reset), sign-off's
+       crossings check
    * - SR-5
      - A write whose last flit is bad must make no access, so it has to be
        held until that flit is checked, and the extra wait does not fit in

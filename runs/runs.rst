@@ -420,3 +420,23 @@ the column says so.
      - not recorded
      - 20 router violations, 3 shorts at sign-off; 20 slew misses at SS; clock slew 84.9 ps
      - 1,185 new or resized cells (1,059 shift hold cells)
+   * - :doc:`r33_rebuild` (r33 partition)
+     - 1072e55 (RTL), partition flow 92ea81d
+     - nmb_port
+     - rebuilt from synthesis on the reset fixes at fourteen threads; full sign-off SIGNOFF PASS (27 checks); rx_link[47] at 46.1 ps after the lane ECO
+     - +7.7 (sign-off, func SS)
+     - not recorded
+     - +4.8 (sign-off)
+     - not recorded
+     - 0 (sign-off passes)
+     - 28,229 cells, 73.4% routed
+   * - :doc:`r33_rebuild` (r33 top)
+     - 1072e55 (RTL), top flow ddb8471
+     - nmb
+     - rebuilt to GDS with shift hold cells at the ports from the tree stage; full sign-off SIGNOFF FAIL (21 checks passed)
+     - +1.5 sign-off, SS (met)
+     - not recorded
+     - sign-off func -46.4 at FF, shift -46.4 at FF (behind one core_clk register branch)
+     - 35 units
+     - 18 router violations, 6 shorts, 4 DRC faults; 53 slew misses at SS; clock slew 60.5 ps
+     - 34,078 cells, 52.2% routed
