@@ -127,10 +127,11 @@ its regions converged in run r19 (it converged to 0.0994 in run r20), and
 without regions it puts the inverters behind the pass-through flops far
 from their margins (run r19). Run r33 shows these weaknesses in the top's flow: the tree builder can drive a branch of the `core_clk` register tree from a BUFx8 over about 90 um, and the flow repairs hold only at the tree stage on placement parasitics, so no later step sees the late branch (func and shift hold -46.4 ps at FF); a lone stray register (`u_bank2/rsp_upper_q`) is clocked through a buffer at its leaf driver, but the long wire remains and it still arrives last (573.7 ps at SS), so the crossbar paths to and from it miss the 30 ps skew limit; the detailed route leaves shorts in the response crossbar's strip (6 in r33, 3 in the route ECO of r32); the receive lane ECO times a net that loses a stage with its pin loads only, so a bit can land later than planned (`rx_link[47]`, 46.1 ps); the pin checks of the bench's `reset_edges` run (fabric pins that move only at `fab_clk` edges on a core reset, `ahb_hreadyout` high at every edge of a fabric reset) run in that test only; the top's power in sign-off is 178.0 mW (r29: 128.1 mW), cause not examined; and sign-off's `port_buffers` item fails on the 4,528 abutted ports, which r28's sign-off excerpt does not list, cause not found. The ECO session's own last report is not trusted: in r29's trial it read setup at -1,437 ps while a session of its own on the same database read -49.4 ps. The flat timing script restates the partition's crossing exceptions on the flat
 clocks by hand; a change to those exceptions has to be made in both places. The top's Liberty models
-miss flat timing by more than 10 ps on 1,567 of 17,618 arcs at SS (run r25's
-model check): fabric input hold by up to 36.0 ps, `core_rst_n` at the receive
-clocks by 23.1 ps and the scan inputs by 139.0 ps in func mode, because the
-partition's own models assume an ideal edge at its pins. Each arc is one
+miss flat timing by more than 10 ps on 1,266 of 17,618 arcs at SS, 74 at TT
+and 48 at FF (run r33's model check, `make -k handoff`): the scan inputs'
+func-mode setup by up to 101.1 ps, `core_rst_n` by 25.2 ps and the fabric
+inputs by 13.2 ps, because the partition's own models assume an ideal edge
+at its pins. Each arc is one
 value, so hold on the chip's side of the ports is optimistic by the early to
 late spread (40.4 ps on `tx_fclk0` at SS), and shift mode is not modelled.
 
