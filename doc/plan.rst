@@ -990,3 +990,15 @@ Changes since the freeze:
      - the top's global routes of runs r17 and r19 (18,916 units of overflow
        in the band's middle after ten iterations), where the bank's one
        eight-port AND-OR drew every port's words to the middle of the band
+   * - 1072e55
+     - the core reset enters the fabric port's ``fab_clk`` side through a
+       two-flop synchronizer behind its reset synchronizer, and the core
+       side keeps its FIFO pointers until it sees the fabric side closed;
+       ``ahb_hreadyout`` is high while ``fab_rst_n`` is asserted; bench 26
+       of 26 items with the new run ``reset_edges``, coverage 100% of 575
+       lines and 235 branches, mutants 29 of 30 and 20 of 20, the one
+       survivor as before
+     - the bench's ``reset_edges`` run (commit 70d4b4a), which fails on the
+       RTL before this change: on a core reset alone the fabric pins moved
+       0.332 ns after a ``fab_clk`` edge, and ``ahb_hreadyout`` was low
+       during a fabric reset, where AHB-Lite requires it high

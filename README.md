@@ -20,7 +20,9 @@ or third `fab_clk` edge after `core_rst_n` falls, and the requests that
 the core side had not executed are dropped without a response. And
 `ahb_hreadyout` is high while `fab_rst_n` is asserted, as AHB-Lite
 requires. `reset_edges` fails on the RTL before 1072e55 with 11 errors and
-passes on it, as do the other eleven runs at both levels.
+passes on it, as do the other eleven runs at both levels. The RTL was
+frozen at commit 75fe9d7; the two changes since, each with its reason, are
+listed in doc/plan.rst (RTL freeze).
 
 Run r33 (runs/r33_rebuild.rst) rebuilt both levels from synthesis on that
 RTL, with the partition flow of commit 92ea81d and the top flow of commit
