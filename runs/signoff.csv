@@ -32,7 +32,7 @@ nmb_port,exceptions,17
 nmb_port,hold_slack_ns,0.004755
 nmb_port,max_delays_ns,1
 nmb_port,period_ns,1
-nmb_port,power_mw,6.34546
+nmb_port,power_mw,6.34548
 nmb_port,setup_slack_ns,0.007664
 nmb_port,synth_cells,19816
 nmb_port,timed_endpoints,30796

@@ -88,13 +88,16 @@ $(NMB_PORT_STAMPS)/eco_hold.sum: $(NMB_PORT_STAMPS)/cts.sum flow-always
 # The first detailed route is kept as 5_2_detail.odb. lane_eco.tcl times it
 # with its wires extracted at the three corners and plans each receive bit's
 # matched delays. lane_eco_apply.tcl makes the changes in the global route,
-# legalizes them and routes the block again into 5_2_route.odb, since an
+# legalizes them and routes the block again into 5_2_lane.odb, since an
 # incremental detailed route of this block stops on untouched pins
-# (DRT-1231). lane_check.tcl then times every bit again and fails on any bit
-# beyond the limit. Its failure is reported and the build goes on to the
-# fill, so that a miss stays visible in 5_2_lane_after.rpt and in the flat
-# lane-skew check while the rest of the partition can still be built and
-# signed off: in run r33 the ECO's second route left one bit at 46.1 ps.
+# (DRT-1231). The second route can still leave a bit late (run r33: one bit
+# at 46.1 ps), so lane_trim.tcl picks flavour swaps on the chains of the
+# bits nearest the limit, and lane_trim_apply.tcl makes them into
+# 5_2_route.odb. lane_check.tcl then times every bit
+# again and fails on any bit beyond the limit. Its failure is reported and
+# the build goes on to the fill, so that a miss stays visible in
+# 5_2_lane_after.rpt and in the flat lane-skew check while the rest of the
+# partition can still be built and signed off.
 $(NMB_PORT_STAMPS)/lane_eco.sum: $(NMB_PORT_STAMPS)/cts.sum flow-always
 	$(call content_stamp,$< flow/nmb_port/lane_timing.tcl flow/nmb_port/lane_eco.tcl flow/nmb_port/lane_eco_apply.tcl \
 		flow/nmb_port/lane_check.tcl flow/nmb_port/eco_timing.tcl)
@@ -108,9 +111,22 @@ $(NMB_PORT_RESULTS)/lane_plan.txt: $(NMB_PORT_RESULTS)/5_2_detail.odb $(NMB_PORT
 		FLOW_ODB=5_2_detail.odb ECO_SDC=5_1_grt.sdc LANE_PLAN=$@.new CORNERS='slow typ fast')
 	mv $@.new $@
 
-$(NMB_PORT_RESULTS)/5_route.odb: $(NMB_PORT_RESULTS)/lane_plan.txt
+$(NMB_PORT_RESULTS)/5_2_lane.odb: $(NMB_PORT_RESULTS)/lane_plan.txt
 	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/lane_eco_apply.tcl RUN_LOG_NAME_STEM=lane_eco_apply \
-		FLOW_ODB=5_1_grt.odb ECO_SDC=5_1_grt.sdc LANE_PLAN=$< LANE_OUTPUT=5_2_route.odb)
+		FLOW_ODB=5_1_grt.odb ECO_SDC=5_1_grt.sdc LANE_PLAN=$< LANE_OUTPUT=5_2_lane.odb)
+
+# The lane trim swaps flavours on the chains of bits that the second route
+# left near or beyond the limit (flow/nmb_port/lane_trim.tcl); its stamp is
+# its own, so that a new trim does not route the block again.
+$(NMB_PORT_STAMPS)/lane_trim.sum: $(NMB_PORT_STAMPS)/cts.sum flow-always
+	$(call content_stamp,$< flow/nmb_port/lane_trim.tcl flow/nmb_port/lane_trim_apply.tcl flow/nmb_port/eco_apply.tcl \
+		flow/nmb_port/lane_timing.tcl flow/nmb_port/eco_timing.tcl)
+
+$(NMB_PORT_RESULTS)/5_route.odb: $(NMB_PORT_RESULTS)/5_2_lane.odb $(NMB_PORT_STAMPS)/lane_trim.sum
+	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/lane_trim.tcl RUN_LOG_NAME_STEM=lane_trim \
+		FLOW_ODB=5_2_lane.odb ECO_SDC=5_1_grt.sdc LANE_SWAPS=$(NMB_PORT_RESULTS)/lane_swaps.tcl CORNERS='slow typ fast')
+	$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/lane_trim_apply.tcl RUN_LOG_NAME_STEM=lane_trim_apply \
+		FLOW_ODB=5_2_lane.odb LANE_SWAPS=$(NMB_PORT_RESULTS)/lane_swaps.tcl LANE_OUTPUT=5_2_route.odb)
 	-$(call orfs_port_backend,run RUN_SCRIPT=$(CURDIR)/flow/nmb_port/lane_check.tcl RUN_LOG_NAME_STEM=lane_check \
 		FLOW_ODB=5_2_route.odb ECO_SDC=5_1_grt.sdc LANE_REPORT=$(NMB_PORT_REPORTS)/5_2_lane_after.rpt CORNERS='slow typ fast')
 	$(call orfs_port_backend,do-5_3_fillcell do-5_route do-5_route.sdc)
