@@ -699,6 +699,71 @@ dict for {net_name strays} $stray_groups {
   }
 }
 
+# Upper levels of the register trees among their loads
+# The tree builder places its upper buffers for the sinks as they stood
+# before the register branches moved to the H-tree root, and before the leaf
+# and stray moves above. In run r33 clkbuf_1_1__f_core_clk_root_regs stood
+# at (145.6, 129.3) um and drove nine leaf buffers at x = 180 to 237 um in
+# the band; the routed net ran over the north partitions on M6 and M7 and
+# back, and sign-off read 366.3 ps of slew at its far leaves at SS. The leaf
+# buffer clkbuf_leaf_10_core_clk_root_regs then took 150.3 ps at FF where
+# the tree stage's estimate gave 63.7, its registers clocked late, and
+# func and shift hold missed by 46.4 ps at FF (u_bank2/rsp_tag). Each upper
+# buffer of the top's core_clk and fab_clk register trees and of the
+# AHB-Lite shadow tree (the tree builder's clkbuf_<level>_ cells, leaves
+# apart) now moves to the centroid of its loads, the deepest level first,
+# and the legalization below puts it on the nearest free site. The route
+# then gives these nets guides of their own (trunk_guides.tcl).
+proc center_register_tree_buffers {block} {
+  set levels [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_(\d+)_\S*(core_clk_root_regs|core_clk_root|fab_clk_root|u_ahb_regs/shadow_clk)$} [$inst getName] -> level]
+        && [$inst getGroup] eq "NULL" && ![$inst isFixed]} {
+      dict lappend levels $level $inst
+    }
+  }
+  set moved 0
+  foreach level [lsort -integer -decreasing [dict keys $levels]] {
+    foreach inst [dict get $levels $level] {
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        error "clock: [$inst getName] drives no net"
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $output || ![$iterm isInputSignal]} {
+          continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr loads
+      }
+      if {$loads == 0} {
+        error "clock: [$inst getName] drives no load"
+      }
+      set box [$inst getBBox]
+      set old_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set old_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x [expr {round($sum_x / $loads)}]
+      set y [expr {round($sum_y / $loads)}]
+      $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+      $inst setPlacementStatus PLACED
+      puts [format "clock: %s (%d loads) from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] $loads \
+        [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    error "clock: no upper buffer of the register trees found"
+  }
+  puts "clock: $moved upper register tree buffers among their loads"
+}
+center_register_tree_buffers $block
+
 set core_pairs [get_pins {core_htree_mid0/A core_htree_mid1/A}]
 set fab_pairs [get_pins {fab_htree_mid0/A fab_htree_mid1/A}]
 set partitions {}

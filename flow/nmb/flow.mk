@@ -83,10 +83,13 @@ $(NMB_STAMPS)/route.sum: $(NMB_STAMPS)/cts.sum flow-always
 # r23's last passes had taken one to three minutes each, but with one
 # crowded spot left its eighth to twelfth passes took 6 to 17 minutes and
 # cut only 3 to 9% each, and it was stopped in its thirteenth with 2,307
-# violations left, so the top is back at twelve passes. Any
-# violation left is reported by the stage and by sign-off's routing check.
+# violations left, so the top went back to twelve passes. In run r33 the
+# twelve ended with 18 violations, six of them shorts by the response
+# crossbar, and the last three passes took 30 to 75 seconds each, with 33,
+# 18 and 18 left, so the top now gets sixteen. Any violation left is
+# reported by the stage and by sign-off's routing check.
 NMB_ROUTE_THREADS := 14
-NMB_ROUTE_PASSES := 11
+NMB_ROUTE_PASSES := 15
 
 $(NMB_STAMPS)/drt.sum: $(NMB_STAMPS)/route.sum flow-always
 	$(call content_stamp,$< flow/nmb/detail_route_post.tcl flow/nmb/trunk_guides.tcl,$(NMB_ROUTE_THREADS) $(NMB_ROUTE_PASSES))

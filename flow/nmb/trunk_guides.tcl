@@ -81,6 +81,52 @@ proc noc_trunk_drivers {block} {
   return $drivers
 }
 
+# The other upper clock nets: every clock net driven by a buffer that also
+# drives a buffer or a clock gate, and whose farthest load stands 20 um or
+# more from the driver (Manhattan). In run r33 these nets (the register
+# trees' roots and trunks, the tree builder's upper levels, the SRAM bank
+# buffers) were routed with the signals, and the branch of
+# clkbuf_1_1__f_core_clk_root_regs ran from the band's north strip over the
+# north partitions on M6 and M7 and back to leaf buffers 105 um away:
+# 366.3 ps of slew at SS at their inputs and func and shift hold misses of
+# 46.4 ps at FF behind them. The H-trees' own source buffers in the clock
+# mux cells (u_core_clock_mux/core_clock_source*, u_fab_clock_mux/...),
+# which the names above do not match, are among them.
+proc upper_clock_drivers {block} {
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set upper 0
+    set far 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output || ![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set upper 1
+      }
+      set load_box [$load getBBox]
+      set far [expr {max($far, abs(([$load_box xMin] + [$load_box xMax]) / 2 - $x)
+        + abs(([$load_box yMin] + [$load_box yMax]) / 2 - $y))}]
+    }
+    if {$upper && $far >= 20 * [$block getDbUnitsPerMicron]} {
+      lappend drivers $inst
+    }
+  }
+  return $drivers
+}
+
 proc trunk_guides {} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
@@ -100,6 +146,10 @@ proc trunk_guides {} {
     }
   }
   lappend drivers {*}[noc_trunk_drivers $block]
+  set trunk_count [llength $drivers]
+  lappend drivers {*}[upper_clock_drivers $block]
+  set guided [dict create]
+  set upper_nets 0
   foreach inst $drivers {
     set name [$inst getName]
     set output [$inst findITerm Y]
@@ -107,6 +157,13 @@ proc trunk_guides {} {
       error "trunk guides: $name drives no net"
     }
     set net [$output getNet]
+    if {[dict exists $guided [$net getName]]} {
+      continue
+    }
+    dict set guided [$net getName] 1
+    if {[incr trunk_count -1] < 0} {
+      incr upper_nets
+    }
     set cells {}
     set driver_row ""
     foreach iterm [$net getITerms] {
@@ -144,6 +201,9 @@ proc trunk_guides {} {
   if {$nets == 0} {
     error "trunk guides: no trunk nets found"
   }
-  puts "trunk guides: $nets nets"
+  if {$upper_nets == 0} {
+    error "trunk guides: no upper clock nets found"
+  }
+  puts "trunk guides: $nets nets, $upper_nets of them upper clock nets"
 }
 trunk_guides
