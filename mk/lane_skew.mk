@@ -2,10 +2,10 @@
 
 LANE_SKEW_SAVED_GOAL := $(.DEFAULT_GOAL)
 
-LANE_SKEW_RUN ?= r33
+LANE_SKEW_RUN ?= r34
 LANE_SKEW_COMMIT ?= 1072e55
 LANE_SKEW_DIR ?= runs/lane_skew_$(LANE_SKEW_RUN)
-LANE_SKEW_PARTITION ?= the routed partition of run r33 (RTL of commit 1072e55, partition flow of commit 92ea81d; receive lane ECO)
+LANE_SKEW_PARTITION ?= the routed partition of run r34 (RTL of commit 1072e55, partition flow of commit e117f10; receive lane ECO and lane trim)
 LANE_SKEW_TABLE ?= doc/lane_skew.rst
 
 .PHONY: lane-skew-table

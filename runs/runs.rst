@@ -440,3 +440,23 @@ the column says so.
      - 35 units
      - 18 router violations, 6 shorts, 4 DRC faults; 53 slew misses at SS; clock slew 60.5 ps
      - 34,078 cells, 52.2% routed
+   * - :doc:`r34_rebuild` (r34 partition)
+     - 1072e55 (RTL), partition flow e117f10
+     - nmb_port
+     - r33's partition with the receive lane trim after the lane ECO's second route; full sign-off SIGNOFF PASS (27 checks); every receive bit within 40 ps (rx_link[47] 33.5 ps)
+     - +7.7 (sign-off, func SS)
+     - not recorded
+     - +4.8 (sign-off)
+     - not recorded
+     - 0 (sign-off passes)
+     - 28,229 cells, 73.4% routed
+   * - :doc:`r34_rebuild` (r34 top)
+     - 1072e55 (RTL), top flow 443be35
+     - nmb
+     - rebuilt from the tree with the upper register-tree buffers among their loads, guides on the upper clock nets and sixteen detailed passes; full sign-off SIGNOFF FAIL (21 checks passed)
+     - -21.0 sign-off, SS (3 endpoints, grant loop)
+     - not recorded
+     - sign-off func met; shift -38.3 at FF (206 D pins)
+     - 50 units
+     - 1 router violation, no short; LVS and DRC pass; 37 slew misses at SS; clock slew 72.6 ps
+     - 34,116 cells, 52.3% routed

@@ -709,11 +709,16 @@ dict for {net_name strays} $stray_groups {
 # buffer clkbuf_leaf_10_core_clk_root_regs then took 150.3 ps at FF where
 # the tree stage's estimate gave 63.7, its registers clocked late, and
 # func and shift hold missed by 46.4 ps at FF (u_bank2/rsp_tag). Each upper
-# buffer of the top's core_clk and fab_clk register trees and of the
-# AHB-Lite shadow tree (the tree builder's clkbuf_<level>_ cells, leaves
-# apart) now moves to the centroid of its loads, the deepest level first,
-# and the legalization below puts it on the nearest free site. The route
-# then gives these nets guides of their own (trunk_guides.tcl).
+# buffer of the top's core_clk and fab_clk register trees (the tree
+# builder's clkbuf_<level>_ cells, leaves apart) that belongs to no region
+# now moves to the centroid of its loads, the deepest level first, and the
+# legalization below puts it on the nearest free site; those in the
+# configuration region (the fab_clk tree's and clkbuf_1_0__f_core_clk_root)
+# stay. In run r34 four buffers moved. The pattern names the
+# AHB-Lite shadow tree too, but its cells' names carry an escaped slash
+# (clkbuf_0_u_ahb_regs\/shadow_clk), so they do not match and stay where
+# the tree builder put them. The route then gives these nets guides of
+# their own (trunk_guides.tcl).
 proc center_register_tree_buffers {block} {
   set levels [dict create]
   foreach inst [$block getInsts] {
