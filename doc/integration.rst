@@ -11,9 +11,10 @@ registers and the clock muxes. Behaviour at the pins is given in the
 interface specification. These notes give what the engineer who places the
 block needs around it.
 
-Unless a figure names another run, it comes from run r25, the routed top of
-commits 1d8ebfd and c3baa99 linked with the routed partition of run r21 as
-rebuilt in run r23. That top is not signed off (``SIGNOFF FAIL``, 21 checks
+Unless a figure names another run, it comes from run r34, the delivered
+layout: the routed top of commit 443be35 linked with the routed partition
+of commit e117f10, both on the RTL of commit 1072e55 (runs/r34_rebuild.rst).
+The partition is signed off; the top is not (``SIGNOFF FAIL``, 21 checks
 passed), and its misses are listed under `Known weaknesses and open items`_.
 
 Floorplan figures
@@ -160,7 +161,7 @@ uncertainty of 30 ps (60 ps on ``fab_clk``), a hold uncertainty of 8 ps and
 5% derates on cells and wires.
 
 The chip balances its own clock trees against the insertion inside the
-block. These are the routed insertions of run r25, flat over both levels,
+block. These are the routed insertions of run r34, flat over both levels,
 counted from the block's pin.
 
 .. list-table::
@@ -172,33 +173,35 @@ counted from the block's pin.
      - Typical
      - Fast
    * - ``core_clk`` to every register and SRAM clock pin
-     - 477.0 to 544.1
-     - 383.8 to 450.7
-     - 328.3 to 402.6
+     - 434.1 to 490.2
+     - 342.4 to 392.6
+     - 292.9 to 343.2
    * - ``core_clk`` skew over both levels
-     - 67.1
-     - 66.9
-     - 74.3
+     - 56.1
+     - 50.1
+     - 50.2
    * - ``rx_fclk`` to the capture flops, largest
-     - 119.5 to 119.9
-     - 84.4 to 84.6
-     - 65.1 to 65.4
+     - 138.8 to 139.2
+     - 98.0 to 98.2
+     - 75.7 to 75.9
    * - ``rx_fclk`` to any register of the receive clock, largest
-     - 256.3 to 256.5
-     - 192.1 to 192.2
-     - 157.9 to 158.0
+     - 271.5 to 271.7
+     - 203.0 to 203.1
+     - 167.1 to 167.2
    * - falling edge of ``tx_fclk`` at its pin after ``core_clk`` at its pin
-     - 534.6 to 601.7
-     - 421.3 to 476.6
-     - 361.7 to 409.4
+     - 499.7 to 553.7
+     - 386.8 to 428.4
+     - 327.0 to 361.2
 
 The ``core_clk`` figures are from ``make nmb-clock-skew FLAT_STAGE=final``
 and the forwarded clocks from ``make nmb-lane-skew FLAT_STAGE=final``, whose
-per-port tables are given in Lane skew per port. For ``fab_clk``, sign-off of
-run r25 puts the partitions' ``fab_clk`` pins 444.5 ps after the block pin
-at the slow corner and the mean of the top's ``fab_clk`` registers at
-452.6 ps. The same sign-off reads a port skew of 48.2 ps on ``noc_clk``
-(limit 50 ps). No committed run reports the insertion of ``noc_clk``.
+per-port tables are given in Lane skew per port. Sign-off of run r34 puts
+the mean insertion of the top's registers at the slow corner at 457.4 ps on
+``core_clk``, 418.7 ps on ``fab_clk`` and 385.9 ps on ``noc_clk``, and reads
+a port skew of 47.9 ps on ``noc_clk`` (limit 50 ps, at
+``u_pass_through/east_stage1_q[33]``) and 4.1 ps on ``fab_clk``. No
+committed run reports the insertion of the partitions' ``fab_clk``
+registers.
 
 Port budgets
 ------------
@@ -271,7 +274,7 @@ drives 4 fF.
 
 The functional pins toggle during shift, so they get the same 3.5 ns.
 
-.. list-table:: Timing at the pins in run r25
+.. list-table:: Timing at the pins in run r34
    :header-rows: 1
    :widths: 25 50 25
 
@@ -279,22 +282,26 @@ The functional pins toggle during shift, so they get the same 3.5 ns.
      - Result
      - Source
    * - ``rx_link<n>``, ``tx_link<n>``
-     - lane skew met on every bit at every corner in run r31, with the
-       partition's receive lane ECO (receive -19.9 to +28.6 ps and transmit
-       +3.3 to +31.7 ps at SS; r25: 216 bits over 40 ps, up to 63.9 ps)
-     - Lane skew per port
-   * - fabric inputs
-     - hold -89.3, -105.2 and -113.5 ps at SS, TT and FF (1,069 to 1,291
-       endpoints), -126.0 to -153.3 ps in shift, worst at
-       ``fabric2_rsp_ready``
+     - lane skew met on every bit at every corner: receive -23.3 to
+       +33.5 ps at SS, -17.9 to +21.0 ps at TT and -15.8 to +12.0 ps at FF
+       (limit 40 ps); transmit +3.6 to +25.4 ps (limit 60 ps)
+     - flat timing, Lane skew per port
+   * - fabric inputs and outputs
+     - met in both modes at every corner; least hold slack 36.8 ps at FF
+       (``fabric3_rsp_rdata[19]``, func)
      - sign-off
-   * - ``pt_east_in``
-     - setup to -68.2 ps at SS on 8 eastbound first-stage flops, hold to
-       -19.8 ps at FF on 58
+   * - ``ahb_*``
+     - func met; shift hold 1.6 ps short at FF on 6 ``ahb_hwdata`` bits,
+       into the D pins of the register file (``nmb:slack``)
      - sign-off
-   * - ``pt_east_out``
-     - shift output hold -0.06 ps at FF on ``pt_east_out[56]``
+   * - ``pt_*``
+     - met in both modes at every corner; least setup slack 24.7 ps at SS
+       and least hold slack 12.9 ps at FF, both at ``pt_east_in``
      - sign-off
+   * - ``scan_in``, ``scan_out``
+     - met in shift; 24 scan outputs of the partitions are untimed there
+       (``nmb:constrained:endpoints/shift``)
+     - sign-off, flat shift timing
 
 NoC node
 --------
@@ -387,9 +394,10 @@ the neighbour nodes' ``noc_clk`` must be balanced to that insertion.
 ``noc_rst_n`` clears only the valid bit [128] and the credit bits [139:132]
 of each 144-bit half in both stages.
 
-In run r25 the pass-through misses setup by 68.2 ps at SS at the eastbound
-first stage and hold by 19.8 ps at FF there (sign-off), and flat timing
-reads ``noc_clk`` setup -108.2 ps on 24 endpoints at the slow corner.
+In run r34 the pass-through meets setup and hold at sign-off (see Timing at
+the pins), while flat timing of both netlists reads ``noc_clk`` hold 8.5 ps
+short at the fast corner at ``pt_east_in[53]`` (44 endpoints, row
+``flat-timing``); the cause of the difference was not examined.
 
 Power
 -----
@@ -409,26 +417,26 @@ straps.
      - Run
    * - power at the bench's workload (``+test=workload``, 684 to 2,684 ns,
        all ports busy), typical corner
-     - 174.9 mW, of which each partition 5.777 mW and each SRAM 3 mW
-       (estimate)
-     - r25 sign-off
-   * - current per rail (174.9 mW at the typical corner's 0.7 V)
-     - about 250 mA into ``VDD`` and out of ``VSS`` (estimate)
-     - derived from r25
+     - 178.0 mW, of which the partitions and SRAMs 144.2 mW and each
+       partition 6.35 mW; the SRAMs' share rests on their model (estimate)
+     - r34 sign-off
+   * - current per rail (178.0 mW at the typical corner's 0.7 V)
+     - about 254 mA into ``VDD`` and out of ``VSS`` (estimate)
+     - derived from r34
    * - static drop inside the top, fed at its M9 pins
-     - 1.39% on ``VDD`` (9.71 mV), 1.36% on ``VSS``
-     - r25 sign-off
+     - 1.16% on ``VDD`` (8.13 mV), 1.10% on ``VSS`` (7.68 mV)
+     - r34 sign-off
    * - static drop inside a partition, fed at its M5 pins
-     - 0.33% (2.3 mV)
-     - r16 sign-off
+     - 0.36% (2.5 mV)
+     - r34 sign-off
 
 The specification gives the block 3% per rail, and the drops of the two
 levels add. The limits share it out as 1% to the partition and 2% to the
 top, which leaves none of the 3% to the chip's grid above the M9 pins. The
 chip must therefore hold its own drop to those pins within a budget of its
-own. Measured, the block uses at most 1.72% on ``VDD`` and 1.69% on
-``VSS``, so 1.28% and 1.31% of the 3% are unused. That margin is an
-estimate, because it rests on the SRAMs' assumed 3 mW.
+own. Measured, the block uses at most 1.52% on ``VDD`` and 1.46% on
+``VSS``, so 1.48% and 1.54% of the 3% are unused. That margin is an
+estimate, because it rests on the SRAMs' model.
 
 Test mode and scan
 ------------------
@@ -470,17 +478,17 @@ flush holds them at 0).
      - Length
      - Run
    * - 0 to 55, partitions
-     - 1,055 to 1,061 flops each
-     - placed partition, commit 69b09df
+     - 1,057 to 1,063 flops each
+     - routed partition, r34
    * - 56, 57, 58, top
      - 692, 692 and 690 flops
-     - routed top, r23
+     - routed top, r34
    * - all 59
-     - 61,530 scan flops, every chain flushes
-     - ``make nmb-scan-flush``, r25
+     - 61,554 scan flops, every chain flushes
+     - ``make nmb-scan-flush``, r34
 
 Every flop is a rising-edge scan flop, so a chain takes one ``test_clk``
-cycle per flop, and the longest takes 1,061 cycles (about 10.6 us at
+cycle per flop, and the longest takes 1,063 cycles (about 10.6 us at
 100 MHz) to load. Lockup latches sit where a chain crosses clock branches,
 and no chain ends on a synchronizer's first stage. The reset synchronizers
 are on no chain, and in shift they are bypassed so that each reset pin
@@ -529,28 +537,17 @@ The chip's wire drives, or is driven by, the partition's own cells at the
 pin, and the partition's Liberty view gives their load and drive. Nothing
 in the top can change the timing of these pins.
 
-This is why the fabric inputs' hold misses of run r25 cannot be mended at
-the top. The partitions' ``fab_clk`` pins get the clock at 444.5 ps while
-the inputs' budget follows the top's registers at 452.6 ps, and the
-partition needs 103.8 ps of hold at ``fabric_rsp_ready``. Until they are
-mended inside the partition, the fabric inputs meet hold only if the chip's
-data changes no earlier than 113.5 ps after the block's mean ``fab_clk``
-edge at FF (89.3 ps at SS). In shift the same holds with 153.3 ps after the
-mean ``test_clk`` edge.
-
-They are now mended inside the partition. Its fabric inputs carry a hold
-budget ahead of its own mean ``fab_clk`` arrival, in func and shift: 40 ps
-in run r27l, whose top still missed them by 28.8 ps at FF in func and
-55.8 ps in shift, and 110 ps since run r28, which the partition's flow
-meets (the partition's sign-off of r28 passes). The chip's fabric data may
-then change as early as the block's own budget at the pins allows; the
-top's sign-off of a run on this partition is what states it, and run r28's
-top had not been signed off when this was written.
+This is why the fabric inputs' hold is mended inside the partition, not at
+the top. The partition's fabric inputs carry a hold budget 110 ps ahead of
+its own mean ``fab_clk`` arrival, in func and shift, which the partition's
+flow meets, and the top's sign-off of run r34 meets hold at every fabric
+input in both modes (see Timing at the pins). The chip's fabric data may
+therefore change as early as the block's budget at the pins allows.
 
 Sign-off's parasitics check counts these nets as unextracted. The detailed
 route's hook lists every net whose terminals all share one box, fails on
 any other net without a wire, and found the 4,536 nets and no other on the
-routed top of run r20.
+routed top of run r34.
 
 Hand-off views
 --------------
@@ -608,8 +605,8 @@ which the model writer would otherwise count into every arc.
   finds the forwarded clock's latency through the block.
 - ``core_clk``, ``fab_clk``, ``noc_clk`` and ``rx_fclk0`` to ``rx_fclk7``
   carry the insertion delay to their earliest and latest register or SRAM
-  clock pin, the partitions' own insertion included (``core_clk`` 433.1 to
-  542.1 ps at SS in run r25, an estimate because of the SRAM's typical
+  clock pin, the partitions' own insertion included (``core_clk`` 413.8 to
+  534.3 ps at SS in run r34, an estimate because of the SRAM's typical
   view).
 - ``test_clk``, ``test_mode`` and ``scan_en`` have no arcs, because the
   models cover the ``func`` mode only. ``VDD`` and ``VSS`` appear as input
@@ -618,7 +615,7 @@ which the model writer would otherwise count into every arc.
 Note that each arc is a single value: the late arrival for outputs and the
 early clock path for ``tx_fclk``. Hold checks on the chip's side of these
 pins are therefore optimistic by the early to late spread, which flat
-timing without derates puts at 40.4 ps on ``tx_fclk0`` at SS. The SDC files
+timing without derates puts at 38.6 ps on ``tx_fclk0`` at SS in run r34. The SDC files
 source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so the
 chip needs that file or must restate those delays against its own clocks.
 
@@ -629,14 +626,14 @@ Checks
 against the die area, every signal pin's layer and box against the GDS's
 labelled pin shapes, the supply pins against the GDS's metal, and the
 obstructed layers against the metals that the GDS uses. It passes on run
-r25.
+r34.
 
 ``scripts/model_check.tcl`` times the hand-off netlists and SPEF files of
 both levels flat at each corner, with the same SDC and without derates or
 driving cells, and compares every arc of that corner's model with it. An
 arc fails when it is more than 10 ps, 1% of the ``core_clk`` period, from
-flat timing. On run r25 (commit 91628d7) it fails at every corner, on 1,567
-of 17,618 arcs at SS, 292 at TT and 162 at FF.
+flat timing. On run r34 it fails at every corner, on 1,272 of 17,618 arcs
+at SS, 72 at TT and 57 at FF.
 
 .. list-table::
    :header-rows: 1
@@ -644,24 +641,26 @@ of 17,618 arcs at SS, 292 at TT and 162 at FF.
    * - Pins
      - Model against flat timing, worst at SS
    * - ``rx_link``, ``tx_link``, ``tx_fclk``, ``pt_*``, ``ahb_*``
-     - within 9.2 ps
+     - within 9.5 ps
    * - fabric inputs
-     - hold up to 36.0 ps short, setup up to 35.1 ps too long
-   * - ``fabric<n>_req_ready``
-     - up to 28.8 ps late
-   * - ``core_rst_n`` at the receive clocks
-     - up to 23.1 ps late
+     - hold up to 12.2 ps short, setup up to 11.0 ps too long
+   * - fabric outputs
+     - up to 13.2 ps late (``fabric3_req_ready``)
+   * - ``core_rst_n``, ``fab_rst_n``
+     - setup up to 27.7 ps and 15.6 ps short
    * - ``fab_clk`` insertion
-     - latest register 15.2 ps early
+     - latest register 14.2 ps early
+   * - ``scan_out`` in ``func`` mode
+     - up to 14.3 ps early
    * - ``scan_in`` in ``func`` mode
-     - setup up to 139.0 ps short
+     - setup up to 109.0 ps short
 
 The misses follow the slew that the top brings to the partitions' pins,
 which the partitions' models, written with an ideal edge at every pin, do
 not see. Until they are mended, the chip should time the fabric ports and
 the resets with these margins added, or flat with the hand-off netlists and
-SPEF files. The run record "Hand-off views of run r25 and their checks"
-gives the figures of every corner.
+SPEF files. The reports of every corner are written by ``make handoff`` to
+``build/handoff/checks/``.
 
 Estimates on the SRAM model
 ---------------------------
@@ -671,83 +670,72 @@ its own beyond the 3 mW that the limits assume. These figures rest on it and
 are estimates:
 
 - every setup and hold figure on a path that starts or ends at an SRAM,
-  which the SDC derates by 10% instead of 5%, for example the crossbar
-  response inputs (``xbar_rsp_rdata``) at up to -116.9 ps of setup at SS and
-  the SRAM write-data pins at -22.0 ps of setup at SS and -6.3 ps of hold at
-  FF (r25 sign-off)
+  which the SDC derates by 10% instead of 5%, for example the partitions'
+  crossbar response inputs (``xbar_rsp_rdata``) at 4.3 ps of setup slack at
+  SS and the SRAMs' address pins at 5.8 ps of setup slack at SS and 8.8 ps
+  of hold slack at FF (r34 sign-off)
 - the block's power, its current per rail and its static drop, with the
   share of the IR budget left to the chip
 - the ``core_clk`` insertion at the SRAM clock pins and the crossbar skew of
-  the pairs that start at an SRAM (up to 41.5 ps at the slow corner, r25)
+  the pairs that start or end at an SRAM (up to 37.1 ps at the slow corner,
+  r34 flat)
 
 Known weaknesses and open items
 -------------------------------
 
-The partition is signed off (``SIGNOFF PASS``, 27 checks, runs r28, r29 and r31).
-The top is not, and these items stand open. Keys are those of the project's
-list of open items, where there is one.
+The partition is signed off (``SIGNOFF PASS``, 27 checks, run r34). The
+top is not, and the items below stand open in run r34. A row with a key
+names a row of the project's list of open items, ``signoff/pending``,
+which gives that item's figures and the run that measured them; this table
+gives only what the item means for the chip. Rows without a key are
+weaknesses that no sign-off item measures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 24 46 30
 
    * - Item
-     - Figure
+     - State in run r34
      - Effect on integration
-   * - ``lane-skew-rx`` (closed in run r27l)
-     - slow corner -20.3 to +63.9 ps, 216 bits over 40 ps (27 in every
-       port, worst bit 81), inside the partition (r25); with the receive
-       lane ECO of run r27l, -15.1 to +37.4 ps, every bit within 40 ps
-     - none with the partition of run r27l; the block of r25 had a receive
-       eye narrower than specified at SS
-   * - ``core-clk-skew``
-     - insertion 435.8 to 575.3 ps at SS (limit 590, met), skew over both
-       levels 139.5 ps at SS (limit 100), crossbar skew up to 115.9 ps at
-       SS, all to or from one lone stray register (r31 flat)
-     - none outside the block
    * - ``nmb:slack``
-     - func setup -51.7 ps at SS on 6 endpoints (the grant loop); func
-       hold met at every corner; shift hold -45.5 ps at FF at the AHB-Lite
-       inputs; shift output hold -0.3 ps at FF at ``pt_east_out[51]`` (r31
-       sign-off)
-     - the block does not yet run at 1.0 GHz at SS; the shift hold at the
-       AHB-Lite inputs rests on the shift budget of those pins
-   * - ``flat-timing``
-     - func slow ``core_clk`` setup -102.2 ps, path delays -234.8 ps; func
-       ``fab_clk`` hold -28.0 ps at fast (AHB-Lite inputs); ``noc_clk`` met;
-       shift ``test_clk`` hold -21.7 to -43.3 ps (r31)
-     - as above
-   * - ``lane-skew-rx`` (closed in run r31)
-     - every bit within 28.6 ps at every corner in flat timing with the
-       partition's wires on the abutted nets (r31; r29's 41.0 ps lacked
-       them)
-     - none
+     - func hold met at every corner; func setup missed at SS on three
+       endpoints of the crossbar's grant loop; shift hold missed at the D
+       pins of the ``core_clk`` configuration shadows and of six AHB-Lite
+       register bits
+     - the block is not signed off for 1.0 GHz at SS, and shift is not
+       signed off at any rate until the D pins' hold is mended
    * - ``nmb:routing``
-     - 3 M3 spacing faults between VDD and response crossbar nets by the
-       south strip (r31); no short, and LVS and DRC pass
+     - one M2 spacing fault from the detailed route, between a response
+       crossbar net and the SRAM ``u_bank1/u_sram_lower_half1``; no short,
+       and LVS and DRC pass
      - the GDS is not clean and must not be merged for tape-out
    * - ``nmb:electrical``
-     - 73 response crossbar pins over the 320 ps slew limit at SS (worst
-       466.6 ps), no capacitance miss (r31)
+     - response crossbar pins over the 320 ps slew limit at SS; no
+       capacitance miss
      - none outside the block
-   * - ``nmb:electrical:port_buffers``
-     - sign-off finds no buffer on the 4,528 abutted ports (their buffers
-       stand inside the partition); the project's own check passes them
-       but fails on ``scan_out[58]``, which has a second load at the top
-       (r31)
-     - ``scan_out[58]`` carries one extra load inside the block
    * - ``nmb:clocks``
-     - 63.2 ps of clock slew at TT on 18 pass-through registers (limit
-       60); ``noc_clk`` port skew passes (r31)
+     - clock slew over the 60 ps limit at TT on 16 pass-through registers
+       and two bank registers
      - none outside the block
+   * - ``core-clk-skew``
+     - insertion and the skew over both levels are met; a few crossbar
+       pairs exceed the 30 ps crossbar limit
+     - none outside the block
+   * - ``flat-timing``
+     - flat timing of both netlists misses func setup at the slow corner,
+       ``noc_clk`` hold at the fast corner at ``pt_east_in``, and shift
+       hold at the receive capture flops' D pins
+     - in flat timing the neighbour node's hold budget at ``pt_east_in``
+       is tighter than the SDC's by the figure of the row
    * - ``top-utilization``
-     - 52.1% routed against 52% (r31); the outline of 87,883 um2 is inside
+     - routed utilization just over the 52% target; the outline is inside
        the die-area goal
      - none
-   * - ``limits-planned-cells``
-     - locked planned sizes of 44,000 and 34,000 cells, twice the
-       requirement's estimates
-     - none
+   * - ``model-check``
+     - the top's Liberty models miss flat timing by more than 10 ps on
+       some arcs, most of them the scan inputs' func-mode setup
+     - time the fabric ports, resets and scan inputs with the margins of
+       the row, or flat with the hand-off netlists and SPEF files
    * - ``nmb:constrained:clock/shift``, ``nmb:constrained:endpoints/shift``
      - sign-off times the partition in shift by its func-mode view, so 8
        receive clock pins have no clock and 24 scan outputs are untimed
@@ -757,26 +745,28 @@ list of open items, where there is one.
      - the 4,536 abutted nets are counted as unextracted (the route's hook
        stands in)
      - none, see `Abutted pins`_
+   * - ``nmb:electrical:port_buffers``
+     - sign-off finds no buffer on the 4,528 abutted ports, whose buffers
+       stand inside the partition; ``make abutted-port-buffers`` stands in
+       and passes
+     - none
    * - timing ECO
      - the routed top's threshold-voltage ECO swaps flavours only; it
-       leaves clock cells alone and cannot buffer a net (r31: setup
-       -91.7 ps to -51.7 ps); the repair ECO that can is off by default
+       leaves clock cells alone and cannot buffer a net; the repair ECO
+       that can (``NMB_ECO=1``) is off by default (run r32)
      - none
    * - top views
      - ``make handoff`` writes the top's abstract and a Liberty model per
-       corner from run r31; see the model-check row of ``signoff/pending``
+       corner from run r34; see ``model-check``
      - the models' arcs carry the partition models' ideal-edge assumption
-   * - partition timing views
-     - the falling-edge table of ``tx_fclk`` against itself read
-       -1,000.7 ps in one session and ``INF`` in another (r21)
-     - one arc of the partition's Liberty is not to be trusted
    * - transmit outputs in the flow
      - the flow cannot time ``tx_link`` against ``tx_fclk`` with two corners
        loaded, so only sign-off and the lane-skew script judge them
      - none while the lane skew is met
    * - partition hold margin
-     - 0.85 ps at FF, with the flow's extraction about 4.5 ps more
-       pessimistic than sign-off's at the crossbar response inputs (r21)
+     - the partition's sign-off of run r34 reads hold 4.8 ps at FF in
+       shift and 5.9 ps in func; the top's flat timing reads hold inside a
+       partition against the top's slew at its pins
      - none outside the block
    * - partition shift hold
      - met by a fixed rule (two delay cells behind each scan input whose
@@ -797,10 +787,6 @@ list of open items, where there is one.
    * - flat timing exceptions
      - the flat timing script restates the partition's crossing exceptions
        by hand
-     - none outside the block
-   * - partition abstract
-     - blocks its layers 1.08 um beyond its cells on the west and east
-       sides, so the top cannot route in that strip
      - none outside the block
    * - top global placement
      - returned to an earlier state at an overflow of 0.25 in run r19 once

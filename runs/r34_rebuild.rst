@@ -119,13 +119,15 @@ What r34 shows
   corner, and the ``core_clk`` skew over both levels falls from 141.0 to
   56.1 ps.
 - The shift hold misses are D pins that the tree stage's shift hold step
-  never saw. It times shift with ``scan_en`` at 1, and the flow's timer
-  then drops the hold check of a scan flop's D pin, which the cell library
-  makes only with the scan enable low (``when : "(!SE * SI)"`` and the
-  like on SDFHx1's D); sign-off checks it. A session of the flow's timer
-  with ``scan_en`` left free reads ``u_ahb_regs/cfg_win_lo[0]``'s D pin
-  38.3 ps short at FF on the routed top, as sign-off does, and 40.7 ps
-  short on the tree stage's database.
+  never saw. It times shift with ``scan_en`` at 1, and a session of the
+  flow's timer set up that way reports ``u_ahb_regs/cfg_win_lo[0]``'s D
+  pin as unconstrained on the routed top, while with ``scan_en`` left free
+  it reads the pin 38.3 ps short at FF, as sign-off does (40.7 ps short on
+  the tree stage's database). The cell library makes SDFHx1's D hold check
+  only with the scan enable low (``when : "(!SE * SI)"`` and the like),
+  but a test of two scan flops with SE held at 1 kept the check in both the
+  flow's timer and sign-off's, so why the constant hides it in the design
+  was not found.
 - 16 of the 18 clock pins over the slew limit hang on the ``noc_clk`` leaf
   ``clknet_leaf_28_noc_clk_root``, which also carries the tree builder's
   dummy load buffer ``clkload31``, so the new guide rule took it for an

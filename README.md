@@ -8,7 +8,7 @@ configuration registers, and a 2 x 288-bit NoC pass-through. It is built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, in two levels: the port partition
 `nmb_port`, hardened once and placed eight times, and the top `nmb`.
 
-![The routed top nmb with its eight partitions (run r33), drawn from its GDS without the M8 and M9 grid and the boundary layer by scripts/gds_picture.py (hide=80,85,90,235); the partitions and channels show as one dense layer in the default colours](runs/nmb_r33_routed.png)
+![The routed top nmb with its eight partitions (run r34), drawn from its GDS without the M8 and M9 grid and the boundary layer by scripts/gds_picture.py (hide=80,85,90,235); the partitions and channels show as one dense layer in the default colours](runs/nmb_r34_routed.png)
 
 **Status: the partition is signed off; the top is not.** Commit 1072e55
 changed the RTL at both levels to mend two reset faults, and the bench's
@@ -24,29 +24,36 @@ passes on it, as do the other eleven runs at both levels. The RTL was
 frozen at commit 75fe9d7; the two changes since, each with its reason, are
 listed in doc/plan.rst (RTL freeze).
 
-Run r33 (runs/r33_rebuild.rst) rebuilt both levels from synthesis on that
-RTL, with the partition flow of commit 92ea81d and the top flow of commit
-ddb8471. The partition's full `signoff run` is `SIGNOFF PASS` with setup
-+7.7 ps and hold +4.8 ps (runs/r33_port_signoff.txt), but its receive
-lane ECO left one bit, `rx_link[47]`, at 46.1 ps at the slow corner (limit
-40; listed as `lane-skew-rx`). The top gives `SIGNOFF FAIL`
-(runs/r33_top_signoff.txt). Against run r31, func setup is met at every
-corner (r31: -51.7 ps on the grant loop), the AHB-Lite inputs meet shift
-hold (r31: -45.5 ps at FF), `make abutted-port-buffers` passes, and only
-`u_bank3/rsp_upper_q` is over the clock slew limit (60.5 ps at TT, limit
-60). What is open at the top: func hold by 46.4 ps at FF (22 endpoints,
-`xbar_req_tag` into the banks' `rsp_tag`) and shift hold by 46.4 ps at FF
-(222 endpoints, most of them the AHB-Lite register file into the
-`core_clk` shadows), 53 slew misses at SS, and 18 router violations with 6
-shorts by the response crossbar, on which LVS and DRC fail.
-Both hold misses and 7 of the slew misses sit behind one branch of the
-top's `core_clk` register tree, whose BUFx8 (`clkbuf_1_1__f_core_clk_root_regs`)
-drives ten leaf buffers over about 90 um and reaches them with 366 ps of
-slew at SS, so those leaves clock late. The rows whose reasons begin with
-'tool:' stay open (signoff/pending). Flat timing, the skew scripts, cell
-share, the port-buffer check, both scan flushes and the four-state check
-were run on r33 (runs/r33_flat_excerpts.txt). The hand-off views in
-`build/handoff/` are rebuilt by `make handoff` from r33 (runs/r33_rebuild.rst).
+Run r34 (runs/r34_rebuild.rst) is the delivered layout, on that RTL. The
+partition is run r33's with a receive lane trim after its lane ECO
+(commit e117f10), which took `rx_link[47]` from 46.1 ps to 33.5 ps at the
+slow corner; its full `signoff run` is `SIGNOFF PASS` with setup +7.7 ps
+and hold +4.8 ps (runs/r34_port_signoff.txt). The top was built again from
+the tree with the flow of commit 443be35: the upper buffers of its register
+trees stand among their loads, every upper clock net gets route guides of
+its own, and the detailed route has sixteen passes. Its sign-off is
+`SIGNOFF FAIL` with 21 checks passed (runs/r34_top_signoff.txt). Against
+run r33, func hold is met at every corner (r33: -46.4 ps at FF), LVS and
+DRC pass, the route ends with one M2 spacing fault and no short (r33: 18
+violations, 6 shorts), no clock buffer is over the slew limit, and in flat
+timing the `core_clk` skew over both levels is met (56.1 ps at SS, r33:
+141.0 ps) and every receive bit is within 40 ps (lane-skew-rx closed). What
+is open at the top: func setup by 21.0 ps at SS on three endpoints of the
+grant loop (r33: met by 1.5 ps), shift hold by 38.3 ps at FF at 206 D pins
+(the `core_clk` configuration shadows fed from the AHB-Lite register file,
+and six register file bits), 37 slew misses at SS (23 on response
+crossbar pins), 72.6
+ps of clock slew at TT at 18 register clock pins (limit 60), and the
+route's one spacing fault. The shift hold misses were hidden from the tree
+stage's repair, which timed shift with `scan_en` at 1: the flow's timer
+then reports those D pins as unconstrained, while with `scan_en` free it
+reads them as sign-off does (cause not found); 16 of the 18 clock pins hang on
+a `noc_clk` leaf net to which the new guides gave one rib for each
+register. The
+rows whose reasons begin with 'tool:' stay open (signoff/pending). Flat
+timing, the skew scripts, cell share, the port-buffer check and both scan
+flushes were run on r34 (runs/r34_flat_excerpts.txt), and `make handoff`
+rebuilt the hand-off views in `build/handoff/` from r34.
 
 Run r32 (runs/r32_route_eco.rst) tried the repair ECO on the routed top
 (`NMB_ECO=1`) on r31's database, with the flow's guides kept on every net
@@ -60,11 +67,13 @@ The partition `nmb_port` has a receive lane ECO in its build: its first
 detailed route is timed at the three corners, each `rx_link` bit's matched
 delays are sized again, input buffers that the same timing reads within
 6 ps of a hold miss become hold buffers, and the block is routed once
-more. A check then times every bit again and reports any bit beyond 40 ps;
-the build goes on so that the rest can be signed off. In r33 it took the
-bits from up to 116.1 ps to within 40 ps on all but `rx_link[47]`, which
-was 30.4 ps before the ECO, planned at -9.3 ps with one stage fewer and
-46.1 ps after the second route. Its fabric inputs carry a hold budget 110 ps ahead of the mean
+more. A lane trim then swaps flavours on the chains of the bits that the
+second route left within 5 ps of the limit, without routing again, and a
+check times every bit and reports any bit beyond 40 ps; the build goes on
+so that the rest can be signed off. In r33 and r34 the ECO took the bits
+from up to 116.1 ps to within 40 ps on all but `rx_link[47]` (46.1 ps after
+the second route, as the plan times a net that loses a stage with its pin
+loads only), and in r34 the trim made one of its buffers LVT (33.5 ps). Its fabric inputs carry a hold budget 110 ps ahead of the mean
 `fab_clk` arrival, its threshold-voltage ECO puts every transmit bit's
 port buffer one flavour slower for shift-mode output hold, and its
 abstract obstructs each layer over the bounding box of its own shapes,
@@ -73,15 +82,18 @@ carried out to the outline where it ends within 0.1 um of it.
 The top `nmb` has a 428.28 x 205.20 um outline (87,883 um2, inside the
 die-area goal), 7.08 um strips of cell rows on either side of the macro
 row, and a threshold-voltage ECO on its routed database. Its H-trees' and
-noc_clk's trunk nets get their own route guides (an M6 spine along each
-driver's row) before the detailed route, each root branch has a repeater,
+noc_clk's trunk nets, and every other clock net that drives a buffer or
+a clock gate over 20 um or more, get their own route guides (an M6 spine
+along each driver's row) before the detailed route, the tree builder's
+upper register-tree buffers move to their loads' centroid, each root branch
+has a repeater,
 the tree stage adds shift-mode hold delay cells between registers and at
 the ports (against the shift budgets at each corner's mean `test_clk`
 arrival) and moves registers far from their leaf to a nearer one, and the
 ECO leaves clock cells alone and swaps for hold only where every path
 through the cell has setup room. The repair ECO on the routed database
 (`NMB_ECO=1`, flow/nmb/route_eco.tcl) is off by default (run r32).
-Four rows of `signoff/pending` give reasons that begin with 'tool:', where the `signoff` command cannot serve this design (tried again in the top's sign-off of run r33, with the same result), and say which of the project's own checks stands in: sign-off takes one Liberty view a corner for the partition in every mode, so in shift mode its receive clock pins have no clock and 24 scan outputs are untimed (the flat shift-mode timing of `make nmb-flat` stands in), and its parasitics check counts the 4,536 nets joined by abutment as unextracted (the detailed route's hook `flow/nmb/detail_route_post.tcl`, which fails on any other net without a wire, stands in), and its port_buffers item finds no buffer on the 4,528 ports that are partition pins by abutment, whose buffers stand inside the partition (`make abutted-port-buffers` stands in, and passes on run r33).
+Four rows of `signoff/pending` give reasons that begin with 'tool:', where the `signoff` command cannot serve this design (tried again in the top's sign-off of run r34, with the same result), and say which of the project's own checks stands in: sign-off takes one Liberty view a corner for the partition in every mode, so in shift mode its receive clock pins have no clock and 24 scan outputs are untimed (the flat shift-mode timing of `make nmb-flat` stands in), and its parasitics check counts the 4,536 nets joined by abutment as unextracted (the detailed route's hook `flow/nmb/detail_route_post.tcl`, which fails on any other net without a wire, stands in), and its port_buffers item finds no buffer on the 4,528 ports that are partition pins by abutment, whose buffers stand inside the partition (`make abutted-port-buffers` stands in, and passes on run r34).
 `signoff/pending` lists every known miss with its figure.
 
 Known weaknesses: in the runs of `signoff run signoff/nmb.toml --only
@@ -114,28 +126,31 @@ inputs is met by a fixed rule (two delay cells behind each scan input whose
 chain starts on a receive-clock flop), which only sign-off checks. The
 flow's extraction reads the crossbar response inputs' hold about 4.5 ps
 worse than sign-off. The partition's hold margin at the fast corner is
-1.55 ps in run r28 (0.85 ps in r21, -0.98 ps in r27l); since r28 the lane
+4.8 ps in run r34 (1.55 ps in r28, -0.98 ps in r27l); since r28 the lane
 ECO turns those inputs' buffers into hold buffers before the second route,
 because after it the routing of four of them did not land on a hold
 buffer's pins. The partition's ECO session times func only, so shift-mode
 output hold at the transmit pins rests on a fixed rule (every transmit port
 buffer one flavour slower, run r28), which only sign-off checks. The
-partition's timing views do not repeat on one arc: the falling-edge table
-of the forwarded clock output `tx_fclk` against itself read -1,000.7 ps in
-one session and `INF` or 5.1e34 in another (runs/r21_port_hold_buffers.rst).
+partition's timing views once did not repeat on one arc: the falling-edge
+table of the forwarded clock output `tx_fclk` against itself read
+-1,000.7 ps in one session and `INF` or 5.1e34 in another
+(runs/r21_port_hold_buffers.rst); the views now give that pin one arc from
+`core_clk` with the delay and slew read from its clock path
+(flow/lib/views.tcl), and the arc against itself is not written.
 The top of run r23 was synthesized and placed first against views written from the partition's tree stage, while the partition routed, and was then placed again against the routed partition's views before its tree, so the final top is the one that a clean `make` builds. `test_mode` is held constant in both modes, so no repair buffered it and sign-off's slew check failed on it in r23 (2 ns); from r24 the tree stage's repair lifts its case analysis and buffers it, and r25's sign-off finds no slew miss on it. The partition's abstract obstructs each layer over the bounding box of its own shapes (run r27l); where a routing layer's box ended 31 nm inside the inner edge, the top's detailed route left 41 M3 spacing faults against it, and since commit 4e6633d such a box is carried out to the outline (none left in run r28's trial top t28). The top's
 global placement returned to an earlier state at an overflow of 0.25 once
 its regions converged in run r19 (it converged to 0.0994 in run r20), and
 without regions it puts the inverters behind the pass-through flops far
-from their margins (run r19). Run r33 shows these weaknesses in the top's flow: the tree builder can drive a branch of the `core_clk` register tree from a BUFx8 over about 90 um, and the flow repairs hold only at the tree stage on placement parasitics, so no later step sees the late branch (func and shift hold -46.4 ps at FF); a lone stray register (`u_bank2/rsp_upper_q`) is clocked through a buffer at its leaf driver, but the long wire remains and it still arrives last (573.7 ps at SS), so the crossbar paths to and from it miss the 30 ps skew limit; the detailed route leaves shorts in the response crossbar's strip (6 in r33, 3 in the route ECO of r32); the receive lane ECO times a net that loses a stage with its pin loads only, so a bit can land later than planned (`rx_link[47]`, 46.1 ps); the pin checks of the bench's `reset_edges` run (fabric pins that move only at `fab_clk` edges on a core reset, `ahb_hreadyout` high at every edge of a fabric reset) run in that test only; the top's power in sign-off is 178.0 mW (r29: 128.1 mW), cause not examined; and sign-off's `port_buffers` item fails on the 4,528 abutted ports, which r28's sign-off excerpt does not list, cause not found. The ECO session's own last report is not trusted: in r29's trial it read setup at -1,437 ps while a session of its own on the same database read -49.4 ps. The flat timing script restates the partition's crossing exceptions on the flat
+from their margins (run r19). Run r34 shows these weaknesses in the top's flow: the flow repairs hold only at the tree stage, on placement parasitics, so a clock net that the router takes round a crowded region clocks its registers later than that repair saw (r33's late branch; from r34 the upper clock nets have guides, but the leaf nets and the data nets do not); the tree stage's shift hold repair times shift with `scan_en` at 1, where the flow's timer reports the D pins of the scan flops as unconstrained (with `scan_en` free it reads them as sign-off does; cause not found), so the 206 D pins that sign-off reads short at FF in shift were never repaired; the guides took the `noc_clk` leaf net `clknet_leaf_28_noc_clk_root` for an upper net, since the tree builder hung a dummy load buffer on it, and gave it one M5 rib for each of its 18 registers, and its 16 pass-through registers read up to 72.6 ps of clock slew at TT; the detailed route leaves a spacing fault against an SRAM's edge by the response crossbar (1 in r34, 18 with 6 shorts in r33); the receive lane ECO times a net that loses a stage with its pin loads only, so a bit can land later than planned, which the lane trim then mends by flavour swaps alone; flat shift timing reads hold 31.2 ps short at the fast corner at 1,139 D pins behind the `rx_link` inputs, whose shift budgets count from the top's mean `test_clk` arrival while the partitions' receive capture flops take `test_clk` about 70 ps later, and sign-off does not see these pins in shift (`nmb:constrained:clock/shift`); the pin checks of the bench's `reset_edges` run (fabric pins that move only at `fab_clk` edges on a core reset, `ahb_hreadyout` high at every edge of a fabric reset) run in that test only; the top's power in sign-off is 178.0 mW (r29: 128.1 mW), cause not examined; and sign-off's `port_buffers` item fails on the 4,528 abutted ports, which r28's sign-off excerpt does not list, cause not found. The ECO session's own last report is not trusted: in r29's trial it read setup at -1,437 ps while a session of its own on the same database read -49.4 ps. The flat timing script restates the partition's crossing exceptions on the flat
 clocks by hand; a change to those exceptions has to be made in both places. The top's Liberty models
-miss flat timing by more than 10 ps on 1,266 of 17,618 arcs at SS, 74 at TT
-and 48 at FF (run r33's model check, `make -k handoff`): the scan inputs'
-func-mode setup by up to 101.1 ps, `core_rst_n` by 25.2 ps and the fabric
-inputs by 13.2 ps, because the partition's own models assume an ideal edge
+miss flat timing by more than 10 ps on 1,272 of 17,618 arcs at SS, 72 at TT
+and 57 at FF (run r34's model check, `make -k handoff`): the scan inputs'
+func-mode setup by up to 109.0 ps, `core_rst_n` by 27.7 ps and the fabric
+pins by 13.2 ps, because the partition's own models assume an ideal edge
 at its pins. Each arc is one
 value, so hold on the chip's side of the ports is optimistic by the early to
-late spread (40.4 ps on `tx_fclk0` at SS), and shift mode is not modelled.
+late spread (38.6 ps on `tx_fclk0` at SS in run r34), and shift mode is not modelled.
 
 The locked planned sizes in `signoff/*.limits.toml` (44,000 cells for
 `nmb_port`, 34,000 for `nmb`) are ceilings, about twice the customer's
@@ -152,26 +167,26 @@ r25), close to the estimates, and the size check passes at both levels.
 | Read latency, uncontended, pin to pin | at most 13 cycles | 12 | bench run `test=latency`, commit 75fe9d7 and the CI run of 53ab0a7 |
 | Random addresses (recorded, not held) | none | 466 beats per 1,000 cycles | bench run `test=random`, commit 75fe9d7 and the CI run of 53ab0a7 |
 | Fabric read stream | none | 499 beats per 1,000 cycles | bench run `test=fabric`, commit 75fe9d7 and the CI run of 53ab0a7 |
-| Coverage | 90% of lines and branches | 100% and 100% (575 lines, 235 branches at the top; 423 lines, 183 branches in the partition) | the full sign-off runs of run r33 (runs/r33_top_signoff.txt, runs/r33_port_signoff.txt) and `signoff run signoff/nmb.toml --only lock,design,bench,coverage,mutants` on commit 70d4b4a |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 20 of 20 (top); 30 of 30 and 20 of 20 in the partition's draw | the full sign-off runs of run r33 (runs/r33_top_signoff.txt, runs/r33_port_signoff.txt) |
+| Coverage | 90% of lines and branches | 100% and 100% (575 lines, 235 branches at the top; 423 lines, 183 branches in the partition) | the full sign-off runs of run r34 (runs/r34_top_signoff.txt, runs/r34_port_signoff.txt) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 20 of 20 (top); 30 of 30 and 20 of 20 in the partition's draw | the full sign-off runs of run r34 (runs/r34_top_signoff.txt, runs/r34_port_signoff.txt) |
 | No control output unknown after reset | four-state simulation | pass, 131 outputs | `make xcheck` on commit 1072e55 (run r33), runs/xcheck.rst |
-| Scan chains flush | every chain | 7 of 7 on the routed partition's final netlist; 59 of 59 on the routed top's final netlist with its partitions | `make nmb_port-scan-flush` and `make nmb-scan-flush` on run r33 (RTL of commit 1072e55, top flow of commit ddb8471, partition flow of commit 92ea81d; runs/r33_rebuild.rst) |
-| Clock-domain crossings | every crossing listed and of its scheme | pass at both levels (11 of 11 items at the top, 8 of 8 in the partition) | the full sign-off runs of run r33 (RTL of commit 1072e55, top flow of commit ddb8471, partition flow of commit 92ea81d; runs/r33_rebuild.rst) (runs/r33_top_signoff.txt, runs/r33_port_signoff.txt) |
+| Scan chains flush | every chain | 7 of 7 on the routed partition's final netlist; 59 of 59 on the routed top's final netlist with its partitions | `make nmb_port-scan-flush` and `make nmb-scan-flush` on run r34 (RTL of commit 1072e55, top flow of commit 443be35, partition flow of commit e117f10; runs/r34_rebuild.rst) |
+| Clock-domain crossings | every crossing listed and of its scheme | pass at both levels (11 of 11 items at the top, 8 of 8 in the partition) | the full sign-off runs of run r34 (RTL of commit 1072e55, top flow of commit 443be35, partition flow of commit e117f10; runs/r34_rebuild.rst) (runs/r34_top_signoff.txt, runs/r34_port_signoff.txt) |
 | Placed WNS, partition | no worse than -50 ps at placement | -4.2 ps, TNS -68.4 ps | runs/r03_port_place_response_register.rst, RTL 150d242 |
 | Partition after global route | setup and hold met | setup +5.0 ps, hold +3.9 ps (5 ps margins) | runs/r06_port_clock_tree.rst, commit 162dfac |
-| Partition routed, sign-off timing | setup and hold met in every mode and corner | met, worst setup +7.7 ps (func SS), worst hold +4.8 ps | the partition's full sign-off run of run r33 (RTL of commit 1072e55, top flow of commit ddb8471, partition flow of commit 92ea81d; runs/r33_rebuild.rst) (runs/r33_port_signoff.txt) |
+| Partition routed, sign-off timing | setup and hold met in every mode and corner | met, worst setup +7.7 ps (func SS), worst hold +4.8 ps | the partition's full sign-off run of run r34 (RTL of commit 1072e55, top flow of commit 443be35, partition flow of commit e117f10; runs/r34_rebuild.rst) (runs/r34_port_signoff.txt) |
 | Placed WNS, top alone | no worse than -50 ps at placement | 0.0 ps | runs/r07_top_global_route.rst, r03 partition views |
 | Flat grant loop at placement | met | +13.3 to +69.9 ps | runs/flat_timing.rst, commit b9b6693 |
-| Flat timing, every mode and corner | met | func slow: core_clk setup -81.6 ps and hold -3.5 ps, path delays -200.4 ps; func typical: core_clk hold -30.5 ps; func fast: core_clk hold -48.1 ps, noc_clk hold -3.2 ps; fab_clk met at every corner; shift setup met, test_clk hold -28.9 ps slow, -30.5 typical, -48.1 fast; open | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r33 (RTL of commit 1072e55, top flow of commit ddb8471, partition flow of commit 92ea81d; runs/r33_rebuild.rst), runs/r33_flat_excerpts.txt |
-| Partition utilization | 58% | 58.1% placed; 73.4% routed (28,229 cells, after the tree, hold repair, matched delays and the receive lane ECO) | `make cell-share` on run r33 (RTL of commit 1072e55, top flow of commit ddb8471, partition flow of commit 92ea81d; runs/r33_rebuild.rst) |
-| Top utilization | 52% | 51.1% placed (the placement check, within 1.5 points; run r27l); 52.2% routed (34,078 cells), 0.2 point over; open while routed | `make cell-share` on run r33 (RTL of commit 1072e55, top flow of commit ddb8471, partition flow of commit 92ea81d; runs/r33_rebuild.rst); the placement check of run r27l |
-| SLVT share | at most 35% of cells | block 14.1% (36,683 of 259,910 cells, the eight partitions and the top); routed partition 15.6% (4,401 of 28,229); routed top 4.3% (1,475 of 34,078, after the threshold-voltage ECO) | `make cell-share` on run r33 (RTL of commit 1072e55, top flow of commit ddb8471, partition flow of commit 92ea81d; runs/r33_rebuild.rst) |
-| RX lane skew | within 40 ps of rx_fclk insertion | -23.3 to +46.1 ps at the slow corner (`rx_link[47]` of every port beyond the limit, the other bits within +31.9 ps), -17.9 to +27.6 typical, -15.8 to +15.5 fast; open at the slow corner | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r33 (RTL of commit 1072e55, top flow of commit ddb8471, partition flow of commit 92ea81d; runs/r33_rebuild.rst), runs/r33_flat_excerpts.txt; doc/lane_skew.rst (runs/lane_skew_r33/) |
-| TX lane skew | within 60 ps of tx_fclk's falling edge | +3.7 to +25.4 ps at the slow corner, +4.1 to +20.8 typical, +3.6 to +18.2 fast, every port; met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r33 (RTL of commit 1072e55, top flow of commit ddb8471, partition flow of commit 92ea81d; runs/r33_rebuild.rst), runs/r33_flat_excerpts.txt; doc/lane_skew.rst |
-| rx_fclk insertion | at most 350 ps | 271.7 ps at the slow corner (capture flops 139.2 ps); met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r33 (RTL of commit 1072e55, top flow of commit ddb8471, partition flow of commit 92ea81d; runs/r33_rebuild.rst), runs/r33_flat_excerpts.txt |
-| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 432.7 to 573.7 ps at the slow corner (met); skew over both levels 141.0 ps slow, 132.6 typical, 128.2 fast; crossbar paths up to 122.9 ps slow (limit 30), all to or from `u_bank2/rsp_upper_q`; open | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r33 (RTL of commit 1072e55, top flow of commit ddb8471, partition flow of commit 92ea81d; runs/r33_rebuild.rst), runs/r33_flat_excerpts.txt |
-| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | pass at both levels (r33, as in r28 to r31) | the full sign-off runs of run r33 (RTL of commit 1072e55, top flow of commit ddb8471, partition flow of commit 92ea81d; runs/r33_rebuild.rst) (runs/r33_port_signoff.txt, runs/r33_top_signoff.txt) |
-| Both levels signed off | SIGNOFF PASS | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL (21 checks pass; drc and lvs fail on the route's shorts; routing, slack, clocks and electrical open; parasitics, constrained and electrical's port_buffers open under rows whose reasons begin with 'tool:'); open | the full sign-off runs of run r33 (RTL of commit 1072e55, top flow of commit ddb8471, partition flow of commit 92ea81d; runs/r33_rebuild.rst) (runs/r33_port_signoff.txt, runs/r33_top_signoff.txt) |
+| Flat timing, every mode and corner | met | func slow: core_clk setup -86.4 ps, path delays -198.1 ps, hold met; func typical: met; func fast: noc_clk hold -8.5 ps (`pt_east_in`), core_clk and fab_clk met; shift setup met, test_clk hold -10.8 ps slow, -25.5 typical, -31.2 fast (the receive capture flops' D pins); open | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r34 (RTL of commit 1072e55, top flow of commit 443be35, partition flow of commit e117f10; runs/r34_rebuild.rst), runs/r34_flat_excerpts.txt |
+| Partition utilization | 58% | 58.1% placed; 73.4% routed (28,229 cells, after the tree, hold repair, matched delays and the receive lane ECO) | `make cell-share` on run r34 (RTL of commit 1072e55, top flow of commit 443be35, partition flow of commit e117f10; runs/r34_rebuild.rst) |
+| Top utilization | 52% | 51.1% placed (the placement check, within 1.5 points; run r27l); 52.3% routed (34,116 cells), 0.3 point over; open while routed | `make cell-share` on run r34 (RTL of commit 1072e55, top flow of commit 443be35, partition flow of commit e117f10; runs/r34_rebuild.rst); the placement check of run r27l |
+| SLVT share | at most 35% of cells | block 14.0% (36,338 of 259,948 cells, the eight partitions and the top); routed partition 15.6% (4,401 of 28,229); routed top 3.3% (1,130 of 34,116, after the threshold-voltage ECO) | `make cell-share` on run r34 (RTL of commit 1072e55, top flow of commit 443be35, partition flow of commit e117f10; runs/r34_rebuild.rst) |
+| RX lane skew | within 40 ps of rx_fclk insertion | -23.3 to +33.5 ps at the slow corner, -17.9 to +21.0 typical, -15.8 to +12.0 fast, every port; met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r34 (RTL of commit 1072e55, top flow of commit 443be35, partition flow of commit e117f10; runs/r34_rebuild.rst), runs/r34_flat_excerpts.txt; doc/lane_skew.rst (runs/lane_skew_r34/) |
+| TX lane skew | within 60 ps of tx_fclk's falling edge | +3.7 to +25.4 ps at the slow corner, +4.1 to +20.8 typical, +3.6 to +18.2 fast, every port; met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r34 (RTL of commit 1072e55, top flow of commit 443be35, partition flow of commit e117f10; runs/r34_rebuild.rst), runs/r34_flat_excerpts.txt; doc/lane_skew.rst |
+| rx_fclk insertion | at most 350 ps | 271.7 ps at the slow corner (capture flops 139.2 ps); met | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r34 (RTL of commit 1072e55, top flow of commit 443be35, partition flow of commit e117f10; runs/r34_rebuild.rst), runs/r34_flat_excerpts.txt |
+| core_clk skew and insertion | 100 ps, 590 ps | insertion from the pin 434.1 to 490.2 ps at the slow corner and skew over both levels 56.1 ps slow, 50.1 typical, 50.2 fast (met); crossbar paths up to 39.1 ps slow, 42.4 typical and 45.4 fast (limit 30), most of them from the ports' `xbar_req_bank` registers to `u_column0_tap1/grant_q[0]`; open | `make -k -j4 nmb-flat nmb-lane-skew nmb-clock-skew FLAT_STAGE=final` on run r34 (RTL of commit 1072e55, top flow of commit 443be35, partition flow of commit e117f10; runs/r34_rebuild.rst), runs/r34_flat_excerpts.txt |
+| Static IR drop | 1% partition, 2% top (the locked limits; the requirement allows 3% per rail) | pass at both levels: top 1.16% on VDD, 1.10% on VSS; partition 0.36% | the full sign-off runs of run r34 (RTL of commit 1072e55, top flow of commit 443be35, partition flow of commit e117f10; runs/r34_rebuild.rst) (runs/r34_port_signoff.txt, runs/r34_top_signoff.txt) |
+| Both levels signed off | SIGNOFF PASS | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL (21 checks pass; routing, slack, clocks and electrical open; parasitics, constrained and electrical's port_buffers open under rows whose reasons begin with 'tool:'); open | the full sign-off runs of run r34 (RTL of commit 1072e55, top flow of commit 443be35, partition flow of commit e117f10; runs/r34_rebuild.rst) (runs/r34_port_signoff.txt, runs/r34_top_signoff.txt) |
 
 ## Layout of the repository
 
