@@ -291,8 +291,8 @@ The functional pins toggle during shift, so they get the same 3.5 ns.
        (``fabric3_rsp_rdata[19]``, func)
      - sign-off
    * - ``ahb_*``
-     - func met; shift hold 1.6 ps short at FF on 6 ``ahb_hwdata`` bits,
-       into the D pins of the register file (``nmb:slack``)
+     - func met; shift hold missed at FF on a few ``ahb_hwdata`` bits, into
+       the D pins of the register file (``nmb:slack``)
      - sign-off
    * - ``pt_*``
      - met in both modes at every corner; least setup slack 24.7 ps at SS
@@ -698,24 +698,23 @@ weaknesses that no sign-off item measures.
      - State in run r34
      - Effect on integration
    * - ``nmb:slack``
-     - func hold met at every corner; func setup missed at SS on three
+     - func hold met at every corner; func setup missed at SS on a few
        endpoints of the crossbar's grant loop; shift hold missed at the D
-       pins of the ``core_clk`` configuration shadows and of six AHB-Lite
+       pins of the ``core_clk`` configuration shadows and of some AHB-Lite
        register bits
      - the block is not signed off for 1.0 GHz at SS, and shift is not
        signed off at any rate until the D pins' hold is mended
    * - ``nmb:routing``
-     - one M2 spacing fault from the detailed route, between a response
-       crossbar net and the SRAM ``u_bank1/u_sram_lower_half1``; no short,
-       and LVS and DRC pass
+     - an M2 spacing fault left by the detailed route, between a response
+       crossbar net and an SRAM's edge; no short, and LVS and DRC pass
      - the GDS is not clean and must not be merged for tape-out
    * - ``nmb:electrical``
      - response crossbar pins over the 320 ps slew limit at SS; no
        capacitance miss
      - none outside the block
    * - ``nmb:clocks``
-     - clock slew over the 60 ps limit at TT on 16 pass-through registers
-       and two bank registers
+     - clock slew over the 60 ps limit at TT on the pass-through registers
+       of one ``noc_clk`` leaf and on two bank registers
      - none outside the block
    * - ``core-clk-skew``
      - insertion and the skew over both levels are met; a few crossbar
@@ -737,18 +736,18 @@ weaknesses that no sign-off item measures.
      - time the fabric ports, resets and scan inputs with the margins of
        the row, or flat with the hand-off netlists and SPEF files
    * - ``nmb:constrained:clock/shift``, ``nmb:constrained:endpoints/shift``
-     - sign-off times the partition in shift by its func-mode view, so 8
-       receive clock pins have no clock and 24 scan outputs are untimed
-       (flat shift timing stands in)
+     - sign-off times the partition in shift by its func-mode view, so the
+       partitions' receive clock pins have no clock there and some of their
+       scan outputs are untimed (flat shift timing stands in)
      - shift timing at those scan outputs rests on flat timing
    * - ``nmb:parasitics``
-     - the 4,536 abutted nets are counted as unextracted (the route's hook
+     - sign-off counts the abutted nets as unextracted (the route's hook
        stands in)
      - none, see `Abutted pins`_
    * - ``nmb:electrical:port_buffers``
-     - sign-off finds no buffer on the 4,528 abutted ports, whose buffers
-       stand inside the partition; ``make abutted-port-buffers`` stands in
-       and passes
+     - sign-off finds no buffer on the abutted ports, whose buffers stand
+       inside the partition; ``make abutted-port-buffers`` stands in and
+       passes
      - none
    * - timing ECO
      - the routed top's threshold-voltage ECO swaps flavours only; it
