@@ -33,24 +33,25 @@ the tree with the flow of commit 443be35: the upper buffers of its register
 trees stand among their loads, every upper clock net gets route guides of
 its own, and the detailed route has sixteen passes. Its sign-off is
 `SIGNOFF FAIL` with 21 checks passed (runs/r34_top_signoff.txt). Against
-run r33, func hold is met at every corner (r33: -46.4 ps at FF), LVS and
-DRC pass, the route ends with one M2 spacing fault and no short (r33: 18
-violations, 6 shorts), no clock buffer is over the slew limit, and in flat
+run r33, func hold is met at every corner (r33: -46.4 ps at FF), every
+item of LVS and DRC passes (the two groups fail in that run only on the
+pending rows `nmb:lvs` and `nmb:drc`, which had nothing left to hold and
+are taken out), the route ends with one M2 spacing fault and no short
+(r33: 18 violations, 6 shorts), no clock buffer is over the slew limit, and in flat
 timing the `core_clk` skew over both levels is met (56.1 ps at SS, r33:
 141.0 ps) and every receive bit is within 40 ps (lane-skew-rx closed). What
 is open at the top: func setup by 21.0 ps at SS on three endpoints of the
 grant loop (r33: met by 1.5 ps), shift hold by 38.3 ps at FF at 206 D pins
 (the `core_clk` configuration shadows fed from the AHB-Lite register file,
 and six register file bits), 37 slew misses at SS (23 on response
-crossbar pins), 72.6
-ps of clock slew at TT at 18 register clock pins (limit 60), and the
-route's one spacing fault. The shift hold misses were hidden from the tree
+crossbar pins), 72.6 ps of clock slew at TT at 18 register clock pins
+(limit 60), and the route's one spacing fault. The shift hold misses were hidden from the tree
 stage's repair, which timed shift with `scan_en` at 1: the flow's timer
 then reports those D pins as unconstrained, while with `scan_en` free it
-reads them as sign-off does (cause not found); 16 of the 18 clock pins hang on
-a `noc_clk` leaf net to which the new guides gave one rib for each
-register. The
-rows whose reasons begin with 'tool:' stay open (signoff/pending). Flat
+reads them as sign-off does (cause not found); 16 of the 18 clock pins
+hang on a `noc_clk` leaf net to which the new guides gave one rib for each
+register. The rows whose reasons begin with 'tool:' stay open
+(signoff/pending). Flat
 timing, the skew scripts, cell share, the port-buffer check and both scan
 flushes were run on r34 (runs/r34_flat_excerpts.txt), and `make handoff`
 rebuilt the hand-off views in `build/handoff/` from r34.
@@ -86,8 +87,7 @@ noc_clk's trunk nets, and every other clock net that drives a buffer or
 a clock gate over 20 um or more, get their own route guides (an M6 spine
 along each driver's row) before the detailed route, the tree builder's
 upper register-tree buffers move to their loads' centroid, each root branch
-has a repeater,
-the tree stage adds shift-mode hold delay cells between registers and at
+has a repeater, the tree stage adds shift-mode hold delay cells between registers and at
 the ports (against the shift budgets at each corner's mean `test_clk`
 arrival) and moves registers far from their leaf to a nearer one, and the
 ECO leaves clock cells alone and swaps for hold only where every path
