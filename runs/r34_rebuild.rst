@@ -109,7 +109,9 @@ the detailed route ended with 1 violation after 16 passes (r33: 18 after
 Sign-off gives ``SIGNOFF FAIL`` with 21 checks passed. drc and lvs fail
 only on the pending rows ``nmb:drc`` and ``nmb:lvs`` ("nothing fails under
 the pending row"); every other item of both passes, so the rows are taken
-out of ``signoff/pending``.
+out of ``signoff/pending``. A run of those two groups alone on the same
+database without the rows passes both (lvs 7 of 7 items, drc 3 of 3;
+runs/r34_top_lvs_drc.txt).
 
 What r34 shows
 ~~~~~~~~~~~~~~
