@@ -1257,20 +1257,35 @@ repair_input_hold 5 HB2xp67_ASAP7_75t_L
 # at FF), the worst inside the AHB-Lite block's core reset bridge, from a
 # register of the core_clk tree to one of the noc_clk tree. Here test_clk
 # is timed as shift times it (test_mode and scan_en at 1, the resets held,
-# 8 ps of hold uncertainty), and each endpoint of a register-to-register
+# 8 ps of hold uncertainty). With scan_en at 1 the flow's timer reports the
+# scan flops' D pins as unconstrained (cause not found), while sign-off
+# checks them in shift: in run r34 that hid 206 D pins, most of them the
+# core_clk configuration shadows fed from the AHB-Lite register file on
+# fab_clk, whose hold sign-off read 38.3 ps short at FF. NMB_SHIFT_SCAN_EN_FREE=1
+# leaves scan_en free here (run r35, with NMB_GUIDE_UPPER_HALF as well:
+# 8 such pins left, 7.6 ps short at FF, and 591 delay cells in place of
+# 143; the run's func setup was 26 ps worse, cause not examined; off by
+# default). Each endpoint of a register-to-register
 # path within 10 ps of a hold miss gets an RVT HB4xp67 ahead of its pin
 # (47 ps at FF, about 110 ps at SS in r27l's sign-off), one a round for up
 # to four rounds. An endpoint that func times gets only as many cells as
 # keep 60 ps of its func setup slack at 120 ps a cell.
 proc shift_timing {on} {
+  set held {test_mode scan_en core_rst_n fab_rst_n noc_rst_n}
+  if {[info exists ::env(NMB_SHIFT_SCAN_EN_FREE)] && $::env(NMB_SHIFT_SCAN_EN_FREE)} {
+    set held {test_mode core_rst_n fab_rst_n noc_rst_n}
+  }
   if {$on} {
-    set_case_analysis 1 [get_ports {test_mode scan_en core_rst_n fab_rst_n noc_rst_n}]
+    if {"scan_en" ni $held} {
+      unset_case_analysis [get_ports scan_en]
+    }
+    set_case_analysis 1 [get_ports $held]
     create_clock -name test_clock_hold -period 10000 [get_ports test_clk]
     set_propagated_clock [get_clocks test_clock_hold]
     set_clock_uncertainty -hold 8 [get_clocks test_clock_hold]
   } else {
     delete_clock [get_clocks test_clock_hold]
-    unset_case_analysis [get_ports {test_mode scan_en core_rst_n fab_rst_n noc_rst_n}]
+    unset_case_analysis [get_ports $held]
     set_case_analysis 0 [get_ports {test_mode scan_en}]
   }
 }

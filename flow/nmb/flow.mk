@@ -57,11 +57,21 @@ $(NMB_RESULTS)/3_3_place_gp.odb: $(NMB_RESULTS)/2_floorplan.odb $(NMB_STAMPS)/gp
 $(NMB_RESULTS)/3_place.odb: $(NMB_RESULTS)/3_3_place_gp.odb $(NMB_STAMPS)/place.sum
 	$(call orfs,nmb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
+# Switches of run r35 (runs/r35_trial.rst), off by default, so that make
+# builds the delivered run r34: NMB_SHIFT_SCAN_EN_FREE=1 leaves scan_en free
+# in the tree stage's shift hold step (flow/nmb/clock.tcl), and
+# NMB_GUIDE_UPPER_HALF=1 guides a clock net only if at least half its loads
+# are buffers or clock gates (flow/nmb/trunk_guides.tcl). Each is in the
+# stamp of the stage that reads it.
+NMB_SHIFT_SCAN_EN_FREE ?= 0
+NMB_GUIDE_UPPER_HALF ?= 0
+export NMB_SHIFT_SCAN_EN_FREE NMB_GUIDE_UPPER_HALF
+
 # Clock tree, routing and GDS
 $(NMB_STAMPS)/cts.sum: $(NMB_STAMPS)/place.sum flow-always
 	$(call content_stamp,$< flow/nmb/backend.mk flow/lib/backend.mk flow/nmb/clock_pre.tcl flow/nmb/detail_place_pre.tcl flow/nmb/clock.tcl flow/nmb/clock_latency.tcl flow/nmb/shift_port_hold.tcl \
 		flow/lib/clock.tcl flow/lib/floorplan.tcl flow/nmb/final_rc.tcl \
-		$(NMB_PORT_VIEWS) $(NMB_PORT_VIEW_DIR)/nmb_port_clock_slow.txt $(NMB_PORT_VIEW_DIR)/nmb_port_clock_fast.txt,$(BACKEND_THREADS) $(ORFS_BACKEND_DONT_USE))
+		$(NMB_PORT_VIEWS) $(NMB_PORT_VIEW_DIR)/nmb_port_clock_slow.txt $(NMB_PORT_VIEW_DIR)/nmb_port_clock_fast.txt,$(BACKEND_THREADS) $(ORFS_BACKEND_DONT_USE) $(NMB_SHIFT_SCAN_EN_FREE))
 
 $(NMB_RESULTS)/4_cts.odb: $(NMB_RESULTS)/3_place.odb $(NMB_STAMPS)/cts.sum
 	$(call orfs_backend,nmb,do-4_1_cts do-4_cts)
@@ -92,7 +102,7 @@ NMB_ROUTE_THREADS := 14
 NMB_ROUTE_PASSES := 15
 
 $(NMB_STAMPS)/drt.sum: $(NMB_STAMPS)/route.sum flow-always
-	$(call content_stamp,$< flow/nmb/detail_route_post.tcl flow/nmb/trunk_guides.tcl,$(NMB_ROUTE_THREADS) $(NMB_ROUTE_PASSES))
+	$(call content_stamp,$< flow/nmb/detail_route_post.tcl flow/nmb/trunk_guides.tcl,$(NMB_ROUTE_THREADS) $(NMB_ROUTE_PASSES) $(NMB_GUIDE_UPPER_HALF))
 
 # The clock trunks get guides of their own before the detailed route
 # (flow/nmb/trunk_guides.tcl).

@@ -83,7 +83,14 @@ proc noc_trunk_drivers {block} {
 
 # The other upper clock nets: every clock net driven by a buffer that also
 # drives a buffer or a clock gate, and whose farthest load stands 20 um or
-# more from the driver (Manhattan). In run r33 these nets (the register
+# more from the driver (Manhattan). That takes a leaf net with one buffer
+# among its loads too: in run r34 the noc_clk leaf
+# clknet_leaf_28_noc_clk_root, which carries the tree builder's dummy load
+# buffer clkload31, got a spine and one M5 rib for each of its 18 registers,
+# and sign-off read up to 72.6 ps of clock slew at TT on its 16 pass-through
+# registers (limit 60). NMB_GUIDE_UPPER_HALF=1 takes only nets of whose
+# loads at least half are buffers or clock gates (run r35: 60.6 ps at one
+# bank register; off by default). In run r33 these nets (the register
 # trees' roots and trunks, the tree builder's upper levels, the SRAM bank
 # buffers) were routed with the signals, and the branch of
 # clkbuf_1_1__f_core_clk_root_regs ran from the band's north strip over the
@@ -106,6 +113,7 @@ proc upper_clock_drivers {block} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set upper 0
+    set loads 0
     set far 0
     foreach iterm [[$output getNet] getITerms] {
       if {$iterm eq $output || ![$iterm isInputSignal]} {
@@ -113,14 +121,19 @@ proc upper_clock_drivers {block} {
       }
       set load [$iterm getInst]
       set master [[$load getMaster] getName]
+      incr loads
       if {[string match BUF* $master] || [string match ICG* $master]} {
-        set upper 1
+        incr upper
       }
       set load_box [$load getBBox]
       set far [expr {max($far, abs(([$load_box xMin] + [$load_box xMax]) / 2 - $x)
         + abs(([$load_box yMin] + [$load_box yMax]) / 2 - $y))}]
     }
-    if {$upper && $far >= 20 * [$block getDbUnitsPerMicron]} {
+    set enough [expr {$upper > 0}]
+    if {[info exists ::env(NMB_GUIDE_UPPER_HALF)] && $::env(NMB_GUIDE_UPPER_HALF)} {
+      set enough [expr {2 * $upper >= $loads}]
+    }
+    if {$enough && $far >= 20 * [$block getDbUnitsPerMicron]} {
       lappend drivers $inst
     }
   }
