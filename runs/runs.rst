@@ -460,3 +460,13 @@ the column says so.
      - 50 units
      - 1 router violation, no short; LVS and DRC pass; 37 slew misses at SS; clock slew 72.6 ps
      - 34,116 cells, 52.3% routed
+   * - :doc:`r35_trial` (r35 top)
+     - 1072e55 (RTL), top 443be35 with the switches of 8e61bb6 on, r34's partition
+     - nmb
+     - trial: scan_en free in the tree stage's shift hold step and guides only on clock nets with at least half buffer loads; full sign-off in its own folder SIGNOFF FAIL (19 checks passed); not delivered
+     - -47.4 sign-off, SS (5 endpoints, grant loop)
+     - not recorded
+     - sign-off func met; shift -7.6 at FF (8 endpoints)
+     - 39 units
+     - 0 router violations; 60 slew misses at SS, 1 capacitance miss; clock slew 60.6 ps
+     - 34,592 cells, 52.4% routed

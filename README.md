@@ -56,6 +56,15 @@ timing, the skew scripts, cell share, the port-buffer check and both scan
 flushes were run on r34 (runs/r34_flat_excerpts.txt), and `make handoff`
 rebuilt the hand-off views in `build/handoff/` from r34.
 
+Run r35 (runs/r35_trial.rst) tried two changes to the top's flow on r34:
+leaving `scan_en` free in the tree stage's shift hold step took the shift
+hold misses at FF from 206 D pins to 8 (-7.6 ps), and guiding only clock
+nets whose loads are at least half buffers took the clock slew to 60.6 ps
+at one pin, and the route ended clean; but func setup was 26 ps worse
+(-47.4 ps), the slew misses at SS rose from 37 to 60 and flat timing was
+worse, so r34 stays the delivered run. Both changes are in the flow behind
+`NMB_SHIFT_SCAN_EN_FREE=1` and `NMB_GUIDE_UPPER_HALF=1`, off by default.
+
 Run r32 (runs/r32_route_eco.rst) tried the repair ECO on the routed top
 (`NMB_ECO=1`) on r31's database, with the flow's guides kept on every net
 that the ECO leaves alone. It cut the slew misses from 73 to 20 and shift
@@ -142,7 +151,7 @@ The top of run r23 was synthesized and placed first against views written from t
 global placement returned to an earlier state at an overflow of 0.25 once
 its regions converged in run r19 (it converged to 0.0994 in run r20), and
 without regions it puts the inverters behind the pass-through flops far
-from their margins (run r19). Run r34 shows these weaknesses in the top's flow: the flow repairs hold only at the tree stage, on placement parasitics, so a clock net that the router takes round a crowded region clocks its registers later than that repair saw (r33's late branch; from r34 the upper clock nets have guides, but the leaf nets and the data nets do not); the tree stage's shift hold repair times shift with `scan_en` at 1, where the flow's timer reports the D pins of the scan flops as unconstrained (with `scan_en` free it reads them as sign-off does; cause not found), so the 206 D pins that sign-off reads short at FF in shift were never repaired; the guides took the `noc_clk` leaf net `clknet_leaf_28_noc_clk_root` for an upper net, since the tree builder hung a dummy load buffer on it, and gave it one M5 rib for each of its 18 registers, and its 16 pass-through registers read up to 72.6 ps of clock slew at TT; the detailed route leaves a spacing fault against an SRAM's edge by the response crossbar (1 in r34, 18 with 6 shorts in r33); the receive lane ECO times a net that loses a stage with its pin loads only, so a bit can land later than planned, which the lane trim then mends by flavour swaps alone; flat shift timing reads hold 31.2 ps short at the fast corner at 1,139 D pins behind the `rx_link` inputs, whose shift budgets count from the top's mean `test_clk` arrival while the partitions' receive capture flops take `test_clk` about 70 ps later, and sign-off does not see these pins in shift (`nmb:constrained:clock/shift`); the pin checks of the bench's `reset_edges` run (fabric pins that move only at `fab_clk` edges on a core reset, `ahb_hreadyout` high at every edge of a fabric reset) run in that test only; the top's power in sign-off is 178.0 mW (r29: 128.1 mW), cause not examined; and sign-off's `port_buffers` item fails on the 4,528 abutted ports, which r28's sign-off excerpt does not list, cause not found. The ECO session's own last report is not trusted: in r29's trial it read setup at -1,437 ps while a session of its own on the same database read -49.4 ps. The flat timing script restates the partition's crossing exceptions on the flat
+from their margins (run r19). Run r34 shows these weaknesses in the top's flow: the flow repairs hold only at the tree stage, on placement parasitics, so a clock net that the router takes round a crowded region clocks its registers later than that repair saw (r33's late branch; from r34 the upper clock nets have guides, but the leaf nets and the data nets do not); the tree stage's shift hold repair times shift with `scan_en` at 1, where the flow's timer reports the D pins of the scan flops as unconstrained (with `scan_en` free it reads them as sign-off does; cause not found), so the 206 D pins that sign-off reads short at FF in shift were never repaired; the guides took the `noc_clk` leaf net `clknet_leaf_28_noc_clk_root` for an upper net, since the tree builder hung a dummy load buffer on it, and gave it one M5 rib for each of its 18 registers, and its 16 pass-through registers read up to 72.6 ps of clock slew at TT; the detailed route leaves a spacing fault against an SRAM's edge by the response crossbar (1 in r34, 18 with 6 shorts in r33); the receive lane ECO times a net that loses a stage with its pin loads only, so a bit can land later than planned, which the lane trim then mends by flavour swaps alone; flat shift timing reads hold 31.2 ps short at the fast corner at 1,139 D pins behind the `rx_link` inputs, whose shift budgets count from the top's mean `test_clk` arrival while the partitions' receive capture flops take `test_clk` about 70 ps later, and sign-off does not see these pins in shift (`nmb:constrained:clock/shift`); the pin checks of the bench's `reset_edges` run (fabric pins that move only at `fab_clk` edges on a core reset, `ahb_hreadyout` high at every edge of a fabric reset) run in that test only; the top's power in sign-off counts the eight partitions (6.35 mW each) only when the partition's own sign-off run is in the same build folder (r34: 178.0 mW; run r35's folder and run r29 without it: 127.4 and 128.1 mW; runs/r35_trial.rst); and sign-off's `port_buffers` item fails on the 4,528 abutted ports, which r28's sign-off excerpt does not list, cause not found. The ECO session's own last report is not trusted: in r29's trial it read setup at -1,437 ps while a session of its own on the same database read -49.4 ps. The flat timing script restates the partition's crossing exceptions on the flat
 clocks by hand; a change to those exceptions has to be made in both places. The top's Liberty models
 miss flat timing by more than 10 ps on 1,272 of 17,618 arcs at SS, 72 at TT
 and 57 at FF (run r34's model check, `make -k handoff`): the scan inputs'
