@@ -1209,11 +1209,85 @@ module nmb_tb;
       set_control(port, 1, 0);
   endtask
 
+  // A core reset drops the beats that wait for a bank. Every port streams
+  // one-beat reads into bank 0, so each port waits for its turn with more
+  // beats behind the waiting one. Port 7's reads count through its twelve
+  // reorder entries from the last release, and the reset falls at one of
+  // sixteen delays after its ninth response in the stream, so that in some
+  // rounds the read that holds entry 0 again is among the dropped ones.
+  // While core_rst_n is low every port queues one read, and after the load
+  // port 7's read takes entry 0 first. If the dropped beats still reached
+  // bank 0 after the release, port 7's would be among the last that the
+  // bank takes, and its data would come back after port 7's new read had
+  // taken entry 0, into that entry, and port 7 would return it. Whether it
+  // comes back late enough depends on how soon the load after the release
+  // lets port 7's read through, which moves with the fab_clk phase at the
+  // release, so each delay is run with the release at both phases.
+  task automatic dropped_beats_round(int delay, int parity);
+    /*verilator no_inline_task*/
+    int offsets [PORTS];
+    int next [PORTS];
+    int base;
+    bit streaming = 1;
+    foreach (offsets[port]) begin
+      offsets[port] = -4;
+      next[port] = 0;
+    end
+    base = node_flits_received[7];
+    fork
+      while (streaming) begin
+        @(negedge core_clk);
+        for (int port = 0; port < PORTS; port++)
+          if (streaming && tx_queue[2 * port].size() < 4) begin
+            noc_read(port, 256 * port + 4 * next[port], 0, 0);
+            next[port] = (next[port] + 1) % 60;
+          end
+      end
+      begin
+        wait (node_flits_received[7] - base >= 18);
+        cycles(delay);
+        streaming = 0;
+        assert_core_reset();
+      end
+    join
+    cycles(2);
+    for (int port = 0; port < PORTS; port++)
+      noc_read(port, 256 * port + 4 * (60 + delay % 4), 0, 0);
+    cycles(10);
+    @(posedge fab_clk);
+    cycles(parity);
+    release_core(offsets);
+    wait_loaded();
+    wait_idle(3000);
+  endtask
+
+  // The first reset leaves one read on port 7 since its release, as every
+  // round does.
+  task automatic dropped_beats();
+    /*verilator no_inline_task*/
+    int offsets [PORTS];
+    foreach (offsets[port])
+      offsets[port] = -4;
+    wait_idle(3000);
+    assert_core_reset();
+    cycles(2);
+    for (int port = 0; port < PORTS; port++)
+      noc_read(port, 256 * port + 4 * 63, 0, 0);
+    cycles(10);
+    release_core(offsets);
+    wait_loaded();
+    wait_idle(3000);
+    for (int delay = 0; delay < 16; delay++)
+      for (int parity = 0; parity < 2; parity++)
+        dropped_beats_round(delay, parity);
+  endtask
+
   task automatic test_reset_core();
     int offsets [PORTS];
     preload(0, PORTS - 1);
     for (int bank = 0; bank < 4; bank++)
       contended_release(bank);
+    dropped_beats();
     for (int round = 0; round < 4; round++) begin
       foreach (offsets[port])
         offsets[port] = (round == 0) ? -4 : (round == 1) ? 4 : int'($urandom % 9) - 4;
