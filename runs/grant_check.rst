@@ -110,6 +110,15 @@ With that copy's weights tied to 0 it finds double grants::
     grant check: test=window: FAIL (ERROR 6409.000 ns: bank 1 granted to ports 01100000 in one cycle); 6499 cycles, 5589 grants, 3246 bank cycles with two or more requests
     grant check: FAIL (4 of 11 runs)
 
+Reset windows
+-------------
+
+Since commit 6a29a5e the monitor also fails when a partition presents a
+beat at ``xbar_req_valid`` between its core reset and the first cycle with
+``cfg_ready`` high after it, and its summary line counts those windows;
+runs/dropped_beats.rst gives the rule, the fault it was written for and the
+results.
+
 Results
 -------
 

@@ -96,7 +96,7 @@ module nmb_grant_tb;
   // A core reset drops every request in flight, and the unpacker and the
   // fabric port's core side take no request while cfg_ready is low, which
   // it is from the reset until the first load after it (interface
-  // specification, Resets and Port partition ports; plan, Fabric port). So
+  // specification, Resets; design plan, Configuration registers). So
   // from the first rising edge of core_clk after a partition's core_rst_n
   // falls until cfg_ready is high, its xbar_req_valid stays low. The window
   // opens at the falling edge of core_clk after the fall is seen (a pulse

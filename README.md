@@ -122,7 +122,14 @@ shows at the block's pins only through the lost or corrupted beat of a
 double grant. `scripts/grant_check.sh` runs every bench run with a monitor of
 those pins (exactly one grant per requested bank in every cycle) on the RTL,
 as `make grant-check` and in CI (`scripts/ci.sh`), but has not run on a
-netlist (runs/grant_check.rst). The bench holds three reset synchronizers to their exact release
+netlist (runs/grant_check.rst). Since commit 6a29a5e the monitor also fails
+when a partition presents a beat at those pins between a core reset and the
+first load after it, and `test=reset_core` has 32 rounds in which a dropped
+read that still reached its bank after the release would return its data
+for the port's next read. A fault that keeps the local arbiter's skid beat
+through the reset passed every bench run and the grant check before; at the
+block's pins it shows only in that narrow case (8 of the 32 rounds), and
+both checks now fail on it (runs/dropped_beats.rst). The bench holds three reset synchronizers to their exact release
 edge (the partition's receive one and its one on `fab_rst_n`, and the
 top's `noc_clk` one). A lost first-stage reset in any of the others could
 survive another draw. The fabric reset
